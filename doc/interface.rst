@@ -187,10 +187,10 @@ block's registers. The AXI ports refer to axi_clk and every other port to core_c
 Ports                                   Input delay (ps) Output delay (ps)
 ======================================= ================ ==================
 core_ra_addr, core_ra_kill              611              
-Other core_* inputs, rty_req, resets    500              
+core_*, rty_req, clk_axi_en, rst_n      500              
 core_rsp_*, core_rest_*, other outputs                   555
 l2_*                                    444              444
-axi_*                                   889              889
+axi_*, including axi_rst_n              889              889
 ======================================= ================ ==================
 
 Every input and output is driven and loaded as a BUFx4 cell with a 10 fF load.
@@ -272,9 +272,9 @@ interruptible in the core.
 
 A retry before the first checkpoint that follows writes of all 64 registers since ``rst_n`` cannot restore anything.
 The block raises ``rty_fatal``, replays nothing, sends nothing on ``core_rest`` and pulses ``rty_done``. ``rty_fatal``
-also rises on an uncorrectable error found by a store's read of the old data, by a castout or XI_DATA read, by a replay's
-read, or on a parity error in a valid tag. It stays high until ``rst_n``. Every handshake keeps working after
-``rty_fatal``, but data are no longer guaranteed.
+also rises on an uncorrectable error found by a store's read of the old data, by a castout or XI_DATA read or by a
+replay's read, on a parity error in an undo-log entry read for replay, and on a parity error in a valid tag. It stays high
+until ``rst_n``. Every handshake keeps working after ``rty_fatal``, but data are no longer guaranteed.
 
 L2 interface
 ============

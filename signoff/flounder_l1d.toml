@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# flounder_l1d.toml   Sign-off configuration of flounder_l1d
+# ------------------------------------------------------------------
+
+include  = "signoff/flounder_l1d.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement; the RTL holds the scan ports, with scan_out tied low"

@@ -1,0 +1,28 @@
+// ------------------------------------------------------------------
+// l1d_regfile_64x64.sv   Backup register file macro wrapper
+// ------------------------------------------------------------------
+
+module l1d_regfile_64x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  // Both ports run on the core clock, and every write is a whole register.
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ------------------------------------------------------------------
+// l1d_sram_256x256.sv   Wrapper of the withdrawn data macro
+// ------------------------------------------------------------------
+
+// scripts/derive_memories.tcl and scripts/check_no_256x256.sh must both
+// fail on this folder.
+module l1d_sram_256x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,285 @@
+// ------------------------------------------------------------------
+// l1d_directory.sv   Tag compare, line state bits and victim choice
+// ------------------------------------------------------------------
+
+module l1d_directory
+  import l1d_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+
+  // operation in AC
+  input  logic           ac_valid,
+  input  logic [3:0]     ac_op,
+  input  logic [5:0]     ac_set,
+  input  logic [1:0]     ac_way,
+  input  logic [26:0]    ac_tag,
+  input  logic           ac_ex,
+
+  // operation in CMP
+  input  logic           cmp_valid,
+  input  logic [3:0]     cmp_op,
+  input  logic [5:0]     cmp_set,
+  input  logic [26:0]    cmp_tag,
+  input  logic [1:0]     cmp_way,
+  input  logic           cmp_ex,
+  input  logic           cmp_kill,
+  input  logic [3:0]     held_ways,
+
+  // lookup results in CMP
+  output logic           hit,
+  output logic [1:0]     hit_way,
+  output logic           hit_ex,
+  output logic           hit_changed,
+  output logic           hit_pinned,
+  output logic           victim_valid,
+  output logic [1:0]     victim_way,
+  output logic           victim_changed,
+  output logic [26:0]    victim_tag,
+  output logic           parity_error,
+
+  // state changes
+  input  logic           inval_valid,
+  input  logic [5:0]     inval_set,
+  input  logic [1:0]     inval_way,
+  input  logic           changed_valid,
+  input  logic [5:0]     changed_set,
+  input  logic [1:0]     changed_way,
+  input  logic           pin_valid,
+  input  logic [5:0]     pin_set,
+  input  logic [1:0]     pin_way,
+  input  logic           pin_clear,
+
+  // tag parity injection
+  input  logic           inject_tag,
+  output logic           inject_tag_taken,
+
+  // tag macro
+  output logic           tag_ce,
+  output logic           tag_we,
+  output logic [5:0]     tag_addr,
+  output logic [255:0]   tag_wdata,
+  input  logic [255:0]   tag_rdata
+);
+
+  // ----------------------------------------------------------------
+  // State bits
+  // ----------------------------------------------------------------
+
+  logic [3:0] valid   [64];
+  logic [3:0] changed [64];
+  logic [3:0] pinned  [64];
+
+  logic [3:0] set_valid;
+  logic [3:0] set_changed;
+  logic [3:0] set_pinned;
+
+  assign set_valid   = valid[cmp_set];
+  assign set_changed = changed[cmp_set];
+  assign set_pinned  = pinned[cmp_set];
+
+  // ----------------------------------------------------------------
+  // CMP: compare
+  // ----------------------------------------------------------------
+
+  logic        compares;
+  logic [63:0] way_word [4];
+  logic [3:0]  tag_match;
+  logic [3:0]  parity_bad;
+  logic [3:0]  way_hit;
+  logic [3:0]  way_ex;
+
+  assign compares = cmp_valid & ((cmp_op == OP_LOAD) | (cmp_op == OP_STORE) | (cmp_op == OP_LOOKUP) | (cmp_op == OP_XI_LOOK));
+
+  assign inject_tag_taken = compares & inject_tag;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_word[w] = tag_rdata[w*64 +: 64];
+    end
+    way_word[0][28] = tag_rdata[28] ^ inject_tag;
+    for (int w = 0; w < 4; w++) begin
+      tag_match[w]  = set_valid[w] & (way_word[w][26:0] == cmp_tag);
+      parity_bad[w] = set_valid[w] & (^way_word[w][28:0]);
+      way_hit[w]    = tag_match[w] & ~parity_bad[w];
+      way_ex[w]     = way_word[w][27];
+    end
+  end
+
+  always_comb begin
+    hit_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (way_hit[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+  end
+
+  assign hit          = |way_hit;
+  assign hit_ex       = way_ex[hit_way];
+  assign hit_changed  = set_changed[hit_way];
+  assign hit_pinned   = set_pinned[hit_way];
+  assign parity_error = compares & (|parity_bad);
+
+  // ----------------------------------------------------------------
+  // LRU touch
+  // ----------------------------------------------------------------
+
+  logic       touch_valid;
+  logic [5:0] touch_set;
+  logic [1:0] touch_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touch_valid <= 1'b0;
+      touch_set   <= 6'd0;
+      touch_way   <= 2'd0;
+    end
+    else begin
+      touch_valid <= (cmp_valid & ((cmp_op == OP_LOAD) | (cmp_op == OP_STORE)) & ~cmp_kill & hit)
+                   | (cmp_valid & (cmp_op == OP_FILL_WR));
+      touch_set   <= cmp_set;
+      touch_way   <= (cmp_op == OP_FILL_WR) ? cmp_way : hit_way;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // CMP: victim
+  // ----------------------------------------------------------------
+
+  // An empty way that holds no buffered store is taken first, then the
+  // least recently used way that is neither pinned nor holding a store.
+  logic [3:0] recent_over [4];
+  logic [3:0] free_way;
+  logic [3:0] eligible;
+  logic [3:0] oldest;
+
+  l1d_lru u_lru (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .touch_valid (touch_valid),
+    .touch_set   (touch_set),
+    .touch_way   (touch_way),
+    .query_set   (cmp_set),
+    .recent_over (recent_over)
+  );
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      free_way[w] = ~set_valid[w] & ~held_ways[w];
+      eligible[w] = set_valid[w] & ~set_pinned[w] & ~held_ways[w];
+    end
+    for (int w = 0; w < 4; w++) begin
+      oldest[w] = eligible[w];
+      for (int v = 0; v < 4; v++) begin
+        if (v != w && eligible[v] && !recent_over[w][v]) begin
+          oldest[w] = 1'b0;
+        end
+      end
+    end
+    victim_way = 2'd0;
+    if (|free_way) begin
+      for (int w = 3; w >= 0; w--) begin
+        if (free_way[w]) begin
+          victim_way = 2'(w);
+        end
+      end
+    end
+    else begin
+      for (int w = 3; w >= 0; w--) begin
+        if (oldest[w]) begin
+          victim_way = 2'(w);
+        end
+      end
+    end
+  end
+
+  assign victim_valid   = (|free_way) | (|eligible);
+  assign victim_changed = set_valid[victim_way] & set_changed[victim_way];
+  assign victim_tag     = way_word[victim_way][26:0];
+
+  // ----------------------------------------------------------------
+  // State updates
+  // ----------------------------------------------------------------
+
+  logic xi_change;
+  logic install;
+
+  assign xi_change = cmp_valid & (cmp_op == OP_XI_LOOK) & hit & ~hit_pinned;
+  assign install   = cmp_valid & (cmp_op == OP_FILL_WR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 64; s++) begin
+        valid[s]   <= 4'd0;
+        changed[s] <= 4'd0;
+        pinned[s]  <= 4'd0;
+      end
+    end
+    else begin
+      for (int s = 0; s < 64; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (changed_valid && changed_set == 6'(s) && changed_way == 2'(w)) begin
+            changed[s][w] <= 1'b1;
+          end
+          if (pin_valid && pin_set == 6'(s) && pin_way == 2'(w)) begin
+            pinned[s][w] <= 1'b1;
+          end
+          else if (pin_clear) begin
+            pinned[s][w] <= 1'b0;
+          end
+          if (install && cmp_set == 6'(s) && cmp_way == 2'(w)) begin
+            valid[s][w]   <= 1'b1;
+            changed[s][w] <= 1'b0;
+          end
+          if (xi_change && cmp_set == 6'(s) && hit_way == 2'(w)) begin
+            changed[s][w] <= 1'b0;
+            if (!cmp_ex) begin
+              valid[s][w] <= 1'b0;
+            end
+          end
+          if (inval_valid && inval_set == 6'(s) && inval_way == 2'(w)) begin
+            valid[s][w]   <= 1'b0;
+            changed[s][w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Tag macro
+  // ----------------------------------------------------------------
+
+  // XI_TAGWR and FILL_WR follow their read in the next AC slot, so the
+  // row read by that operation is in CMP when they write.
+  logic        ac_reads_tag;
+  logic        xi_write;
+  logic        fill_write;
+  logic [63:0] fill_word;
+
+  assign ac_reads_tag = ac_valid & ((ac_op == OP_LOAD) | (ac_op == OP_STORE) | (ac_op == OP_LOOKUP)
+                                  | (ac_op == OP_XI_LOOK) | (ac_op == OP_FILL_RD));
+  assign xi_write     = ac_valid & (ac_op == OP_XI_TAGWR) & cmp_valid & (cmp_op == OP_XI_LOOK)
+                      & cmp_ex & hit & ~hit_pinned;
+  assign fill_write   = ac_valid & (ac_op == OP_FILL_WR);
+  assign fill_word    = {35'd0, ^{ac_ex, ac_tag}, ac_ex, ac_tag};
+
+  assign tag_ce   = ac_reads_tag | xi_write | fill_write;
+  assign tag_we   = xi_write | fill_write;
+  assign tag_addr = ac_set;
+
+  always_comb begin
+    tag_wdata = tag_rdata;
+    for (int w = 0; w < 4; w++) begin
+      if (fill_write && ac_way == 2'(w)) begin
+        tag_wdata[w*64 +: 64] = fill_word;
+      end
+      if (!fill_write && hit_way == 2'(w)) begin
+        tag_wdata[w*64 + 27] = 1'b0;
+        tag_wdata[w*64 + 28] = ^tag_rdata[w*64 +: 27];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,353 @@
+// ------------------------------------------------------------------
+// l1d_request.sv   Request register, replay window and ready
+// ------------------------------------------------------------------
+
+module l1d_request
+  import l1d_pkg::*;
+#(
+  parameter int SB_DEPTH = 16,
+  parameter int CW       = 5
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           flush,
+  input  logic           retry_now,
+  input  logic           busy,
+
+  // core request port
+  input  logic           core_req_valid,
+  output logic           core_req_ready,
+  input  logic [1:0]     core_req_op,
+  input  logic [12:4]    core_req_addr,
+  input  logic [15:0]    core_req_be,
+  input  logic [127:0]   core_req_data,
+  input  logic [39:13]   core_ra_addr,
+  input  logic           core_ra_kill,
+
+  // internal operations
+  input  logic           int_want,
+  input  logic [3:0]     int_op,
+  input  logic [5:0]     int_set,
+  input  logic [2:0]     int_qw,
+  input  logic [1:0]     int_way,
+  input  logic [26:0]    int_tag,
+  input  logic           int_ex,
+  output logic           int_grant,
+
+  // AC register
+  output logic           ac_valid,
+  output logic [3:0]     ac_op,
+  output logic [5:0]     ac_set,
+  output logic [2:0]     ac_qw,
+  output logic [1:0]     ac_way,
+  output logic [26:0]    ac_tag,
+  output logic           ac_ex,
+  output logic           ac_window,
+  output logic [26:0]    ac_real_tag,
+  output logic           ac_kill,
+
+  // CMP feedback
+  input  logic           win_pop,
+  input  logic           win_pop_store,
+  input  logic           win_pop_killed_load,
+  input  logic           win_squash,
+  input  logic           stall_clear,
+  input  logic           store_alloc,
+  output logic [15:0]    win_head_be,
+  output logic [127:0]   win_head_data,
+
+  // occupancy elsewhere
+  input  logic [CW-1:0]  sb_occupied,
+  input  logic           rsp_pop,
+  input  logic           s3_wait,
+
+  output logic           stalled,
+  output logic           ckpt_inflight_next
+);
+
+  localparam int WIN = 4;
+
+  // ----------------------------------------------------------------
+  // Acceptance and AC sources
+  // ----------------------------------------------------------------
+
+  logic          ready_q;
+  logic          accept;
+  logic          accept_window;
+  logic          replay_inject;
+  logic [1:0]    head;
+  logic [1:0]    tail;
+  logic [1:0]    replay_ptr;
+  logic [2:0]    count;
+  logic          stall_q;
+
+  assign accept        = core_req_valid & core_req_ready;
+  assign accept_window = accept & (core_req_op != REQ_RESERVED);
+  assign int_grant     = int_want & ~accept & ~flush;
+  assign replay_inject = ~accept & ~int_grant & ~stall_q & ~flush & (replay_ptr != tail) & ~win_squash;
+
+  // ----------------------------------------------------------------
+  // Window of requests between acceptance and CMP
+  // ----------------------------------------------------------------
+
+  logic [1:0]   win_op   [WIN];
+  logic [5:0]   win_set  [WIN];
+  logic [2:0]   win_qw   [WIN];
+  logic [15:0]  win_be   [WIN];
+  logic [127:0] win_data [WIN];
+  logic [26:0]  win_ra   [WIN];
+  logic         win_kill [WIN];
+  logic         ra_pending;
+  logic [1:0]   ra_slot;
+
+  for (genvar i = 0; i < WIN; i++) begin : g_window
+    logic push_clk;
+    logic ra_clk;
+
+    l1d_clock_gate u_push_gate (
+      .clk         (clk),
+      .enable      (accept_window && tail == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (push_clk)
+    );
+
+    l1d_clock_gate u_ra_gate (
+      .clk         (clk),
+      .enable      (ra_pending && ra_slot == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (ra_clk)
+    );
+
+    logic [1:0]   op_q;
+    logic [5:0]   set_q;
+    logic [2:0]   qw_q;
+    logic [15:0]  be_q;
+    logic [127:0] data_q;
+    logic [26:0]  ra_q;
+    logic         kill_q;
+
+    always_ff @(posedge push_clk) begin
+      op_q   <= core_req_op;
+      set_q  <= core_req_addr[12:7];
+      qw_q   <= core_req_addr[6:4];
+      be_q   <= core_req_be;
+      data_q <= core_req_data;
+    end
+
+    always_ff @(posedge ra_clk) begin
+      ra_q   <= core_ra_addr;
+      kill_q <= core_ra_kill;
+    end
+
+    assign win_op[i]   = op_q;
+    assign win_set[i]  = set_q;
+    assign win_qw[i]   = qw_q;
+    assign win_be[i]   = be_q;
+    assign win_data[i] = data_q;
+    assign win_ra[i]   = ra_q;
+    assign win_kill[i] = kill_q;
+  end
+
+  assign win_head_be   = win_be[head];
+  assign win_head_data = win_data[head];
+
+  logic [2:0] count_next;
+  logic [1:0] tail_next;
+  logic [1:0] replay_next;
+
+  always_comb begin
+    count_next  = count + 3'(accept_window) - 3'(win_pop);
+    tail_next   = tail + 2'(accept_window);
+    replay_next = replay_ptr + 2'(accept_window) + 2'(replay_inject);
+    if (win_squash) begin
+      replay_next = head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      head       <= 2'd0;
+      tail       <= 2'd0;
+      replay_ptr <= 2'd0;
+      count      <= 3'd0;
+      ra_pending <= 1'b0;
+      ra_slot    <= 2'd0;
+    end
+    else begin
+      head       <= head + 2'(win_pop);
+      tail       <= tail_next;
+      replay_ptr <= replay_next;
+      count      <= count_next;
+      ra_pending <= accept_window;
+      ra_slot    <= tail;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // AC register
+  // ----------------------------------------------------------------
+
+  logic       ac_fresh;
+  logic [1:0] ac_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      ac_valid  <= 1'b0;
+      ac_window <= 1'b0;
+      ac_fresh  <= 1'b0;
+    end
+    else begin
+      ac_valid  <= ((accept_window | replay_inject) & ~win_squash) | int_grant;
+      ac_window <= accept_window | replay_inject;
+      ac_fresh  <= accept_window;
+    end
+  end
+
+  // The request fields go straight from the port to this register.
+  logic ac_clk;
+
+  l1d_clock_gate u_ac_gate (
+    .clk         (clk),
+    .enable      (accept_window | replay_inject | int_grant),
+    .test_enable (scan_en),
+    .gated_clk   (ac_clk)
+  );
+
+  always_ff @(posedge ac_clk) begin
+    if (accept_window) begin
+      ac_op    <= {2'd0, core_req_op};
+      ac_set   <= core_req_addr[12:7];
+      ac_qw    <= core_req_addr[6:4];
+      ac_way   <= 2'd0;
+      ac_tag   <= 27'd0;
+      ac_ex    <= 1'b0;
+      ac_index <= tail;
+    end
+    else if (int_grant) begin
+      ac_op    <= int_op;
+      ac_set   <= int_set;
+      ac_qw    <= int_qw;
+      ac_way   <= int_way;
+      ac_tag   <= int_tag;
+      ac_ex    <= int_ex;
+      ac_index <= 2'd0;
+    end
+    else begin
+      ac_op    <= {2'd0, win_op[replay_ptr]};
+      ac_set   <= win_set[replay_ptr];
+      ac_qw    <= win_qw[replay_ptr];
+      ac_way   <= 2'd0;
+      ac_tag   <= 27'd0;
+      ac_ex    <= 1'b0;
+      ac_index <= replay_ptr;
+    end
+  end
+
+  // real address for CMP: from the port for a new request, from the
+  // window for a replay, from the operation itself otherwise
+  always_comb begin
+    if (ac_fresh) begin
+      ac_real_tag = core_ra_addr;
+      ac_kill     = core_ra_kill & (ac_op != OP_CKPT);
+    end
+    else if (ac_window) begin
+      ac_real_tag = win_ra[ac_index];
+      ac_kill     = win_kill[ac_index] & (ac_op != OP_CKPT);
+    end
+    else begin
+      ac_real_tag = ac_tag;
+      ac_kill     = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Stall after a miss or a second checkpoint
+  // ----------------------------------------------------------------
+
+  logic stall_next;
+
+  assign stall_next = (stall_q & ~stall_clear) | win_squash;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      stall_q <= 1'b0;
+    end
+    else begin
+      stall_q <= stall_next;
+    end
+  end
+
+  assign stalled = stall_q;
+
+  // ----------------------------------------------------------------
+  // Credits
+  // ----------------------------------------------------------------
+
+  // Every accepted load holds a slot of the six-entry response queue
+  // until its response is taken.
+  logic [2:0]    load_credits;
+  logic [2:0]    load_credits_next;
+  logic [CW-1:0] window_stores;
+  logic [CW-1:0] window_stores_next;
+  logic [2:0]    window_ckpts;
+  logic [2:0]    window_ckpts_next;
+  logic          accept_load;
+  logic          accept_store;
+  logic          accept_ckpt;
+  logic          pop_ckpt;
+
+  assign accept_load  = accept & (core_req_op == REQ_LOAD);
+  assign accept_store = accept & (core_req_op == REQ_STORE);
+  assign accept_ckpt  = accept & (core_req_op == REQ_CKPT);
+  assign pop_ckpt     = win_pop & (win_op[head] == REQ_CKPT);
+
+  assign load_credits_next  = load_credits + 3'(accept_load) - 3'(rsp_pop) - 3'(win_pop_killed_load);
+  assign window_stores_next = window_stores + CW'(accept_store) - CW'(win_pop_store);
+  assign window_ckpts_next  = window_ckpts + 3'(accept_ckpt) - 3'(pop_ckpt);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      load_credits  <= 3'd0;
+      window_stores <= '0;
+      window_ckpts  <= 3'd0;
+    end
+    else begin
+      load_credits  <= load_credits_next;
+      window_stores <= window_stores_next;
+      window_ckpts  <= window_ckpts_next;
+    end
+  end
+
+  assign ckpt_inflight_next = (window_ckpts_next != 3'd0) & ~retry_now & ~flush;
+
+  // ----------------------------------------------------------------
+  // Ready
+  // ----------------------------------------------------------------
+
+  // Buffered stores count from the store buffer, in-flight ones from
+  // the window, and a store leaving the window this cycle is counted once.
+  logic [CW:0] stores_total;
+  logic        store_room;
+  logic        load_room;
+  logic        ready_next;
+
+  assign stores_total = {1'b0, sb_occupied} + (CW+1)'(store_alloc) + {1'b0, window_stores_next};
+  assign store_room   = stores_total < (CW+1)'(SB_DEPTH);
+  assign load_room    = load_credits_next < 3'd6;
+
+  assign ready_next = ~retry_now & ~busy & ~flush & ~stall_next & (replay_next == tail_next)
+                    & ~int_want & ~s3_wait & store_room & load_room & (count_next <= 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end
+    else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign core_req_ready = ready_q & rst_n;
+
+endmodule

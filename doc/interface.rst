@@ -61,7 +61,7 @@ core_ra_kill    in     1     Drop the request accepted in the previous cycle
 
 Operation 3 is reserved. It is accepted and has no effect and no response. A load or store whose ``core_ra_kill`` is
 high in the cycle after its acceptance is dropped with no effect and no response. A checkpoint ignores ``core_ra_addr``
-and ``core_ra_kill``. A store with no byte enable set is a store of nothing and still occupies a store-buffer entry.
+and ``core_ra_kill``. A store with no byte enable set has no effect.
 
 Core response, register update and restore
 ------------------------------------------
@@ -99,7 +99,7 @@ rty_fwd         out    High in the rty_done cycle of a rollback that the block s
 rty_ckpt_req    out    Level: the block asks the core for a checkpoint
 rty_ckpt_done   out    One-cycle pulse: a checkpoint has been established
 rty_err_ce      out    One-cycle pulse: a single-bit error was corrected
-rty_err_ue      out    One-cycle pulse: an uncorrectable error on a load
+rty_err_ue      out    One-cycle pulse: an uncorrectable error, on a load or a fatal one
 rty_fatal       out    Level, sticky until rst_n: state cannot be recovered
 =============== ====== =========================================================================
 
@@ -210,7 +210,8 @@ The block holds up to six responses, counting the one on the port. It lowers ``c
 load could overflow them, so the core may hold ``core_rsp_ready`` low for any number of cycles. With ``core_rsp_ready``
 high the block accepts one load in every cycle, 16 bytes a cycle or 14.4 GB/s at 900 MHz.
 
-A load that misses stops the request port. The block fetches the line, then replays the missing load and every younger
+``core_req_ready`` may also be low for a cycle or a few when the block needs the pipeline for its own work (an XI
+lookup, a castout read, a fill's tag write). A load that misses stops the request port. The block fetches the line, then replays the missing load and every younger
 request that was in flight, in order. Its response then comes later than five cycles, still in order.
 
 A single-bit error in either doubleword is corrected, and ``rty_err_ce`` pulses. A double-bit error sets
@@ -273,7 +274,9 @@ interruptible in the core.
 A retry before the first checkpoint that follows writes of all 64 registers since ``rst_n`` cannot restore anything.
 The block raises ``rty_fatal``, replays nothing, sends nothing on ``core_rest`` and pulses ``rty_done``. ``rty_fatal``
 also rises on an uncorrectable error found by a store's read of the old data, by a castout or XI_DATA read or by a
-replay's read, on a parity error in an undo-log entry read for replay, and on a parity error in a valid tag. It stays high
+replay's read, on a parity error in an undo-log entry read for replay (the entry is skipped), and on a parity error in
+a valid tag. A store whose read finds an uncorrectable error does not write, so the array keeps its old data. A
+single-bit error found by a replay's read pulses ``rty_err_ce``. It stays high
 until ``rst_n``. Every handshake keeps working after ``rty_fatal``, but data are no longer guaranteed.
 
 L2 interface
@@ -335,11 +338,13 @@ XI and a CASTOUT of the same line          The XI is answered with XI_MISS; the 
 Fill and XI                                A fill is never split by an XI; an XI after a fill of the same line sees the
                                            filled line.
 Miss and a victim with a buffered store    That way is never chosen; if every way is excluded the block rolls back.
-Checkpoint and register update             Updates accepted before the checkpoint belong to it; core_upd_ready is low
-                                           from the checkpoint's acceptance until rty_ckpt_done (review R4, R5).
+Checkpoint and register update             Updates accepted before the checkpoint, or at the same edge, belong to it;
+                                           core_upd_ready is low from the next cycle until rty_ckpt_done (review R4,
+                                           R5).
 Checkpoint and a younger store             The store is accepted but does not land before rty_ckpt_done, so the
                                            checkpoint clear never removes its log entry (review R4).
-Retry and a load in flight                 Its response is dropped if not yet delivered.
+Retry and a load in flight                 Its response is dropped if not delivered by the start edge. A request
+                                           accepted at the start edge is dropped too.
 Retry and a store in the buffer            The store is discarded.
 Retry and a store writing the array        The write finishes, and its log entry restores the old data.
 Retry and a register update                Accepted updates are written and logged before the replay; none is
@@ -347,8 +352,7 @@ Retry and a register update                Accepted updates are written and logg
 Retry and a pending checkpoint             The checkpoint is discarded; the retry returns to the one before.
 Retry and a miss                           The fill in flight completes and installs the line; the replayed requests are
                                            dropped.
-Retry and an XI                            An XI held on a changed line is answered after the replay; others are
-                                           answered normally.
+Retry and an XI                            An XI that arrives or is held during the retry is answered after it.
 rty_req during a retry                     Ignored.
 CTRL.RETRY and rty_req together            One retry.
 AXI access and any core activity           Independent; STATUS shows the core state one or two core cycles late.

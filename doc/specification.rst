@@ -229,16 +229,19 @@ stores in RQ, AC and CMP together reach SB_DEPTH. An empty buffer takes a burst 
 per cycle, and no accepted store is left without an entry.
 
 The buffer drains in order. Each store follows the schedule below. The next store starts two cycles later,
-which gives the retire rate of one store per two cycles.
+which gives the retire rate of one store per two cycles. The old doubleword goes to the log exactly as read,
+with its stored check bits, in t+1. Correction, merge and encoding take cycle t+2, because macro access,
+correction, merge and encoding together do not fit one 1.111 ns cycle.
 
 +--------+--------------------------------------------------+----------------------------------+
 | Cycle  | Data and check macros                            | Log                              |
 +========+==================================================+==================================+
 | t      | Read the quadword and the check row of its bank  |                                  |
 +--------+--------------------------------------------------+----------------------------------+
-| t+1    | Merge the store bytes, compute new check bits    | Write the entry of doubleword 0  |
+| t+1    | Register the old quadword and check row          | Write the entry of doubleword 0  |
 +--------+--------------------------------------------------+----------------------------------+
-| t+2    | (the next store reads)                           | Write the entry of doubleword 1  |
+| t+2    | Correct, merge the store bytes, compute new      | Write the entry of doubleword 1  |
+|        | check bits (the next store reads)                |                                  |
 +--------+--------------------------------------------------+----------------------------------+
 | t+3    | Write the quadword and the check row             | (entry 0 of the next store)      |
 +--------+--------------------------------------------------+----------------------------------+

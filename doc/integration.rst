@@ -107,7 +107,11 @@ The block relies on the L2 for the following:
 * An XI to a line whose castout has started is answered with XI_MISS. The castout carries the latest data
   of the line.
 * While l2_tx_reset is high, the L2 drops a partial message from the block, takes an open XI as answered
-  with XI_MISS, and cancels a fill in flight.
+  with XI_MISS, cancels every request of the block not yet answered with a first fill beat and a fill in
+  flight, withdraws a beat that it holds on l2_rx, and starts no new message to the block.
+* The L2 serves no request for a line while an XI of that line is open at any cache, including one left
+  open by a request that l2_tx_reset cancelled. Interface section 6 and the model rules M1 to M3 give the
+  cases.
 
 ====================
 6 Duties of the core
@@ -120,7 +124,8 @@ The block relies on the core for the following:
 * After rst_n, all 64 registers are written on core_upd and a checkpoint is requested. A retry before that
   checkpoint raises rty_fatal.
 * After rty_done with rty_fwd high, the core establishes a checkpoint after every instruction until it has
-  passed the access that was blocked.
+  passed the access that was blocked, and presents each request only after rty_ckpt_done of the
+  checkpoint that follows the request before it (model rule M8).
 * An instruction that by itself pins four lines of one set, or needs more than the store share of 192 log
   entries, is interruptible.
 * rty_ckpt_req is answered with a checkpoint soon enough to avoid the rollback at the hold limit.

@@ -268,7 +268,8 @@ The block rolls back by itself, without ``rty_req``, in three cases: a miss find
 the checkpoint or holding a buffered store; a store would need more than the 192 log entries of the store share; or a
 cross-interrogate has been held for HOLD_LIMIT cycles (256 after reset) counted while ``rty_busy`` is low. Then
 ``rty_fwd`` is high with ``rty_done``, and the core must establish a checkpoint after every instruction until it has
-passed the access that blocked. An instruction that alone changes four lines of one set, or fills the store share, must be
+passed the access that blocked. In this forward mode the core presents each request only after ``rty_ckpt_done`` of the
+checkpoint that follows the request before it (model rule M8). An instruction that alone changes four lines of one set, or fills the store share, must be
 interruptible in the core.
 
 A retry before the first checkpoint that follows writes of all 64 registers since ``rst_n`` cannot restore anything.
@@ -307,8 +308,17 @@ An XI to a line that a store since the last checkpoint has changed is held: the 
 answers after the next checkpoint or retry, or rolls back itself when the hold limit expires.
 
 ``l2_tx_reset`` is high from the first ``clk`` edge that samples ``rst_n`` low until the first edge that samples it high
-again. While it is high the L2 drops a partial message from the block, takes an open XI as answered with XI_MISS and
-cancels a fill in flight.
+again. While it is high the L2:
+
+* drops a partial message from the block,
+* takes an open XI as answered with XI_MISS,
+* cancels every request of the block that it has taken and not yet answered with a first fill beat, and a fill in
+  flight (model rule M1),
+* withdraws any beat that it holds on ``l2_rx`` and starts no new message to the block. This is the only case in which
+  a beat is withdrawn before it is taken (model rule M2).
+
+The L2 serves no request for a line while an XI of that line is open at any cache, including an XI left open by a
+request that ``l2_tx_reset`` cancelled (model rule M3).
 
 Requests that meet
 ==================
@@ -329,8 +339,10 @@ Store and XI_INV, same line                The XI is answered from the line as i
                                            not landed; the store then waits for FETCH_EX and its FILL_EX before it
                                            lands. Loads after the store still see the store's bytes.
 Store and XI_RO, same line                 As for XI_INV, except that the line stays present read-only.
-XI between a store's read and its write    The XI is answered after the store's write has finished and includes it; the
-                                           line is then held if the store made it changed since the checkpoint.
+XI between a store's read and its write    The XI waits until the store has landed and is then held, since the line has
+                                           a log entry. A store never issues in the cycle in which an XI of its line is
+                                           answered, and a store entering the buffer in that cycle loses its EX mark
+                                           (model rules M5 to M7).
 XI to a line changed since the checkpoint  Held until the next checkpoint or retry, then answered.
 XI and the block's own FETCH, same line    The XI finds the line absent (XI_MISS) or present read-only (for an upgrade,
                                            XI_CLEAN); the fill that follows installs the line.
@@ -338,11 +350,14 @@ XI and a CASTOUT of the same line          The XI is answered with XI_MISS; the 
 Fill and XI                                A fill is never split by an XI; an XI after a fill of the same line sees the
                                            filled line.
 Miss and a victim with a buffered store    That way is never chosen; if every way is excluded the block rolls back.
-Checkpoint and register update             Updates accepted before the checkpoint, or at the same edge, belong to it;
-                                           core_upd_ready is low from the next cycle until rty_ckpt_done (review R4,
-                                           R5).
+Checkpoint and register update             Updates accepted before the checkpoint belong to it. An update accepted at
+                                           the checkpoint's own edge is younger: it is held, without a log or backup
+                                           register write, until rty_ckpt_done. core_upd_ready is low from the next
+                                           cycle until rty_ckpt_done (review R4, R5, model rule M4).
 Checkpoint and a younger store             The store is accepted but does not land before rty_ckpt_done, so the
                                            checkpoint clear never removes its log entry (review R4).
+Two checkpoints                            A checkpoint that reaches the pipeline while another is pending is replayed
+                                           after the first one's rty_ckpt_done, so they are established in order.
 Retry and a load in flight                 Its response is dropped if not delivered by the start edge. A request
                                            accepted at the start edge is dropped too.
 Retry and a store in the buffer            The store is discarded.

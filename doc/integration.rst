@@ -110,7 +110,7 @@ The block relies on the L2 for the following:
   with XI_MISS, cancels every request of the block not yet answered with a first fill beat and a fill in
   flight, withdraws a beat that it holds on l2_rx, and starts no new message to the block.
 * The L2 serves no request for a line while an XI of that line is open at any cache, including one left
-  open by a request that l2_tx_reset cancelled. Interface section 6 and the model rules M1 to M3 give the
+  open by a request that l2_tx_reset cancelled. Section 5 of interface.rst and the model rules M1 to M3 give the
   cases.
 
 ====================

@@ -1,0 +1,2373 @@
+// ------------------------------------------------------------------
+// flounder_l1d_tb.sv   Self-checking top-level testbench
+// ------------------------------------------------------------------
+
+module flounder_l1d_tb;
+  import l1d_tb_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Run settings
+  // ----------------------------------------------------------------
+
+  real         period_ns = 1.111;
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  longint      cycle_limit = 60000;
+
+  l1d_random   rng = new(1, 1);
+
+  // ----------------------------------------------------------------
+  // Clock, clock enable and resets
+  // ----------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic clk_axi_en = 1'b1;
+  logic axi_edge_next = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+
+  // Edges are placed from absolute times, so the mean period is exact at 1 ps resolution.
+  initial begin
+    longint toggles;
+    toggles = 0;
+    forever begin
+      #((toggles + 1) * period_ns / 2.0 - $realtime);
+      clk = !clk;
+      toggles++;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    axi_edge_next <= clk_axi_en;
+  end
+
+  always @(negedge clk) begin
+    clk_axi_en <= !clk_axi_en;
+  end
+
+  // ----------------------------------------------------------------
+  // Design and bench components
+  // ----------------------------------------------------------------
+
+  logic         core_req_valid;
+  logic         core_req_ready;
+  logic [1:0]   core_req_op;
+  logic [12:4]  core_req_addr;
+  logic [15:0]  core_req_be;
+  logic [127:0] core_req_data;
+  logic [39:13] core_ra_addr;
+  logic         core_ra_kill;
+  logic         core_rsp_valid;
+  logic         core_rsp_ready;
+  logic [127:0] core_rsp_data;
+  logic         core_rsp_err;
+  logic         core_upd_valid;
+  logic         core_upd_ready;
+  logic [69:0]  core_upd_data;
+  logic         core_rest_valid;
+  logic         core_rest_ready;
+  logic [69:0]  core_rest_data;
+  logic         rty_req;
+  logic         rty_busy;
+  logic         rty_done;
+  logic         rty_fwd;
+  logic         rty_ckpt_req;
+  logic         rty_ckpt_done;
+  logic         rty_err_ce;
+  logic         rty_err_ue;
+  logic         rty_fatal;
+  logic         l2_tx_valid;
+  logic         l2_tx_ready;
+  logic [2:0]   l2_tx_cmd;
+  logic [39:7]  l2_tx_addr;
+  logic [127:0] l2_tx_data;
+  logic         l2_tx_reset;
+  logic         l2_rx_valid;
+  logic         l2_rx_ready;
+  logic [2:0]   l2_rx_cmd;
+  logic [39:7]  l2_rx_addr;
+  logic [127:0] l2_rx_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_irq;
+
+  flounder_l1d dut (
+    .clk             (clk),
+    .clk_axi_en      (clk_axi_en),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .core_req_valid  (core_req_valid),
+    .core_req_ready  (core_req_ready),
+    .core_req_op     (core_req_op),
+    .core_req_addr   (core_req_addr),
+    .core_req_be     (core_req_be),
+    .core_req_data   (core_req_data),
+    .core_ra_addr    (core_ra_addr),
+    .core_ra_kill    (core_ra_kill),
+    .core_rsp_valid  (core_rsp_valid),
+    .core_rsp_ready  (core_rsp_ready),
+    .core_rsp_data   (core_rsp_data),
+    .core_rsp_err    (core_rsp_err),
+    .core_upd_valid  (core_upd_valid),
+    .core_upd_ready  (core_upd_ready),
+    .core_upd_data   (core_upd_data),
+    .core_rest_valid (core_rest_valid),
+    .core_rest_ready (core_rest_ready),
+    .core_rest_data  (core_rest_data),
+    .rty_req         (rty_req),
+    .rty_busy        (rty_busy),
+    .rty_done        (rty_done),
+    .rty_fwd         (rty_fwd),
+    .rty_ckpt_req    (rty_ckpt_req),
+    .rty_ckpt_done   (rty_ckpt_done),
+    .rty_err_ce      (rty_err_ce),
+    .rty_err_ue      (rty_err_ue),
+    .rty_fatal       (rty_fatal),
+    .l2_tx_valid     (l2_tx_valid),
+    .l2_tx_ready     (l2_tx_ready),
+    .l2_tx_cmd       (l2_tx_cmd),
+    .l2_tx_addr      (l2_tx_addr),
+    .l2_tx_data      (l2_tx_data),
+    .l2_tx_reset     (l2_tx_reset),
+    .l2_rx_valid     (l2_rx_valid),
+    .l2_rx_ready     (l2_rx_ready),
+    .l2_rx_cmd       (l2_rx_cmd),
+    .l2_rx_addr      (l2_rx_addr),
+    .l2_rx_data      (l2_rx_data),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_irq         (axi_irq)
+  );
+
+  l1d_core_driver u_core (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_req_valid  (core_req_valid),
+    .core_req_ready  (core_req_ready),
+    .core_req_op     (core_req_op),
+    .core_req_addr   (core_req_addr),
+    .core_req_be     (core_req_be),
+    .core_req_data   (core_req_data),
+    .core_ra_addr    (core_ra_addr),
+    .core_ra_kill    (core_ra_kill),
+    .core_rsp_valid  (core_rsp_valid),
+    .core_rsp_ready  (core_rsp_ready),
+    .core_upd_valid  (core_upd_valid),
+    .core_upd_ready  (core_upd_ready),
+    .core_upd_data   (core_upd_data),
+    .core_rest_valid (core_rest_valid),
+    .core_rest_ready (core_rest_ready),
+    .rty_req         (rty_req),
+    .rty_busy        (rty_busy),
+    .rty_ckpt_done   (rty_ckpt_done)
+  );
+
+  l1d_l2_model u_l2 (
+    .clk         (clk),
+    .l2_tx_valid (l2_tx_valid),
+    .l2_tx_ready (l2_tx_ready),
+    .l2_tx_cmd   (l2_tx_cmd),
+    .l2_tx_addr  (l2_tx_addr),
+    .l2_tx_data  (l2_tx_data),
+    .l2_tx_reset (l2_tx_reset),
+    .l2_rx_valid (l2_rx_valid),
+    .l2_rx_ready (l2_rx_ready),
+    .l2_rx_cmd   (l2_rx_cmd),
+    .l2_rx_addr  (l2_rx_addr),
+    .l2_rx_data  (l2_rx_data)
+  );
+
+  l1d_axi_driver u_axi (
+    .clk           (clk),
+    .axi_edge_next (axi_edge_next),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp)
+  );
+
+  l1d_ref_model u_model (
+    .clk             (clk),
+    .axi_edge_next   (axi_edge_next),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .core_req_valid  (core_req_valid),
+    .core_req_ready  (core_req_ready),
+    .core_req_op     (core_req_op),
+    .core_req_addr   (core_req_addr),
+    .core_req_be     (core_req_be),
+    .core_req_data   (core_req_data),
+    .core_ra_addr    (core_ra_addr),
+    .core_ra_kill    (core_ra_kill),
+    .core_rsp_valid  (core_rsp_valid),
+    .core_rsp_ready  (core_rsp_ready),
+    .core_rsp_data   (core_rsp_data),
+    .core_rsp_err    (core_rsp_err),
+    .core_upd_valid  (core_upd_valid),
+    .core_upd_ready  (core_upd_ready),
+    .core_upd_data   (core_upd_data),
+    .core_rest_valid (core_rest_valid),
+    .core_rest_ready (core_rest_ready),
+    .core_rest_data  (core_rest_data),
+    .rty_req         (rty_req),
+    .rty_busy        (rty_busy),
+    .rty_done        (rty_done),
+    .rty_fwd         (rty_fwd),
+    .rty_ckpt_req    (rty_ckpt_req),
+    .rty_ckpt_done   (rty_ckpt_done),
+    .rty_err_ce      (rty_err_ce),
+    .rty_err_ue      (rty_err_ue),
+    .rty_fatal       (rty_fatal),
+    .l2_tx_valid     (l2_tx_valid),
+    .l2_tx_ready     (l2_tx_ready),
+    .l2_tx_cmd       (l2_tx_cmd),
+    .l2_tx_addr      (l2_tx_addr),
+    .l2_tx_data      (l2_tx_data),
+    .l2_tx_reset     (l2_tx_reset),
+    .l2_rx_valid     (l2_rx_valid),
+    .l2_rx_ready     (l2_rx_ready),
+    .l2_rx_cmd       (l2_rx_cmd),
+    .l2_rx_addr      (l2_rx_addr),
+    .l2_rx_data      (l2_rx_data),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_irq         (axi_irq)
+  );
+
+  // ----------------------------------------------------------------
+  // Verdict and watchdogs
+  // ----------------------------------------------------------------
+
+  bit     finishing = 1'b0;
+  longint last_activity_cycle = 0;
+  real    figure_load_gbps = -1.0;
+  real    figure_store_retire = -1.0;
+  real    figure_store_burst = -1.0;
+  longint figure_restore = -1;
+
+  task automatic end_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    if (figure_load_gbps >= 0.0) begin
+      $display("FIGURE load_gbps %0.4f", figure_load_gbps);
+    end
+    if (u_model.hit_count > 0) begin
+      $display("FIGURE load_latency_cycles %0d", u_model.max_hit_latency);
+    end
+    if (figure_store_retire >= 0.0) begin
+      $display("FIGURE store_retire_cycles %0.3f", figure_store_retire);
+    end
+    if (figure_store_burst >= 0.0) begin
+      $display("FIGURE store_burst_ratio %0.3f", figure_store_burst);
+    end
+    if (figure_restore >= 0) begin
+      $display("FIGURE restore_cycles %0d", figure_restore);
+    end
+    $display("run %s: %0d cycles, %0d loads (%0d answered), %0d stores, %0d updates, %0d checkpoints",
+             test_name, cycle, u_core.accepted_loads, u_model.load_responses, u_core.accepted_stores, u_core.accepted_updates,
+             u_model.checkpoints_done);
+    $display("run %s: %0d retries (%0d rollbacks), %0d XIs, %0d L2 messages, %0d corrected and %0d uncorrectable errors",
+             test_name, u_model.retries_seen, u_model.rollbacks_seen, u_l2.xi_sent, u_l2.tx_log.size(), u_model.ce_events,
+             u_model.ue_events);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+  bit end_request = 1'b0;
+  bit scan_reported = 1'b0;
+
+  always @(negedge clk) begin
+    if (core_req_valid && core_req_ready || core_rsp_valid && core_rsp_ready || core_upd_valid && core_upd_ready
+        || core_rest_valid && core_rest_ready || l2_tx_valid && l2_tx_ready || l2_rx_valid && l2_rx_ready) begin
+      last_activity_cycle = cycle;
+    end
+    // scan chains are stitched after placement, so the RTL ties scan_out low
+    if (scan_out !== 8'h00 && !scan_reported && rst_n) begin
+      fail("scan", $sformatf("scan_out is %b, the RTL ties it low", scan_out));
+      scan_reported = 1'b1;
+    end
+    if (!finishing && cycle > cycle_limit) begin
+      fail("watchdog", $sformatf("run %s exceeded %0d cycles", test_name, cycle_limit));
+      end_request = 1'b1;
+    end
+    if (!finishing && cycle - last_activity_cycle > 6000) begin
+      fail("watchdog", "no transfer on any core or L2 port for 6000 cycles");
+      end_request = 1'b1;
+    end
+    if (!finishing && stop_request) begin
+      note("stopping after too many failures");
+      end_request = 1'b1;
+    end
+    if (!finishing && end_request) begin
+      end_run();
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Waits, all timed by one process
+  // ----------------------------------------------------------------
+
+  localparam int WAIT_IDLE       = 1;
+  localparam int WAIT_CHECKPOINT = 2;
+  localparam int WAIT_RETRY      = 3;
+  localparam int WAIT_XI         = 4;
+  localparam int WAIT_INJECTION  = 5;
+  localparam int WAIT_QUIET      = 6;
+  localparam int WAIT_SETTLED    = 7;
+
+  int     wait_code = 0;
+  int     wait_target = 0;
+  int     wait_second = 0;
+  int     wait_limit = 0;
+  longint wait_started = 0;
+  bit     wait_met = 1'b0;
+
+  function automatic bit system_idle();
+    return u_core.idle() && !u_model.responses_pending() && u_l2.idle() && !u_model.in_retry && !rty_busy;
+  endfunction
+
+  function automatic bit wait_condition();
+    case (wait_code)
+      WAIT_IDLE:       return system_idle();
+      WAIT_CHECKPOINT: return u_model.checkpoints_done > wait_target;
+      WAIT_RETRY:      return u_model.retries_seen > wait_target && !u_model.in_retry && !rty_busy;
+      WAIT_XI:         return !u_l2.xi_busy();
+      WAIT_INJECTION:  return !u_model.injection_pending();
+      WAIT_QUIET:      return system_idle() && cycle - last_activity_cycle >= longint'(wait_target);
+      WAIT_SETTLED:    return u_model.checkpoints_done > wait_target || (u_model.retries_seen > wait_second && system_idle());
+      default:         return 1'b1;
+    endcase
+  endfunction
+
+  function automatic string wait_name();
+    case (wait_code)
+      WAIT_IDLE:       return $sformatf("idle (program %0d, responses %0d, l2 idle %0b, retry %0b)",
+                                        u_core.pending(), u_model.responses.size(), u_l2.idle(), u_model.in_retry);
+      WAIT_CHECKPOINT: return "rty_ckpt_done";
+      WAIT_RETRY:      return "end of the retry";
+      WAIT_XI:         return "XI answer";
+      WAIT_INJECTION:  return "use of the injected error";
+      WAIT_QUIET:      return "a quiet period on the core and L2 ports";
+      WAIT_SETTLED:    return "rty_ckpt_done or the end of a retry";
+      default:         return "nothing";
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    if (wait_code != 0 && !wait_met) begin
+      if (wait_condition()) begin
+        wait_met = 1'b1;
+      end
+      else if (cycle - wait_started >= longint'(wait_limit)) begin
+        if (wait_code == WAIT_INJECTION) begin
+          fail("error", "the injected error was never reported");
+          wait_met = 1'b1;
+        end
+        else begin
+          fail("bench", $sformatf("waited %0d cycles for %s", wait_limit, wait_name()));
+          end_request = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic wait_for(int code, int target, int limit);
+    wait_code = code;
+    wait_target = target;
+    wait_limit = limit;
+    wait_started = cycle;
+    wait_met = 1'b0;
+    wait (wait_met);
+    wait_code = 0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Basic steps
+  // ----------------------------------------------------------------
+
+  task automatic step(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic begin_case(string name);
+    $display("cycle %0d CASE %s", cycle, name);
+  endtask
+
+  // The driver drops its program at its next falling edge.
+  task automatic core_flush();
+    u_core.flush();
+    wait (!u_core.flush_request);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    wait_for(WAIT_IDLE, 0, limit);
+  endtask
+
+  // Buffered stores have no port of their own, so the drain is waited out as a quiet period.
+  task automatic drain();
+    wait_for(WAIT_QUIET, 2 * SB_DEPTH + 24, 20000);
+  endtask
+
+  task automatic checkpoint();
+    u_core.push_checkpoint();
+    wait_for(WAIT_CHECKPOINT, u_model.checkpoints_done, 4000);
+  endtask
+
+  task automatic wait_retry_end(int count_before);
+    wait_for(WAIT_RETRY, count_before, 4000);
+    step(2);
+  endtask
+
+  task automatic retry_now();
+    int count_before;
+    count_before = u_model.retries_seen;
+    u_core.request_retry();
+    wait_for(WAIT_RETRY, count_before, 4000);
+    core_flush();
+    step(3);
+  endtask
+
+  task automatic core_reset(int low_cycles = 4);
+    step();
+    rst_n = 1'b0;
+    step(low_cycles);
+    rst_n = 1'b1;
+    core_flush();
+    step(3);
+  endtask
+
+  task automatic axi_reset(int low_cycles = 8);
+    step();
+    axi_rst_n = 1'b0;
+    step(low_cycles);
+    axi_rst_n = 1'b1;
+    step(4);
+  endtask
+
+  // After rst_n the core writes every register and then checkpoints.
+  task automatic init_core();
+    for (int r = 0; r < REGISTERS; r++) begin
+      u_core.push_update(r, rng.next64());
+    end
+    checkpoint();
+    drain();
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF,
+                           int address_delay = 0, int data_delay = 0);
+    int ticket;
+    ticket = u_axi.post_write(address, data, strobes, address_delay, data_delay);
+    wait (u_axi.served >= ticket);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    int ticket;
+    ticket = u_axi.post_read(address);
+    wait (u_axi.served >= ticket);
+    data = u_axi.read_results[ticket];
+  endtask
+
+  task automatic expect_value(string what, longint value, longint expected);
+    if (value != expected) begin
+      fail(what, $sformatf("is %0d (0x%0h), expected %0d (0x%0h)", value, value, expected, expected));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Addresses
+  // ----------------------------------------------------------------
+
+  logic [26:0] tags[16] = '{default: '0};
+
+  function automatic addr_t address(int tag_index, int set, int quadword = 0);
+    return make_addr(tags[tag_index], set, quadword);
+  endfunction
+
+  function automatic line_t line(int tag_index, int set);
+    return line_of(address(tag_index, set, 0));
+  endfunction
+
+  function automatic addr_t line_address(line_t line_value, int quadword = 0);
+    return {line_value, quadword[2:0], 4'h0};
+  endfunction
+
+  task automatic warm(line_t lines_to_load[$], bit exclusive);
+    int saved;
+    saved = u_l2.fill_ex_pct;
+    u_l2.fill_ex_pct = exclusive ? 100 : 0;
+    foreach (lines_to_load[i]) begin
+      u_core.push_load(line_address(lines_to_load[i], 0));
+    end
+    wait_idle();
+    u_l2.fill_ex_pct = saved;
+  endtask
+
+  task automatic store_line(line_t line_value, int quadword, int gap = 0);
+    u_core.push_store(line_address(line_value, quadword), 16'hFFFF, rng.qword(), gap);
+  endtask
+
+  task automatic load_line(line_t line_value, int quadword, int gap = 0);
+    u_core.push_load(line_address(line_value, quadword), gap);
+  endtask
+
+  // Lines become changed and unpinned: one store each, then a checkpoint.
+  task automatic make_changed(line_t lines_to_change[$]);
+    foreach (lines_to_change[i]) begin
+      store_line(lines_to_change[i], 0);
+    end
+    wait_idle();
+    checkpoint();
+    drain();
+  endtask
+
+  task automatic load_all_quadwords(line_t lines_to_load[$]);
+    foreach (lines_to_load[i]) begin
+      for (int q = 0; q < LINE_BEATS; q++) begin
+        load_line(lines_to_load[i], q);
+      end
+    end
+    wait_idle();
+  endtask
+
+  function automatic int castouts_of(line_t line_value, longint since);
+    return u_l2.count_tx(TX_CASTOUT, line_value, since);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Final flush: every line back to the L2 and compared
+  // ----------------------------------------------------------------
+
+  bit flush_run = 1'b0;
+
+  task automatic flush_and_check();
+    flush_run = 1'b1;
+    wait (!flush_run);
+  endtask
+
+  initial begin
+    forever begin
+      line_t targets[$];
+      wait (flush_run);
+      u_l2.random_xi_permil = 0;
+      u_l2.hold_fills = 0;
+      u_core.rsp_stall_pct = 0;
+      wait_idle();
+      // a rollback may discard the checkpoint, which the core then sends again
+      for (int attempt = 0; attempt < 4 && !u_model.model_fatal; attempt++) begin
+        int checkpoints;
+        checkpoints = u_model.checkpoints_done;
+        wait_second = u_model.retries_seen;
+        u_core.push_checkpoint();
+        wait_for(WAIT_SETTLED, checkpoints, 4000);
+        if (u_model.checkpoints_done > checkpoints) begin
+          break;
+        end
+        core_flush();
+      end
+      drain();
+      targets.delete();
+      foreach (u_l2.holds[line_value]) begin
+        if (u_l2.holds[line_value] != 0) begin
+          targets.push_back(line_value);
+        end
+      end
+      u_model.list_dirty_lines(targets);
+      foreach (targets[i]) begin
+        u_l2.send_xi(targets[i], RX_XI_INV);
+        step(2);
+        wait_for(WAIT_XI, 0, 2000);
+      end
+      wait_idle();
+      if (!u_model.model_fatal) begin
+        u_model.final_memory_check();
+      end
+      flush_run = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Constrained-random traffic
+  // ----------------------------------------------------------------
+
+  line_t random_pool[$];
+  bit    axi_background_on = 1'b0;
+
+  initial begin
+    logic [31:0] data;
+    logic [11:0] choices[4];
+    choices[0] = REG_STATUS;
+    choices[1] = REG_ID;
+    choices[2] = REG_CKPT_THRESH;
+    choices[3] = REG_ERR_STATUS;
+    forever begin
+      wait (axi_background_on);
+      step(rng.range(4, 60));
+      if (axi_background_on) begin
+        axi_read(choices[rng.below(4)], data);
+      end
+    end
+  end
+
+  bit random_run = 1'b0;
+  int random_operations = 0;
+  int random_store_pct = 0;
+  int random_xi_permil = 0;
+  int random_retry_permil = 0;
+  bit random_stalls = 1'b0;
+
+  function automatic void random_start(int operations, int store_pct, int xi_permil, int retry_permil, bit stalls);
+    random_operations = operations;
+    random_store_pct = store_pct;
+    random_xi_permil = xi_permil;
+    random_retry_permil = retry_permil;
+    random_stalls = stalls;
+    random_run = 1'b1;
+  endfunction
+
+  task automatic random_traffic(int operations, int store_pct, int xi_permil, int retry_permil, bit stalls);
+    random_start(operations, store_pct, xi_permil, retry_permil, stalls);
+    wait (!random_run);
+  endtask
+
+  initial begin
+    forever begin
+      wait (random_run);
+      random_traffic_body(random_operations, random_store_pct, random_xi_permil, random_retry_permil, random_stalls);
+      random_run = 1'b0;
+    end
+  end
+
+  task automatic random_traffic_body(int operations, int store_pct, int xi_permil, int retry_permil, bit stalls);
+    int  issued;
+    int  forward_left;
+    int  since_checkpoint;
+    bit  request_seen;
+
+    issued = 0;
+    forward_left = 0;
+    since_checkpoint = 0;
+    request_seen = 1'b0;
+    u_l2.random_xi_permil = xi_permil;
+    u_l2.xi_pool = random_pool;
+    if (stalls) begin
+      u_core.rsp_stall_pct = 20;
+      u_core.rest_stall_pct = 20;
+      u_core.bubble_pct = 10;
+      u_l2.tx_ready_pct = 70;
+      u_l2.fill_delay_max = 20;
+    end
+
+    while (issued < operations && !finishing) begin
+      // the core restarts from its checkpoint after a retry
+      if (u_model.in_retry) begin
+        core_flush();
+        while ((u_model.in_retry || rty_busy) && !finishing) begin
+          step();
+        end
+        if (u_model.last_retry_was_rollback()) begin
+          forward_left = 6;
+          u_core.forward_mode = 1'b1;
+        end
+        step(2);
+        core_flush();
+        step();
+      end
+
+      if (u_core.pending() < 8) begin
+        int   choice;
+        int   gap;
+        line_t target;
+        target = random_pool[rng.below(random_pool.size())];
+        gap = rng.chance(70) ? 0 : rng.range(1, 4);
+        choice = rng.below(100);
+        if (rty_ckpt_req && !request_seen) begin
+          u_core.push_checkpoint(gap);
+          since_checkpoint = 0;
+        end
+        else if (choice < store_pct) begin
+          logic [15:0] be;
+          be = rng.chance(50) ? 16'hFFFF : 16'(rng.next64());
+          u_core.push_store(line_address(target, rng.below(8)), be, rng.qword(), gap, rng.chance(4));
+          since_checkpoint++;
+        end
+        else if (choice < store_pct + 12) begin
+          u_core.push_update(rng.below(REGISTERS), rng.next64(), gap);
+        end
+        else if (choice < store_pct + 16 || since_checkpoint > 40) begin
+          u_core.push_checkpoint(gap);
+          since_checkpoint = 0;
+        end
+        else if (choice < store_pct + 18) begin
+          u_core.push_reserved(line_address(target, rng.below(8)), gap);
+        end
+        else begin
+          u_core.push_load(line_address(target, rng.below(8)), gap, rng.chance(4));
+        end
+        request_seen = rty_ckpt_req;
+        if (forward_left > 0) begin
+          u_core.push_checkpoint();
+          forward_left--;
+        end
+        else if (u_core.pending() == 0) begin
+          u_core.forward_mode = 1'b0;
+        end
+        issued++;
+        if (retry_permil > 0 && rng.below(1000) < retry_permil && u_model.checkpoint_valid && !rty_busy) begin
+          u_core.request_retry();
+        end
+      end
+      step();
+    end
+
+    u_l2.random_xi_permil = 0;
+    u_core.rsp_stall_pct = 0;
+    u_core.rest_stall_pct = 0;
+    u_core.bubble_pct = 0;
+    u_l2.tx_ready_pct = 100;
+    u_l2.fill_delay_max = 6;
+    wait_idle();
+    u_core.forward_mode = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: workload
+  // ----------------------------------------------------------------
+
+  task automatic run_workload();
+    line_t warm_lines[$];
+    int    count;
+
+    begin_case("workload_sustained_loads");
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 8; s++) begin
+        warm_lines.push_back(line(t, s * 8 + t));
+      end
+    end
+    warm(warm_lines, 1'b0);
+    drain();
+
+    // one load per cycle for 2048 cycles, every one a hit
+    u_model.record_responses = 1'b1;
+    u_model.response_cycles.delete();
+    for (int i = 0; i < 2048; i++) begin
+      load_line(warm_lines[rng.below(warm_lines.size())], rng.below(8));
+    end
+    wait_idle();
+    u_model.record_responses = 1'b0;
+    count = u_model.response_cycles.size();
+    if (count < 2048) begin
+      fail("workload", $sformatf("%0d of 2048 sustained loads answered", count));
+    end
+    else begin
+      longint first;
+      longint last;
+      first = u_model.response_cycles[32];
+      last = u_model.response_cycles[count - 33];
+      figure_load_gbps = 16.0 * real'(count - 65) / (real'(last - first) * period_ns);
+      note($sformatf("sustained loads: %0d responses in %0d cycles, %0.4f bytes per ns", count - 64, last - first, figure_load_gbps));
+      if (last - first != longint'(count - 65)) begin
+        fail("workload", $sformatf("%0d load responses took %0d cycles, one per cycle expected", count - 65, last - first));
+      end
+    end
+
+    // with core_rsp_ready low the block takes exactly six loads
+    begin_case("response_queue_depth");
+    for (int round = 0; round < 3; round++) begin
+      int accepted_before;
+      accepted_before = u_core.accepted_loads;
+      u_core.rsp_stall_pct = 100;
+      for (int i = 0; i < 10; i++) begin
+        load_line(warm_lines[i + round], i % 8);
+      end
+      step(40);
+      expect_value("loads accepted with core_rsp_ready held low", u_core.accepted_loads - accepted_before, 6);
+      u_core.rsp_stall_pct = 0;
+      wait_idle();
+    end
+
+    begin_case("workload_mixed");
+    random_pool.delete();
+    for (int t = 0; t < 6; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        random_pool.push_back(line(t, 12 + s));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      random_pool.push_back(warm_lines[i]);
+    end
+    axi_background_on = 1'b1;
+    random_traffic(3000, 30, 6, 0, 1'b1);
+    axi_background_on = 1'b0;
+    step(100);
+
+    begin_case("workload_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: stores
+  // ----------------------------------------------------------------
+
+  task automatic run_stores();
+    line_t ex_lines[$];
+    line_t ro_line;
+    int    burst;
+    int    accepted;
+    longint start_cycle;
+
+    for (int i = 0; i < 12; i++) begin
+      ex_lines.push_back(line(i % 4, 2 * i + 1));
+    end
+    warm(ex_lines, 1'b1);
+    checkpoint();
+    drain();
+
+    begin_case("store_burst");
+    u_core.clear_records();
+    for (int i = 0; i < 40; i++) begin
+      store_line(ex_lines[i % 4], i / 4);
+    end
+    wait_idle();
+    burst = 1;
+    while (burst < u_core.store_accept_cycles.size() && u_core.store_accept_cycles[burst] == u_core.store_accept_cycles[0] + burst) begin
+      burst++;
+    end
+    figure_store_burst = real'(burst) / real'(SB_DEPTH);
+    note($sformatf("%0d stores accepted at one per cycle from an empty buffer", burst));
+    if (burst < SB_DEPTH) begin
+      fail("store_burst", $sformatf("only %0d stores accepted at one per cycle from an empty buffer of %0d", burst, SB_DEPTH));
+    end
+    checkpoint();
+    drain();
+
+    // The buffer drain shows only through core_req_ready: with the buffer full, stores are accepted
+    // exactly as fast as they land, so the acceptance rate over 64 stores is the retire rate.
+    begin_case("store_retire");
+    u_core.clear_records();
+    for (int i = 0; i < 90; i++) begin
+      store_line(ex_lines[4 + (i % 8)], (i / 8) % 8);
+    end
+    wait_idle();
+    if (u_core.store_accept_cycles.size() >= SB_DEPTH + 8 + 65) begin
+      longint first;
+      longint last;
+      first = u_core.store_accept_cycles[SB_DEPTH + 8];
+      last = u_core.store_accept_cycles[SB_DEPTH + 8 + 64];
+      figure_store_retire = real'(last - first) / 64.0;
+      note($sformatf("64 stores with a full buffer accepted in %0d cycles", last - first));
+      if (last - first > 128) begin
+        fail("store_retire", $sformatf("64 stores to exclusive lines took %0d cycles, one per two cycles expected", last - first));
+      end
+    end
+    else begin
+      fail("store_retire", "too few stores accepted");
+    end
+    checkpoint();
+    drain();
+
+    begin_case("R8 head_blocked_burst");
+    ro_line = line(5, 40);
+    begin
+      line_t single[$];
+      single.push_back(ro_line);
+      warm(single, 1'b0);
+    end
+    u_l2.hold_fills = 1'b1;
+    u_core.clear_records();
+    start_cycle = cycle;
+    store_line(ro_line, 3);
+    for (int i = 0; i < SB_DEPTH + 2; i++) begin
+      store_line(ex_lines[i % 4], (i / 4) % 8);
+    end
+    step(120);
+    accepted = u_core.store_accept_cycles.size();
+    if (u_l2.count_tx(TX_FETCH_EX, ro_line, start_cycle) != 1) begin
+      fail("R8", "the store to the read-only line sent no FETCH_EX");
+    end
+    expect_value("R8 stores accepted behind a blocked head", accepted, SB_DEPTH);
+    u_l2.hold_fills = 1'b0;
+    wait_idle();
+    expect_value("R8 stores accepted after the fill", u_core.store_accept_cycles.size(), SB_DEPTH + 3);
+    checkpoint();
+    drain();
+    begin
+      line_t check_lines[$];
+      check_lines = ex_lines[0:3];
+      check_lines.push_back(ro_line);
+      load_all_quadwords(check_lines);
+    end
+
+    begin_case("R9 mixed_store_rate");
+    u_core.clear_records();
+    for (int i = 0; i < 192; i++) begin
+      store_line(ex_lines[i % 12], (i / 12) % 8);
+      if (i % 8 == 7) begin
+        u_core.push_update(rng.below(REGISTERS), rng.next64());
+      end
+      if (i % 32 == 31) begin
+        u_core.push_checkpoint();
+      end
+    end
+    wait_idle();
+    begin
+      longint span;
+      span = u_core.store_accept_cycles[191] - u_core.store_accept_cycles[0];
+      note($sformatf("R9 mixed run: 192 stores, 24 updates, 6 checkpoints in %0d cycles, %0.3f cycles per store",
+                     span, real'(span) / 191.0));
+    end
+    checkpoint();
+    drain();
+
+    // loads keep their five-cycle latency while a checkpoint waits for older stores
+    begin_case("load_after_checkpoint");
+    for (int i = 0; i < 4; i++) begin
+      store_line(ex_lines[i], 1);
+      u_core.push_checkpoint();
+      load_line(ex_lines[4 + i], 2);
+      load_line(ex_lines[i], 1);
+      wait_idle();
+      step(20);
+    end
+    checkpoint();
+    drain();
+
+    begin_case("store_forwarding");
+    for (int i = 0; i < 6; i++) begin
+      line_t target;
+      target = ex_lines[i];
+      u_core.push_store(line_address(target, 2), 16'h00F0, rng.qword());
+      load_line(target, 2);
+      u_core.push_store(line_address(target, 2), 16'h0F0F, rng.qword());
+      u_core.push_store(line_address(target, 2), 16'h00FF, rng.qword());
+      load_line(target, 2);
+      u_core.push_store(line_address(target, 5), 16'h0000, rng.qword());
+      load_line(target, 5);
+      load_line(target, 2, 3);
+    end
+    wait_idle();
+    checkpoint();
+    drain();
+    load_all_quadwords(ex_lines);
+
+    begin_case("stores_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: recovery
+  // ----------------------------------------------------------------
+
+  task automatic run_recovery();
+    int ticket;
+    line_t ex_lines[$];
+    line_t ro_line;
+    logic [31:0] status;
+    int count_before;
+
+    for (int i = 0; i < 12; i++) begin
+      ex_lines.push_back(line(i % 3, 5 * i + 2));
+    end
+    warm(ex_lines, 1'b1);
+    checkpoint();
+    drain();
+
+    begin_case("restore_full_log");
+    for (int r = 0; r < REGISTERS; r++) begin
+      u_core.push_update(r, rng.next64());
+    end
+    for (int i = 0; i < STORE_SHARE / 2; i++) begin
+      store_line(ex_lines[i % 12], i / 12);
+    end
+    drain();
+    axi_read(REG_STATUS, status);
+    expect_value("STATUS.LOG_STORE with a full store share", status[15:8], STORE_SHARE);
+    expect_value("STATUS.LOG_REG with every register logged", status[22:16], REGISTERS);
+    count_before = u_model.retries_seen;
+    u_core.request_retry();
+    wait_retry_end(count_before);
+    figure_restore = u_model.last_restore_cycle - u_model.retry_start_cycle;
+    if (figure_restore > RESTORE_LIMIT) begin
+      fail("restore", $sformatf("full log restored in %0d cycles, limit %0d", figure_restore, RESTORE_LIMIT));
+    end
+    note($sformatf("full log restored: rty_req in cycle %0d, last core_rest transfer in cycle %0d",
+                   u_model.retry_start_cycle, u_model.last_restore_cycle));
+    load_all_quadwords(ex_lines);
+
+    begin_case("R4 st_ckpt_st_retry");
+    for (int i = 0; i < 4; i++) begin
+      store_line(ex_lines[i], 1);
+      u_core.push_checkpoint();
+      store_line(ex_lines[i + (i % 2)], 1 + (i % 2));
+      wait_idle();
+      step(40);
+      retry_now();
+      load_line(ex_lines[i], 1);
+      load_line(ex_lines[i + 1], 1);
+      load_line(ex_lines[i + 1], 2);
+      wait_idle();
+    end
+
+    begin_case("R4 ckpt_update_retry");
+    for (int i = 0; i < 3; i++) begin
+      store_line(ex_lines[4], 0);
+      u_core.push_update(7 + i, rng.next64());
+      u_core.push_checkpoint();
+      u_core.push_update(7 + i, rng.next64());
+      u_core.push_update(40, rng.next64());
+      store_line(ex_lines[5], 0, i);
+      wait_idle();
+      step(30);
+      retry_now();
+      load_line(ex_lines[4], 0);
+      load_line(ex_lines[5], 0);
+      wait_idle();
+    end
+
+    begin_case("M4 update_with_checkpoint");
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] log_status;
+      u_core.push_update(5, rng.next64());
+      wait_idle();
+      step(8);
+      u_core.push_checkpoint();
+      u_core.push_update_with_checkpoint(5, rng.next64());
+      wait_for(WAIT_CHECKPOINT, u_model.checkpoints_done, 400);
+      wait_idle();
+      step(12);
+      axi_read(REG_STATUS, log_status);
+      expect_value("STATUS.LOG_REG after an update taken with the checkpoint", log_status[22:16], 1);
+      retry_now();
+    end
+    // a fresh value of r5 in a new checkpoint, so that a fault above does not spread to later cases
+    u_core.push_update(5, rng.next64());
+    checkpoint();
+    drain();
+
+    begin_case("R5 ckpt_full_buffer");
+    ro_line = line(4, 60);
+    begin
+      line_t single[$];
+      single.push_back(ro_line);
+      warm(single, 1'b0);
+    end
+    u_l2.hold_fills = 1'b1;
+    store_line(ro_line, 0);
+    for (int i = 0; i < SB_DEPTH + 2; i++) begin
+      store_line(ex_lines[i % 12], 6);
+    end
+    u_core.push_update(20, rng.next64());
+    u_core.push_checkpoint();
+    u_core.push_update(20, rng.next64());
+    u_core.push_update(21, rng.next64());
+    step(80);
+    u_l2.hold_fills = 1'b0;
+    wait_idle();
+    step(40);
+    retry_now();
+    load_all_quadwords(ex_lines[0:3]);
+
+    begin_case("ctrl_retry");
+    store_line(ex_lines[6], 7);
+    u_core.push_update(33, rng.next64());
+    drain();
+    count_before = u_model.retries_seen;
+    axi_write(REG_CTRL, 32'h1);
+    wait_retry_end(count_before);
+    core_flush();
+    expect_value("retries after CTRL.RETRY", u_model.retries_seen, count_before + 1);
+    load_line(ex_lines[6], 7);
+    wait_idle();
+
+    begin_case("ctrl_retry_with_rty_req");
+    count_before = u_model.retries_seen;
+    ticket = u_axi.post_write(REG_CTRL, 32'h1, 4'hF, 0, 0);
+    step(3);
+    u_core.request_retry(2);
+    wait (u_axi.served >= ticket);
+    wait_retry_end(count_before);
+    step(60);
+    expect_value("retries after CTRL.RETRY and rty_req together", u_model.retries_seen, count_before + 1);
+
+    begin_case("rty_req_during_retry");
+    count_before = u_model.retries_seen;
+    u_core.request_retry();
+    step(6);
+    u_core.request_retry(3);
+    wait_retry_end(count_before);
+    step(20);
+    expect_value("retries after rty_req inside a retry", u_model.retries_seen, count_before + 1);
+
+    begin_case("retry_with_held_xi");
+    store_line(ex_lines[8], 5);
+    drain();
+    u_l2.send_xi(ex_lines[8], RX_XI_INV);
+    step(40);
+    if (!u_l2.xi_open) begin
+      fail("xi", "an XI to a line changed since the checkpoint was answered before a checkpoint or retry");
+    end
+    retry_now();
+    wait_for(WAIT_XI, 0, 400);
+    load_line(ex_lines[8], 5);
+    wait_idle();
+
+    begin_case("retry_with_upgrade_waiting");
+    begin
+      line_t single[$];
+      single.push_back(line(7, 62));
+      warm(single, 1'b0);
+      store_line(single[0], 4);
+      u_core.request_retry();
+      step(2);
+      wait_for(WAIT_RETRY, u_model.retries_seen - 1, 1500);
+      core_flush();
+      load_line(single[0], 4);
+      wait_idle();
+    end
+
+    begin_case("pending_checkpoint_discarded");
+    u_l2.hold_fills = 1'b1;
+    u_l2.fill_ex_pct = 0;
+    begin
+      line_t single[$];
+      single.push_back(line(6, 61));
+      u_l2.hold_fills = 1'b0;
+      warm(single, 1'b0);
+      u_l2.hold_fills = 1'b1;
+      store_line(single[0], 2);
+    end
+    store_line(ex_lines[7], 3);
+    u_core.push_checkpoint();
+    step(30);
+    count_before = u_model.retries_seen;
+    u_core.request_retry();
+    step(20);
+    u_l2.hold_fills = 1'b0;
+    wait_retry_end(count_before);
+    core_flush();
+    step(40);
+    load_line(ex_lines[7], 3);
+    load_line(line(6, 61), 2);
+    wait_idle();
+    checkpoint();
+    drain();
+
+    begin_case("R6 retry_after_reset");
+    core_reset();
+    count_before = u_model.retries_seen;
+    u_core.request_retry();
+    wait_retry_end(count_before);
+    if (!rty_fatal) begin
+      fail("R6", "rty_fatal low after a retry with no checkpoint");
+    end
+    // every handshake keeps working after rty_fatal
+    load_line(ex_lines[0], 0);
+    store_line(ex_lines[1], 0);
+    u_core.push_update(3, rng.next64());
+    wait_idle();
+    step(20);
+    if (!rty_fatal) begin
+      fail("R6", "rty_fatal fell without a reset");
+    end
+
+    begin_case("R6 retry_after_partial_writes");
+    core_reset();
+    if (rty_fatal) begin
+      fail("R6", "rty_fatal still high after rst_n");
+    end
+    for (int r = 1; r <= 10; r++) begin
+      u_core.push_update(r, rng.next64());
+    end
+    wait_idle();
+    count_before = u_model.retries_seen;
+    u_core.request_retry();
+    wait_retry_end(count_before);
+    if (!rty_fatal) begin
+      fail("R6", "rty_fatal low after a retry following partial register writes");
+    end
+    axi_read(REG_STATUS, status);
+    core_reset();
+    init_core();
+    load_all_quadwords(ex_lines[0:1]);
+
+    // an XI that is still being looked up when a retry starts
+    begin_case("retry_crossing_xi");
+    for (int offset = 0; offset < 12; offset++) begin
+      int retries;
+      line_t target;
+      target = ex_lines[offset % 12];
+      load_line(target, 0);
+      wait_idle();
+      retries = u_model.retries_seen;
+      u_l2.send_xi(target, offset % 3 == 0 ? RX_XI_RO : RX_XI_INV);
+      step(offset);
+      note($sformatf("rty_req %0d cycles after the XI to %s was sent", offset, hex_line(target)));
+      u_core.request_retry();
+      step(2);
+      wait_for(WAIT_RETRY, retries, 1500);
+      core_flush();
+      wait_for(WAIT_XI, 0, 400);
+      load_line(target, 1);
+      wait_idle();
+    end
+
+    begin_case("recovery_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: rollback
+  // ----------------------------------------------------------------
+
+  task automatic run_rollback();
+    line_t column[$];
+    line_t share_lines[$];
+    line_t target;
+    int count_before;
+    int rollbacks;
+    longint start_cycle;
+
+    begin_case("R1 column_walk");
+    for (int t = 0; t < 5; t++) begin
+      column.push_back(line(t, 9));
+    end
+    warm(column[0:3], 1'b1);
+    checkpoint();
+    drain();
+    rollbacks = u_model.rollbacks_seen;
+    count_before = u_model.retries_seen;
+    start_cycle = cycle;
+    for (int t = 0; t < 4; t++) begin
+      store_line(column[t], t);
+    end
+    load_line(column[4], 0);
+    wait_retry_end(count_before);
+    core_flush();
+    expect_value("R1 rollbacks after the column walk", u_model.rollbacks_seen, rollbacks + 1);
+    // the blocked miss rolls back at once, not after a hold or a time-out
+    if (u_model.retry_start_cycle - u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1] > 40) begin
+      fail("R1", $sformatf("rollback started %0d cycles after the blocked load",
+                           u_model.retry_start_cycle - u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1]));
+    end
+    for (int t = 0; t < 4; t++) begin
+      expect_value("R1 castouts of a pinned line", castouts_of(column[t], start_cycle), 0);
+    end
+
+    // forward progress: a checkpoint after every access, and each request after the previous rty_ckpt_done
+    begin_case("M8 forward_mode_after_rollback");
+    rollbacks = u_model.rollbacks_seen;
+    start_cycle = cycle;
+    u_core.forward_mode = 1'b1;
+    for (int t = 0; t < 4; t++) begin
+      store_line(column[t], t);
+      u_core.push_checkpoint();
+    end
+    load_line(column[4], 0);
+    u_core.push_checkpoint();
+    wait_idle();
+    u_core.forward_mode = 1'b0;
+    expect_value("R1 rollbacks with a checkpoint after every access", u_model.rollbacks_seen, rollbacks);
+    if (u_l2.count_tx(TX_FETCH_RO, column[4], start_cycle) + u_l2.count_tx(TX_FETCH_EX, column[4], start_cycle) != 1) begin
+      fail("R1", "the blocked load did not fetch its line once");
+    end
+    load_all_quadwords(column);
+    checkpoint();
+    drain();
+
+    begin_case("R1 store_share_full");
+    for (int i = 0; i < 12; i++) begin
+      share_lines.push_back(line(i % 4, 20 + i));
+    end
+    warm(share_lines, 1'b1);
+    checkpoint();
+    drain();
+    rollbacks = u_model.rollbacks_seen;
+    count_before = u_model.retries_seen;
+    for (int i = 0; i < STORE_SHARE / 2 + 1; i++) begin
+      store_line(share_lines[i % 12], (i / 12) % 8);
+    end
+    wait_retry_end(count_before);
+    core_flush();
+    expect_value("R1 rollbacks with the store share full", u_model.rollbacks_seen, rollbacks + 1);
+    rollbacks = u_model.rollbacks_seen;
+    for (int i = 0; i < STORE_SHARE / 2 + 1; i++) begin
+      store_line(share_lines[i % 12], (i / 12) % 8);
+      if (i % 32 == 31) begin
+        u_core.push_checkpoint();
+      end
+    end
+    wait_idle();
+    checkpoint();
+    drain();
+    expect_value("R1 rollbacks with checkpoints in the stream", u_model.rollbacks_seen, rollbacks);
+    load_all_quadwords(share_lines[0:3]);
+
+    begin_case("R1 xi_hold_limit");
+    axi_write(REG_HOLD_LIMIT, 32'd150);
+    target = share_lines[5];
+    store_line(target, 4);
+    drain();
+    rollbacks = u_model.rollbacks_seen;
+    count_before = u_model.retries_seen;
+    u_l2.send_xi(target, RX_XI_INV);
+    step(2);
+    start_cycle = cycle;
+    while (!rty_busy && cycle - start_cycle < 400) begin
+      step();
+    end
+    if (!rty_busy) begin
+      fail("R1", "no rollback 400 cycles after an XI to a pinned line with HOLD_LIMIT 150");
+    end
+    else if (cycle - start_cycle < 150 || cycle - start_cycle > 180) begin
+      fail("R1", $sformatf("held XI rolled back after %0d cycles, HOLD_LIMIT is 150", cycle - start_cycle));
+    end
+    else begin
+      note($sformatf("held XI rolled back %0d cycles after the XI", cycle - start_cycle));
+    end
+    wait_retry_end(count_before);
+    core_flush();
+    expect_value("R1 rollbacks after the hold limit", u_model.rollbacks_seen, rollbacks + 1);
+    wait_idle();
+    axi_write(REG_HOLD_LIMIT, 32'd256);
+    load_line(target, 4);
+    wait_idle();
+
+    // a hold that would expire during the replay must not roll back once more
+    begin_case("hold_counter_stops_in_retry");
+    axi_write(REG_HOLD_LIMIT, 32'd60);
+    target = share_lines[6];
+    store_line(target, 2);
+    for (int r = 0; r < REGISTERS; r++) begin
+      u_core.push_update(r, rng.next64());
+    end
+    for (int i = 0; i < 60; i++) begin
+      store_line(share_lines[i % 12], (i / 12) % 8);
+    end
+    drain();
+    rollbacks = u_model.rollbacks_seen;
+    count_before = u_model.retries_seen;
+    u_l2.send_xi(target, RX_XI_INV);
+    step(20);
+    u_core.request_retry();
+    step(2);
+    wait_for(WAIT_RETRY, count_before, 1500);
+    core_flush();
+    wait_for(WAIT_XI, 0, 400);
+    step(100);
+    expect_value("retries with a hold that outlasts the replay", u_model.retries_seen, count_before + 1);
+    expect_value("rollbacks with a hold that outlasts the replay", u_model.rollbacks_seen, rollbacks);
+    axi_write(REG_HOLD_LIMIT, 32'd256);
+
+    begin_case("rollback_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: misses
+  // ----------------------------------------------------------------
+
+  task automatic run_misses();
+    line_t set_lines[$];
+    line_t newcomers[$];
+    line_t other;
+    longint start_cycle;
+    int order[4];
+
+    begin_case("R3 load_miss_then_store");
+    for (int i = 0; i < 4; i++) begin
+      line_t target;
+      target = line(i, 30 + i);
+      load_line(target, i);
+      u_core.push_store(line_address(target, i), i == 3 ? 16'h8001 : 16'hFFFF, rng.qword());
+      load_line(target, i);
+      wait_idle();
+    end
+
+    begin_case("store_miss_then_load");
+    for (int i = 0; i < 4; i++) begin
+      line_t target;
+      target = line(i + 4, 30 + i);
+      store_line(target, 7 - i);
+      load_line(target, 7 - i);
+      load_line(target, 0);
+      wait_idle();
+    end
+    checkpoint();
+    drain();
+
+    begin_case("lru_order_castouts");
+    for (int t = 0; t < 4; t++) begin
+      set_lines.push_back(line(t, 50));
+    end
+    for (int t = 4; t < 8; t++) begin
+      newcomers.push_back(line(t, 50));
+    end
+    warm(set_lines, 1'b1);
+    make_changed(set_lines);
+    order = '{2, 0, 3, 1};
+    foreach (order[i]) begin
+      load_line(set_lines[order[i]], 1);
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      start_cycle = cycle;
+      load_line(newcomers[i], 0);
+      wait_idle();
+      if (castouts_of(set_lines[order[i]], start_cycle) != 1) begin
+        fail("lru", $sformatf("miss %0d in set 50 did not cast out the least recently used line %s", i, hex_line(set_lines[order[i]])));
+      end
+    end
+    checkpoint();
+    drain();
+
+    begin_case("clean_victims_dropped");
+    start_cycle = cycle;
+    set_lines.delete();
+    for (int t = 0; t < 6; t++) begin
+      set_lines.push_back(line(t, 51));
+    end
+    warm(set_lines, 1'b0);
+    expect_value("castouts of clean victims", u_l2.count_tx_any(TX_CASTOUT, start_cycle), 0);
+    load_all_quadwords(set_lines);
+
+    begin_case("R2 miss_lru_way_buffered_store");
+    set_lines.delete();
+    for (int t = 0; t < 5; t++) begin
+      set_lines.push_back(line(t + 8, 52));
+    end
+    warm(set_lines[0:3], 1'b1);
+    make_changed(set_lines[0:3]);
+    for (int t = 0; t < 4; t++) begin
+      load_line(set_lines[t], 2);
+    end
+    wait_idle();
+    other = line(9, 53);
+    begin
+      line_t single[$];
+      single.push_back(other);
+      warm(single, 1'b0);
+    end
+    start_cycle = cycle;
+    u_l2.hold_fills = 1'b1;
+    store_line(other, 1);
+    store_line(set_lines[0], 5);
+    load_line(set_lines[4], 0);
+    step(60);
+    u_l2.hold_fills = 1'b0;
+    wait_idle();
+    expect_value("R2 castouts of the line with a buffered store", castouts_of(set_lines[0], start_cycle), 0);
+    expect_value("R2 castouts of the next least recently used line", castouts_of(set_lines[1], start_cycle), 1);
+    load_all_quadwords(set_lines[0:1]);
+    checkpoint();
+    drain();
+
+    begin_case("fill_state_and_upgrade");
+    for (int i = 0; i < 2; i++) begin
+      line_t target;
+      target = line(10 + i, 54);
+      u_l2.fill_ex_pct = i == 0 ? 0 : 100;
+      start_cycle = cycle;
+      load_line(target, 0);
+      wait_idle();
+      store_line(target, 1);
+      drain();
+      expect_value(i == 0 ? "FETCH_EX after FILL_RO" : "FETCH_EX after FILL_EX", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), i == 0 ? 1 : 0);
+      load_line(target, 1);
+      wait_idle();
+    end
+    u_l2.fill_ex_pct = 30;
+
+    begin_case("miss_stream_with_stalls");
+    random_pool.delete();
+    for (int t = 0; t < 8; t++) begin
+      random_pool.push_back(line(t, 55));
+      random_pool.push_back(line(t, 56));
+    end
+    random_traffic(800, 35, 0, 0, 1'b1);
+
+    begin_case("misses_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: cross-interrogates
+  // ----------------------------------------------------------------
+
+  // An XI that is not held must be answered well inside the hold limit.
+  task automatic send_xi_and_wait(line_t target, logic [2:0] kind);
+    u_l2.send_xi(target, kind);
+    step(2);
+    wait_for(WAIT_XI, 0, 200);
+  endtask
+
+  task automatic run_xi();
+    line_t lines_a[$];
+    line_t blocker;
+    line_t target;
+    longint start_cycle;
+    logic [31:0] status;
+
+    begin_case("xi_answers");
+    for (int t = 0; t < 6; t++) begin
+      lines_a.push_back(line(t, 3 * t + 1));
+    end
+    warm(lines_a[0:1], 1'b0);
+    warm(lines_a[2:5], 1'b1);
+    make_changed(lines_a[4:5]);
+    send_xi_and_wait(lines_a[0], RX_XI_INV);
+    send_xi_and_wait(lines_a[1], RX_XI_RO);
+    send_xi_and_wait(lines_a[2], RX_XI_INV);
+    send_xi_and_wait(lines_a[3], RX_XI_RO);
+    send_xi_and_wait(lines_a[4], RX_XI_INV);
+    send_xi_and_wait(lines_a[5], RX_XI_RO);
+    send_xi_and_wait(line(12, 40), RX_XI_INV);
+    send_xi_and_wait(line(12, 41), RX_XI_RO);
+    expect_value("XI answers", u_l2.count_tx_any(TX_XI_DATA, 0) * 100 + u_l2.count_tx_any(TX_XI_CLEAN, 0) * 10 + u_l2.count_tx_any(TX_XI_MISS, 0), 242);
+    start_cycle = cycle;
+    load_all_quadwords(lines_a);
+    store_line(lines_a[5], 3);
+    drain();
+    expect_value("FETCH_EX after XI_RO", u_l2.count_tx(TX_FETCH_EX, lines_a[5], start_cycle), 1);
+    checkpoint();
+    drain();
+
+    blocker = line(13, 42);
+    begin
+      line_t single[$];
+      single.push_back(blocker);
+      warm(single, 1'b0);
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      begin_case(kind == 0 ? "R2 xi_inv_buffered_store" : "R2 xi_ro_buffered_store");
+      target = lines_a[2 + kind];
+      load_line(target, 0);
+      wait_idle();
+      u_l2.fill_ex_pct = 100;
+      store_line(target, 6);
+      wait_idle();
+      checkpoint();
+      drain();
+      start_cycle = cycle;
+      u_l2.hold_fills = 1'b1;
+      store_line(blocker, 0);
+      store_line(target, 2);
+      step(10);
+      send_xi_and_wait(target, kind == 0 ? RX_XI_INV : RX_XI_RO);
+      step(10);
+      u_l2.hold_fills = 1'b0;
+      wait_idle();
+      drain();
+      expect_value("FETCH_EX of the line whose buffered store lost its exclusive mark", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+      load_all_quadwords(lines_a[2 + kind : 2 + kind]);
+      checkpoint();
+      drain();
+      // the blocking line is read-only again for the next case
+      send_xi_and_wait(blocker, RX_XI_RO);
+      u_l2.fill_ex_pct = 30;
+    end
+
+    // an XI presented k cycles after a store to a clean exclusive line, then a checkpoint or a retry
+    begin_case("R2 M5 M6 M7 store_then_xi");
+    target = lines_a[4];
+    for (int ending = 0; ending < 2; ending++) begin
+      for (int k = 0; k <= 8; k++) begin
+        send_xi_and_wait(target, RX_XI_INV);
+        u_l2.fill_ex_pct = 100;
+        load_line(target, 0);
+        wait_idle();
+        u_l2.fill_ex_pct = 30;
+        checkpoint();
+        drain();
+        u_l2.send_xi(target, RX_XI_INV, k);
+        store_line(target, k % 8);
+        step(30);
+        if (ending == 0) begin
+          checkpoint();
+        end
+        else begin
+          retry_now();
+        end
+        wait_idle();
+        drain();
+        load_line(target, k % 8);
+        wait_idle();
+      end
+    end
+    checkpoint();
+    drain();
+
+    begin_case("xi_cross_fetch");
+    target = line(14, 43);
+    u_l2.fill_delay_min = 12;
+    u_l2.fill_delay_max = 12;
+    u_l2.arm_cross(TX_FETCH_RO, RX_XI_INV);
+    start_cycle = cycle;
+    load_line(target, 3);
+    wait_idle();
+    expect_value("XI_MISS to an XI crossing the FETCH", u_l2.count_tx(TX_XI_MISS, target, start_cycle), 1);
+    load_line(target, 4);
+    wait_idle();
+
+    begin_case("M3 xi_cross_upgrade");
+    target = line(14, 44);
+    u_l2.fill_ex_pct = 0;
+    load_line(target, 0);
+    wait_idle();
+    u_l2.arm_cross(TX_FETCH_EX, RX_XI_INV);
+    start_cycle = cycle;
+    store_line(target, 5);
+    wait_idle();
+    drain();
+    expect_value("XI_CLEAN to an XI crossing an upgrade", u_l2.count_tx(TX_XI_CLEAN, target, start_cycle), 1);
+    load_line(target, 5);
+    wait_idle();
+    u_l2.fill_delay_min = 2;
+    u_l2.fill_delay_max = 6;
+    u_l2.fill_ex_pct = 30;
+    checkpoint();
+    drain();
+    start_cycle = cycle;
+    send_xi_and_wait(target, RX_XI_INV);
+    expect_value("XI_DATA with the stored bytes after the upgrade", u_l2.count_tx(TX_XI_DATA, target, start_cycle), 1);
+
+    begin_case("xi_cross_castout");
+    lines_a.delete();
+    for (int t = 0; t < 5; t++) begin
+      lines_a.push_back(line(t, 45));
+    end
+    warm(lines_a[0:3], 1'b1);
+    make_changed(lines_a[0:3]);
+    u_l2.tx_ready_pct = 30;
+    u_l2.arm_cross(TX_CASTOUT, RX_XI_INV);
+    start_cycle = cycle;
+    load_line(lines_a[4], 0);
+    wait_idle();
+    u_l2.tx_ready_pct = 100;
+    if (u_l2.count_tx_any(TX_CASTOUT, start_cycle) != 1 || u_l2.count_tx_any(TX_XI_MISS, start_cycle) != 1) begin
+      fail("xi", "an XI crossing a CASTOUT was not answered XI_MISS after the castout");
+    end
+    load_all_quadwords(lines_a);
+
+    begin_case("xi_pinned_held_until_checkpoint");
+    target = lines_a[1];
+    checkpoint();
+    drain();
+    store_line(target, 6);
+    drain();
+    u_l2.send_xi(target, RX_XI_INV);
+    step(80);
+    if (!u_l2.xi_open) begin
+      fail("xi", "an XI to a line changed since the checkpoint was answered before the checkpoint");
+    end
+    if (!rty_ckpt_req) begin
+      fail("xi", "rty_ckpt_req low while an XI is held");
+    end
+    axi_read(REG_STATUS, status);
+    if (!status[4]) begin
+      fail("xi", "STATUS.XI_HELD clear while an XI is held");
+    end
+    start_cycle = cycle;
+    checkpoint();
+    step(40);
+    if (u_l2.xi_busy()) begin
+      fail("xi", "held XI not answered 40 cycles after the checkpoint");
+    end
+    expect_value("XI_DATA of the held line", u_l2.count_tx(TX_XI_DATA, target, start_cycle), 1);
+    load_line(target, 6);
+    wait_idle();
+
+    begin_case("xi_random_mix");
+    random_pool.delete();
+    for (int t = 0; t < 6; t++) begin
+      random_pool.push_back(line(t, 46));
+      random_pool.push_back(line(t, 47));
+    end
+    random_traffic(1200, 35, 25, 0, 1'b1);
+
+    begin_case("xi_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: errors
+  // ----------------------------------------------------------------
+
+  task automatic inject(int target, int mode);
+    axi_write(REG_ERR_INJECT, 32'((target << 2) | mode));
+    step(4);
+  endtask
+
+  task automatic expect_injection_used(string what);
+    $display("cycle %0d waiting for the injected error (%s)", cycle, what);
+    wait_for(WAIT_INJECTION, 0, 200);
+  endtask
+
+  task automatic recover_from_fatal();
+    if (!rty_fatal) begin
+      fail("error", "rty_fatal low after an uncorrectable error that cannot be undone");
+    end
+    load_line(line(0, 0), 0);
+    wait_idle();
+    core_reset();
+    init_core();
+  endtask
+
+  task automatic run_errors();
+    line_t lines_e[$];
+    logic [31:0] value;
+    longint start_cycle;
+
+    for (int t = 0; t < 4; t++) begin
+      lines_e.push_back(line(t, 33));
+    end
+    warm(lines_e, 1'b1);
+    make_changed(lines_e[2:3]);
+
+    begin_case("ce_load");
+    inject(INJECT_LOAD, 1);
+    load_line(lines_e[0], 0);
+    wait_idle();
+    expect_injection_used("load, single bit");
+    axi_read(REG_CE_COUNT, value);
+    expect_value("CE_COUNT after one corrected load", value, 1);
+
+    begin_case("ue_load");
+    inject(INJECT_LOAD, 2);
+    load_line(lines_e[0], 1);
+    wait_idle();
+    expect_injection_used("load, double bit");
+    load_line(lines_e[0], 1);
+    wait_idle();
+    axi_read(REG_UE_COUNT, value);
+    expect_value("UE_COUNT after one uncorrectable load", value, 1);
+    axi_read(REG_ERR_STATUS, value);
+    expect_value("ERR_STATUS after CE and UE", value, 32'h3);
+    axi_read(REG_ERR_INJECT, value);
+    expect_value("ERR_INJECT.MODE after use", value[1:0], 0);
+
+    begin_case("irq_and_rw1c");
+    axi_write(REG_IRQ_EN, 32'h2);
+    step(12);
+    if (!axi_irq) begin
+      fail("irq", "axi_irq low with ERR_STATUS.UE and IRQ_EN.UE set");
+    end
+    axi_write(REG_ERR_STATUS, 32'h1);
+    step(12);
+    if (!axi_irq) begin
+      fail("irq", "clearing CE dropped axi_irq, which UE still holds");
+    end
+    axi_write(REG_ERR_STATUS, 32'h2);
+    step(12);
+    if (axi_irq) begin
+      fail("irq", "axi_irq high after ERR_STATUS was cleared");
+    end
+    axi_write(REG_CE_COUNT, 32'h0);
+    axi_read(REG_CE_COUNT, value);
+    expect_value("CE_COUNT after a write", value, 0);
+    axi_write(REG_IRQ_EN, 32'hF);
+
+    begin_case("ce_store_read");
+    inject(INJECT_STORE, 1);
+    store_line(lines_e[1], 4);
+    drain();
+    expect_injection_used("store read, single bit");
+    load_line(lines_e[1], 4);
+    wait_idle();
+    checkpoint();
+    drain();
+
+    begin_case("ce_castout_read");
+    inject(INJECT_CASTOUT, 1);
+    send_xi_and_wait(lines_e[2], RX_XI_INV);
+    expect_injection_used("XI_DATA read, single bit");
+    load_line(lines_e[2], 0);
+    wait_idle();
+
+    begin_case("ce_replay_read");
+    store_line(lines_e[3], 0);
+    store_line(lines_e[3], 1);
+    drain();
+    inject(INJECT_REPLAY, 1);
+    retry_now();
+    expect_injection_used("replay read, single bit");
+    load_line(lines_e[3], 0);
+    load_line(lines_e[3], 1);
+    wait_idle();
+    axi_write(REG_ERR_STATUS, 32'hF);
+    axi_read(REG_CE_COUNT, value);
+    expect_value("CE_COUNT after three corrected errors", value, 3);
+
+    begin_case("ue_store_read_fatal");
+    inject(INJECT_STORE, 2);
+    store_line(lines_e[1], 5);
+    drain();
+    expect_injection_used("store read, double bit");
+    recover_from_fatal();
+    warm(lines_e, 1'b1);
+
+    begin_case("ue_castout_read_fatal");
+    make_changed(lines_e[2:2]);
+    inject(INJECT_CASTOUT, 2);
+    send_xi_and_wait(lines_e[2], RX_XI_INV);
+    expect_injection_used("XI_DATA read, double bit");
+    recover_from_fatal();
+    warm(lines_e, 1'b1);
+
+    begin_case("ue_replay_read_fatal");
+    store_line(lines_e[0], 3);
+    drain();
+    inject(INJECT_REPLAY, 2);
+    retry_now();
+    expect_injection_used("replay read, double bit");
+    recover_from_fatal();
+
+    begin_case("tag_parity_fatal");
+    warm(lines_e, 1'b1);
+    inject(INJECT_TAG, 1);
+    load_line(lines_e[0], 2);
+    step(40);
+    expect_injection_used("tag parity");
+    core_flush();
+    step(20);
+    recover_from_fatal();
+    axi_read(REG_UE_COUNT, value);
+    expect_value("UE_COUNT after four uncorrectable errors", value, 5);
+    axi_read(REG_ERR_STATUS, value);
+    expect_value("ERR_STATUS after fatal errors", value, 32'h6);
+    if (!axi_irq) begin
+      fail("irq", "axi_irq low with fatal errors and every interrupt enabled");
+    end
+
+    begin_case("errors_flush");
+    load_all_quadwords(lines_e);
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: resets
+  // ----------------------------------------------------------------
+
+  task automatic run_resets();
+    longint load_cycle;
+    line_t lines_r[$];
+    logic [31:0] value;
+    int ticket;
+    longint release_cycle;
+    int waited;
+
+    for (int t = 0; t < 5; t++) begin
+      lines_r.push_back(line(t, 17));
+    end
+
+    begin_case("R7 reset_during_xi");
+    warm(lines_r[0:3], 1'b1);
+    make_changed(lines_r[0:3]);
+    u_l2.tx_ready_pct = 25;
+    u_l2.send_xi(lines_r[0], RX_XI_INV);
+    waited = 0;
+    while (!u_l2.xi_open && waited < 200) begin
+      step();
+      waited++;
+    end
+    step(3);
+    core_reset();
+    u_l2.tx_ready_pct = 100;
+    if (u_l2.xi_open) begin
+      fail("R7", "the L2 model still has an XI open after l2_tx_reset");
+    end
+    init_core();
+    load_all_quadwords(lines_r[0:1]);
+
+    begin_case("R7 reset_during_castout");
+    warm(lines_r[0:3], 1'b1);
+    make_changed(lines_r[0:3]);
+    u_l2.tx_ready_pct = 25;
+    load_line(lines_r[4], 0);
+    waited = 0;
+    while (!u_l2.tx_in_message && waited < 400) begin
+      step();
+      waited++;
+    end
+    if (!u_l2.tx_in_message) begin
+      fail("R7", "no CASTOUT began");
+    end
+    step(4);
+    core_reset();
+    u_l2.tx_ready_pct = 100;
+    init_core();
+    load_all_quadwords(lines_r[3:4]);
+
+    begin_case("R7 reset_during_fill");
+    u_l2.fill_delay_min = 2;
+    u_l2.fill_delay_max = 2;
+    load_line(lines_r[2], 0);
+    waited = 0;
+    while (!(u_l2.rx_active && u_l2.rx_beat >= 3) && waited < 400) begin
+      step();
+      waited++;
+    end
+    core_reset();
+    u_l2.fill_delay_max = 6;
+    init_core();
+    load_all_quadwords(lines_r[2:2]);
+
+    begin_case("M1 fetch_cancelled_by_reset");
+    begin
+      line_t target;
+      longint reset_cycle;
+      target = line(9, 19);
+      u_l2.hold_fills = 1'b1;
+      load_line(target, 2);
+      waited = 0;
+      while (u_l2.count_tx(TX_FETCH_RO, target, 0) == 0 && waited < 200) begin
+        step();
+        waited++;
+      end
+      core_reset(2);
+      u_l2.hold_fills = 1'b0;
+      reset_cycle = cycle;
+      load_line(target, 2);
+      init_core();
+      expect_value("FETCH_RO after the reset", u_l2.count_tx(TX_FETCH_RO, target, reset_cycle), 1);
+      load_all_quadwords('{target});
+    end
+
+    begin_case("M2 xi_at_reset");
+    begin
+      line_t target;
+      longint reset_cycle;
+      target = lines_r[1];
+      warm('{target}, 1'b1);
+      make_changed('{target});
+      step();
+      u_l2.send_xi(target, RX_XI_INV);
+      rst_n = 1'b0;
+      step(2);
+      rst_n = 1'b1;
+      core_flush();
+      step(3);
+      reset_cycle = cycle;
+      if (u_l2.xi_busy()) begin
+        fail("M2", "the XI presented at the reset is still open after it");
+      end
+      init_core();
+      load_cycle = cycle;
+      load_line(target, 0);
+      wait_idle();
+      expect_value("XI answers after the reset", u_l2.count_tx_any(TX_XI_DATA, reset_cycle) + u_l2.count_tx_any(TX_XI_CLEAN, reset_cycle)
+                   + u_l2.count_tx_any(TX_XI_MISS, reset_cycle), 0);
+      expect_value("FETCH_RO of the line after the reset", u_l2.count_tx(TX_FETCH_RO, target, load_cycle), 1);
+    end
+
+    begin_case("axi_reads_during_core_reset");
+    axi_write(REG_CKPT_THRESH, 32'd50);
+    step();
+    rst_n = 1'b0;
+    step(4);
+    axi_read(REG_ID, value);
+    axi_read(REG_STATUS, value);
+    expect_value("STATUS during a core reset", value, 0);
+    axi_read(REG_CKPT_THRESH, value);
+    expect_value("CKPT_THRESH across a core reset", value, 50);
+    axi_write(REG_HOLD_LIMIT, 32'd300);
+    axi_read(REG_HOLD_LIMIT, value);
+    step(10);
+
+    begin_case("first_access_after_core_reset");
+    // a load and an update wait at the ports through the reset
+    u_core.push_load(line_address(lines_r[1], 1));
+    u_core.push_update(5, 64'h0123_4567_89AB_CDEF);
+    step(6);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_idle();
+    if (u_core.load_accept_cycles.size() == 0 || u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1] != release_cycle + 2) begin
+      fail("reset", $sformatf("first load after rst_n accepted in cycle %0d, expected %0d",
+                              u_core.load_accept_cycles.size() > 0 ? u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1] : -1, release_cycle + 2));
+    end
+    core_flush();
+    init_core();
+    axi_write(REG_CKPT_THRESH, 32'd96);
+    axi_write(REG_HOLD_LIMIT, 32'd256);
+
+    begin_case("axi_reset_mid_traffic");
+    axi_write(REG_CKPT_THRESH, 32'd40);
+    axi_write(REG_IRQ_EN, 32'h5);
+    random_pool.delete();
+    for (int t = 0; t < 6; t++) begin
+      random_pool.push_back(line(t, 18));
+    end
+    random_start(400, 30, 0, 0, 1'b0);
+    step(150);
+    axi_reset();
+    wait (!random_run);
+    axi_read(REG_CKPT_THRESH, value);
+    expect_value("CKPT_THRESH after the AXI reset", value, 96);
+    axi_read(REG_IRQ_EN, value);
+    expect_value("IRQ_EN after the AXI reset", value, 0);
+
+    begin_case("axi_reset_during_write");
+    ticket = u_axi.post_write(REG_HOLD_LIMIT, 32'd77, 4'hF, 4, 6);
+    step(3);
+    u_axi.abort_request = 1'b1;
+    axi_reset();
+    u_axi.abort_request = 1'b0;
+    wait (u_axi.served >= ticket);
+    step(4);
+    axi_read(REG_HOLD_LIMIT, value);
+    expect_value("HOLD_LIMIT after a write lost in the AXI reset", value, 256);
+
+    begin_case("first_access_after_axi_reset");
+    step();
+    axi_rst_n = 1'b0;
+    step(8);
+    ticket = u_axi.post_read(REG_ID);
+    step(2);
+    axi_rst_n = 1'b1;
+    release_cycle = cycle;
+    wait (u_axi.served >= ticket);
+    value = u_axi.read_results[ticket];
+    if (u_model.ar_cycle > release_cycle + 6) begin
+      fail("reset", $sformatf("first AXI read after axi_rst_n accepted in cycle %0d, released in cycle %0d", u_model.ar_cycle, release_cycle));
+    end
+    expect_value("ID read in the first AXI cycle after reset", value, ID_VALUE);
+
+    begin_case("resets_flush");
+    load_all_quadwords(lines_r);
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: control registers
+  // ----------------------------------------------------------------
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [11:0] registers[10];
+
+    begin_case("register_defaults");
+    for (int i = 0; i < 10; i++) begin
+      registers[i] = 12'(4 * i);
+    end
+    foreach (registers[i]) begin
+      axi_read(registers[i], value);
+    end
+
+    begin_case("register_write_read");
+    axi_write(REG_CKPT_THRESH, 32'h1234_56AB);
+    axi_read(REG_CKPT_THRESH, value);
+    expect_value("CKPT_THRESH", value, 32'hAB);
+    axi_write(REG_HOLD_LIMIT, 32'hFFFF_1234);
+    axi_read(REG_HOLD_LIMIT, value);
+    expect_value("HOLD_LIMIT", value, 32'h1234);
+    axi_write(REG_IRQ_EN, 32'hFFFF_FFF5);
+    axi_read(REG_IRQ_EN, value);
+    expect_value("IRQ_EN", value, 32'h5);
+    axi_write(REG_ERR_INJECT, 32'h17);
+    axi_read(REG_ERR_INJECT, value);
+    expect_value("ERR_INJECT with MODE 3", value, 32'h17);
+    axi_write(REG_ERR_INJECT, 32'h0);
+    axi_read(REG_CTRL, value);
+    expect_value("CTRL", value, 0);
+
+    begin_case("write_strobes");
+    axi_write(REG_HOLD_LIMIT, 32'h0000_AB00, 4'b0010);
+    axi_read(REG_HOLD_LIMIT, value);
+    expect_value("HOLD_LIMIT after a byte 1 write", value, 32'hAB34);
+    axi_write(REG_CKPT_THRESH, 32'h0000_0011, 4'b1110);
+    axi_read(REG_CKPT_THRESH, value);
+    expect_value("CKPT_THRESH after a write without byte 0", value, 32'hAB);
+    axi_write(REG_IRQ_EN, 32'h0, 4'b0000);
+    axi_read(REG_IRQ_EN, value);
+    expect_value("IRQ_EN after a write without strobes", value, 32'h5);
+
+    begin_case("read_only_fields");
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    axi_read(REG_ID, value);
+    expect_value("ID after a write", value, ID_VALUE);
+    axi_read(REG_STATUS, value);
+
+    begin_case("unmapped_addresses");
+    axi_write(12'h028, 32'h1);
+    axi_write(12'h100, 32'h1);
+    axi_write(12'hFFC, 32'h1);
+    axi_read(12'h028, value);
+    axi_read(12'h800, value);
+    axi_read(12'hFFC, value);
+
+    begin_case("write_channel_order");
+    axi_write(REG_CKPT_THRESH, 32'd70, 4'hF, 0, 5);
+    axi_write(REG_HOLD_LIMIT, 32'd400, 4'hF, 5, 0);
+    axi_read(REG_CKPT_THRESH, value);
+    expect_value("CKPT_THRESH written address first", value, 70);
+    axi_read(REG_HOLD_LIMIT, value);
+    expect_value("HOLD_LIMIT written data first", value, 400);
+    u_axi.ready_delay_max = 3;
+    for (int i = 0; i < 8; i++) begin
+      axi_write(REG_CKPT_THRESH, 32'(60 + i), 4'hF, rng.range(0, 3), rng.range(0, 3));
+      axi_read(REG_CKPT_THRESH, value);
+    end
+    u_axi.ready_delay_max = 0;
+
+    begin_case("rw1c_and_irq");
+    axi_write(REG_IRQ_EN, 32'h1);
+    load_line(line(0, 7), 0);
+    wait_idle();
+    step(20);
+    load_line(line(0, 7), 1);
+    wait_idle();
+    inject(INJECT_LOAD, 1);
+    load_line(line(0, 7), 0);
+    wait_idle();
+    expect_injection_used("load, single bit");
+    step(12);
+    if (!axi_irq) begin
+      fail("irq", "axi_irq low after a corrected error with IRQ_EN.CE set");
+    end
+    axi_write(REG_ERR_STATUS, 32'h0);
+    axi_write(REG_ERR_STATUS, 32'h1, 4'b0000);
+    axi_read(REG_ERR_STATUS, value);
+    expect_value("ERR_STATUS after writes of zero", value, 32'h1);
+    axi_write(REG_ERR_STATUS, 32'h1);
+    axi_read(REG_ERR_STATUS, value);
+    expect_value("ERR_STATUS after a write of one", value, 32'h0);
+    step(12);
+    if (axi_irq) begin
+      fail("irq", "axi_irq high after ERR_STATUS was cleared");
+    end
+    axi_read(REG_CE_COUNT, value);
+    expect_value("CE_COUNT", value, 1);
+    axi_write(REG_CE_COUNT, 32'h0000_0000);
+    axi_read(REG_CE_COUNT, value);
+    expect_value("CE_COUNT after a write", value, 0);
+
+    begin_case("threshold_sets_checkpoint_request");
+    axi_write(REG_CKPT_THRESH, 32'd8);
+    for (int i = 0; i < 4; i++) begin
+      store_line(line(1, 7 + i), 0);
+    end
+    drain();
+    if (!rty_ckpt_req) begin
+      fail("retry", "rty_ckpt_req low with eight store entries and CKPT_THRESH 8");
+    end
+    checkpoint();
+    drain();
+    if (rty_ckpt_req) begin
+      fail("retry", "rty_ckpt_req high after the checkpoint");
+    end
+    axi_write(REG_CKPT_THRESH, 32'd96);
+
+    begin_case("axi_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: random
+  // ----------------------------------------------------------------
+
+  task automatic run_random();
+    begin_case($sformatf("random seed %0d", seed));
+    random_pool.delete();
+    for (int t = 0; t < 8; t++) begin
+      for (int s = 0; s < 3; s++) begin
+        random_pool.push_back(line(t, 20 * s + int'(seed % 7)));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      random_pool.push_back(line(8 + i, 2 * i + 30));
+    end
+    axi_background_on = 1'b1;
+    random_traffic(2500, 35, 8, 3, 1'b1);
+    axi_background_on = 1'b0;
+    step(100);
+    begin_case("random_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------
+
+  // One process for each run keeps the generated code of one run apart from the others.
+  bit run_started = 1'b0;
+  bit run_complete = 1'b0;
+  int test_code = 0;
+
+  initial begin
+    wait (run_started && test_code == 1);
+    run_workload();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 2);
+    run_stores();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 3);
+    run_recovery();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 4);
+    run_rollback();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 5);
+    run_misses();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 6);
+    run_xi();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 7);
+    run_errors();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 8);
+    run_resets();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 9);
+    run_axi();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    wait (run_started && test_code == 10);
+    run_random();
+    run_complete = 1'b1;
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed, 1);
+    u_core.rng = new(seed, 11);
+    u_l2.rng = new(seed, 21);
+    u_axi.rng = new(seed, 31);
+    for (int i = 0; i < 16; i++) begin
+      tags[i] = {4'(i), 23'(rng.next64())};
+    end
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    // both resets from power-up
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    step(10);
+    axi_rst_n = 1'b1;
+    rst_n = 1'b1;
+    step(4);
+    init_core();
+
+    case (test_name)
+      "workload": test_code = 1;
+      "stores":   test_code = 2;
+      "recovery": test_code = 3;
+      "rollback": test_code = 4;
+      "misses":   test_code = 5;
+      "xi":       test_code = 6;
+      "errors":   test_code = 7;
+      "resets":   test_code = 8;
+      "axi":      test_code = 9;
+      "random":   test_code = 10;
+      default: begin
+        fail("bench", $sformatf("unknown test %s", test_name));
+        run_complete = 1'b1;
+      end
+    endcase
+    run_started = 1'b1;
+    wait (run_complete);
+    step(10);
+    end_run();
+  end
+
+endmodule

@@ -225,7 +225,8 @@ A store carries one quadword with byte enables. It enters the store buffer of SB
 known to be present, and from there it lands in the data array in order, at one store every two cycles. The block
 accepts stores at one per cycle until the buffered stores plus the stores in the first three pipeline stages reach
 SB_DEPTH. A store to a line that is present read-only enters the buffer, and the L2 is asked for the line with FETCH_EX
-before the store lands. A store to a line that is not present is a miss and is handled as a load miss, with FETCH_EX.
+before the store lands. The read-only copy is given up when FETCH_EX is sent, and the FILL_EX installs the line again
+in the same way. A store to a line that is not present is a miss and is handled as a load miss, with FETCH_EX.
 
 Register updates
 ----------------
@@ -262,7 +263,8 @@ the block rolls back by itself. From the next cycle ``rty_busy`` is high and the
 
 With a full log of 192 memory entries and 64 register entries, the last ``core_rest`` transfer comes no more than 600
 cycles after the start when ``core_rest_ready`` is held high. A retry started while a checkpoint is pending returns to the
-last established checkpoint and discards the pending one, which gets no ``rty_ckpt_done``.
+last established checkpoint and discards the pending one, which gets no ``rty_ckpt_done``. A checkpoint established at
+the retry's start edge pulses ``rty_ckpt_done`` in the first cycle of ``rty_busy``, and the retry returns to it.
 
 The block rolls back by itself, without ``rty_req``, in three cases: a miss finds every way of its set either changed since
 the checkpoint or holding a buffered store; a store would need more than the 192 log entries of the store share; or a
@@ -344,8 +346,9 @@ XI between a store's read and its write    The XI waits until the store has land
                                            answered, and a store entering the buffer in that cycle loses its EX mark
                                            (model rules M5 to M7).
 XI to a line changed since the checkpoint  Held until the next checkpoint or retry, then answered.
-XI and the block's own FETCH, same line    The XI finds the line absent (XI_MISS) or present read-only (for an upgrade,
-                                           XI_CLEAN); the fill that follows installs the line.
+XI and the block's own FETCH, same line    The XI is answered with XI_MISS: a missing line is absent, and for an
+                                           upgrade the read-only copy is given up when FETCH_EX is sent. The fill
+                                           that follows installs the line.
 XI and a CASTOUT of the same line          The XI is answered with XI_MISS; the line's data reach the L2 in the CASTOUT.
 Fill and XI                                A fill is never split by an XI; an XI after a fill of the same line sees the
                                            filled line.
@@ -409,7 +412,7 @@ Offset Name         Access Reset        Fields
 0x018  ERR_STATUS   RW1C   0            bit 0 CE, bit 1 UE, bit 2 FATAL, bit 3 ROLLBACK
 0x01C  IRQ_EN       RW     0            same bits as ERR_STATUS
 0x020  CE_COUNT     RW     0            bits 15:0, corrected errors, saturating; any write clears it
-0x024  UE_COUNT     RW     0            bits 15:0, uncorrectable and fatal errors, saturating; any write clears it
+0x024  UE_COUNT     RW     0            bits 15:0, uncorrectable errors, saturating; any write clears it
 ====== ============ ====== ============ ======================================================================
 
 STATUS fields are read from the core domain. CKPT_VALID is set when a checkpoint has been established after all 64
@@ -431,5 +434,7 @@ TARGET Read that receives the error
 5..7   None
 ====== ====================================================================
 
-Error events set ERR_STATUS bits and count in CE_COUNT and UE_COUNT. Each kind counts at most once per AXI clock
-cycle. ``axi_irq`` is high while any bit set in ERR_STATUS is also set in IRQ_EN.
+Error events set ERR_STATUS bits and count in CE_COUNT and UE_COUNT. An uncorrectable error that is fatal (in a
+store's read, a castout or XI_DATA read, a replay read, a log entry or a tag) pulses ``rty_err_ue`` and
+``rty_fatal`` rises, so it sets both UE and FATAL and counts once in UE_COUNT. A retry before the first full checkpoint
+sets FATAL only. Each kind counts at most once per AXI clock cycle. ``axi_irq`` is high while any bit set in ERR_STATUS is also set in IRQ_EN.

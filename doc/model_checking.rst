@@ -349,7 +349,8 @@ after rst_n, the writes of all 64 registers and an established checkpoint.
 |            |           |    answer.                                                                                |
 |            |           | 4. FILL_EX X.                                                                             |
 |            |           |                                                                                           |
-|            |           | Expected: XI_CLEAN, the store lands after the fill, a LOAD of X returns the stored bytes, |
+|            |           | Expected: XI_MISS (the RO copy was given up when FETCH_EX was sent), the store lands      |
+|            |           | after the fill, a LOAD of X returns the stored bytes,                                     |
 |            |           | and a later XI_INV X is answered with XI_DATA that carries them.                          |
 +------------+-----------+-------------------------------------------------------------------------------------------+
 | M4         | recovery  | 1. An update of r5 to value A.                                                            |

@@ -171,6 +171,7 @@ module flounder_l1d #(
   logic [15:0]    win_head_be;
   logic [127:0]   win_head_data;
   logic           ckpt_commit;
+  logic           ckpt_accept;
   logic           ckpt_inflight_next;
   logic           front_miss;
   logic           front_miss_ex;
@@ -449,6 +450,7 @@ module flounder_l1d #(
     .rsp_pop             (rsp_pop),
     .s3_wait             (s3_wait),
     .stalled             (stalled),
+    .ckpt_accept         (ckpt_accept),
     .ckpt_inflight_next  (ckpt_inflight_next)
   );
 
@@ -810,6 +812,9 @@ module flounder_l1d #(
     .retry_now       (retry_now),
     .busy            (busy),
     .ckpt_block      (ckpt_inflight_next | ckpt_pending_next),
+    .ckpt_accept     (ckpt_accept),
+    .ckpt_done       (ckpt_established),
+    .flush           (flush),
     .logged_clear    (log_clear),
     .core_upd_valid  (core_upd_valid),
     .core_upd_ready  (core_upd_ready),

@@ -254,7 +254,6 @@ module l1d_axi_regs (
   logic [15:0] ue_count;
   logic [15:0] ce_base;
   logic [15:0] ue_base;
-  logic [16:0] ue_sum;
   logic        irq_q;
 
   // An event in the cycle of a clearing write is kept, so none is lost.
@@ -263,7 +262,6 @@ module l1d_axi_regs (
 
   assign ce_base = write_ce_count ? 16'b0 : ce_count;
   assign ue_base = write_ue_count ? 16'b0 : ue_count;
-  assign ue_sum  = {1'b0, ue_base} + 17'(evt_ue) + 17'(evt_fatal);
 
   always_ff @(posedge axi_clk) begin
     if (!reset_n) begin
@@ -280,11 +278,11 @@ module l1d_axi_regs (
       else begin
         ce_count <= ce_base;
       end
-      if (ue_sum[16]) begin
-        ue_count <= 16'hFFFF;
+      if (evt_ue && ue_base != 16'hFFFF) begin
+        ue_count <= ue_base + 16'd1;
       end
       else begin
-        ue_count <= ue_sum[15:0];
+        ue_count <= ue_base;
       end
       irq_q <= |(err_status & irq_en);
     end

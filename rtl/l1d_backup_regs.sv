@@ -9,6 +9,9 @@ module l1d_backup_regs (
   input  logic           retry_now,
   input  logic           busy,
   input  logic           ckpt_block,
+  input  logic           ckpt_accept,
+  input  logic           ckpt_done,
+  input  logic           flush,
   input  logic           logged_clear,
 
   // register update port
@@ -50,8 +53,9 @@ module l1d_backup_regs (
   // Update sequence
   // ----------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     UPD_IDLE,
+    UPD_HOLD,
     UPD_READ,
     UPD_OLD,
     UPD_LOG
@@ -74,6 +78,9 @@ module l1d_backup_regs (
 
   // The old value is logged only for the first update of a register
   // since the checkpoint, and only once the register holds a real value.
+  // An update taken at the edge that accepts a checkpoint is younger than
+  // it, so it waits in UPD_HOLD until rty_ckpt_done. A retry drops it,
+  // since the core presents it again after the restore.
   always_comb begin
     state_next   = state;
     log_valid    = 1'b0;
@@ -81,7 +88,18 @@ module l1d_backup_regs (
     update_write = 1'b0;
     case (state)
       UPD_IDLE: begin
-        if (accept) begin
+        if (accept && ckpt_accept) begin
+          state_next = UPD_HOLD;
+        end
+        else if (accept) begin
+          state_next = UPD_READ;
+        end
+      end
+      UPD_HOLD: begin
+        if (flush) begin
+          state_next = UPD_IDLE;
+        end
+        else if (ckpt_done) begin
           state_next = UPD_READ;
         end
       end
@@ -134,7 +152,7 @@ module l1d_backup_regs (
   end
 
   assign core_upd_ready = ready_q & rst_n;
-  assign idle           = state == UPD_IDLE;
+  assign idle           = (state == UPD_IDLE) | (state == UPD_HOLD);
   assign all_written    = &written;
 
   logic update_clk;

@@ -98,14 +98,15 @@ module l1d_errors
   // Events
   // ----------------------------------------------------------------
 
-  // Uncorrectable errors that no retry can undo raise rty_fatal. A load
-  // error is left to the core.
+  // Uncorrectable errors that no retry can undo raise rty_fatal and count
+  // as UE as well. A load error is left to the core, and a retry without a
+  // checkpoint is fatal without being an error.
   logic fatal_event;
-  logic data_fatal;
+  logic ue_fatal;
   logic fatal_q;
 
-  assign data_fatal  = double_store | double_replay | double_line | tag_parity;
-  assign fatal_event = data_fatal | log_parity | no_checkpoint;
+  assign ue_fatal    = double_store | double_replay | double_line | tag_parity | log_parity;
+  assign fatal_event = ue_fatal | no_checkpoint;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,10 +121,10 @@ module l1d_errors
     end
     else begin
       rty_err_ce     <= single_load | single_store;
-      rty_err_ue     <= double_load | data_fatal;
+      rty_err_ue     <= double_load | ue_fatal;
       fatal_q        <= fatal_q | fatal_event;
       ce_pulse       <= single_load | single_store;
-      ue_pulse       <= double_load;
+      ue_pulse       <= double_load | ue_fatal;
       fatal_pulse    <= fatal_event;
       rollback_pulse <= rollback;
       rty_ckpt_req   <= thresh_reached | xi_held;

@@ -427,7 +427,7 @@ module l1d_l2_if
     if (line_push) begin
       tx_push = 1'b1;
     end
-    else if (job == JOB_FETCH && reads_in_flight == 3'd0 && txq_count != 3'(TXQ)) begin
+    else if (job == JOB_FETCH && txq_count != 3'(TXQ)) begin
       tx_push      = 1'b1;
       tx_push_cmd  = miss_want_ex ? TX_FETCH_EX : TX_FETCH_RO;
       tx_push_addr = {miss_tag, miss_set};

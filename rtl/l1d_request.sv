@@ -63,6 +63,7 @@ module l1d_request
   input  logic           s3_wait,
 
   output logic           stalled,
+  output logic           ckpt_accept,
   output logic           ckpt_inflight_next
 );
 
@@ -84,7 +85,7 @@ module l1d_request
 
   assign accept        = core_req_valid & core_req_ready;
   assign accept_window = accept & (core_req_op != REQ_RESERVED);
-  assign int_grant     = int_want & ~accept & ~flush;
+  assign int_grant     = int_want & ~accept;
   assign replay_inject = ~accept & ~int_grant & ~stall_q & ~flush & (replay_ptr != tail) & ~win_squash;
 
   // ----------------------------------------------------------------
@@ -191,8 +192,11 @@ module l1d_request
   logic       ac_fresh;
   logic [1:0] ac_index;
 
+  // An internal operation is granted during a flush as well. The tag read
+  // and write of an XI or a fill must reach AC in consecutive cycles, and
+  // the retry waits for the XI in progress to finish.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       ac_valid  <= 1'b0;
       ac_window <= 1'b0;
       ac_fresh  <= 1'b0;
@@ -320,6 +324,7 @@ module l1d_request
   end
 
   assign ckpt_inflight_next = (window_ckpts_next != 3'd0) & ~retry_now & ~flush;
+  assign ckpt_accept        = accept_ckpt;
 
   // ----------------------------------------------------------------
   // Ready

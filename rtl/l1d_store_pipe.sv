@@ -321,12 +321,19 @@ module l1d_store_pipe #(
         s2_new_slot[7:0]  = s2_data[71:64];
       end
     end
+    // The row is updated through a decoder with constant part-selects.
+    // Yosys writes a part-select with a variable base as a shift by a
+    // negative amount, which the netlist simulation drops as out of range.
     s2_new_row = s2_raw_row;
-    if (s2_kind == KIND_FILL) begin
-      s2_new_row[s2_way*64 +: 64] = s2_data[63:0];
+    for (int w = 0; w < 4; w++) begin
+      if (s2_kind == KIND_FILL && s2_way == 2'(w)) begin
+        s2_new_row[w*64 +: 64] = s2_data[63:0];
+      end
     end
-    else begin
-      s2_new_row[s2_slot_index*16 +: 16] = s2_new_slot;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (s2_kind != KIND_FILL && s2_slot_index == 4'(slot)) begin
+        s2_new_row[slot*16 +: 16] = s2_new_slot;
+      end
     end
   end
 

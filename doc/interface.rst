@@ -232,8 +232,9 @@ Register updates
 ----------------
 
 Each ``core_upd`` transfer writes one architected register. The core writes all 64 registers after ``rst_n`` and then
-sends a checkpoint. ``core_upd_ready`` is low from the acceptance of a checkpoint until ``rty_ckpt_done``, during a
-retry and during reset, and may be low for one or two cycles at any time while stores use the log.
+sends a checkpoint. The block takes at most one update every three cycles. ``core_upd_ready`` is low from the
+acceptance of a checkpoint until ``rty_ckpt_done`` (and for about three cycles after it when an update was held at the
+checkpoint), during a retry and during reset, and may be low at any time while stores use the log.
 
 Checkpoints
 -----------
@@ -366,11 +367,14 @@ Retry and a load in flight                 Its response is dropped if not delive
 Retry and a store in the buffer            The store is discarded.
 Retry and a store writing the array        The write finishes, and its log entry restores the old data.
 Retry and a register update                Accepted updates are written and logged before the replay; none is
-                                           accepted during the retry.
+                                           accepted during the retry. An update held at a checkpoint (rule M4) is
+                                           dropped, which leaves the restored registers the same.
 Retry and a pending checkpoint             The checkpoint is discarded; the retry returns to the one before.
 Retry and a miss                           The fill in flight completes and installs the line; the replayed requests are
                                            dropped.
-Retry and an XI                            An XI that arrives or is held during the retry is answered after it.
+Retry and an XI                            An XI whose lookup began before the start edge is answered during the
+                                           retry, before the replay. An XI that arrives or is held during the retry
+                                           is answered after it.
 rty_req during a retry                     Ignored.
 CTRL.RETRY and rty_req together            One retry.
 AXI access and any core activity           Independent; STATUS shows the core state one or two core cycles late.

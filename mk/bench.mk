@@ -59,6 +59,65 @@ bench: $(BENCH_BIN)
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------
+# Further random seeds, outside the sign-off runs
+# ------------------------------------------------------------------
+
+BENCH_SEEDS := 3 4 5 6 7 8 9 10 11 12
+
+.PHONY: bench-seeds
+bench-seeds: $(BENCH_BIN)
+	@failed=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  log=$(BENCH_DIR)/run.seed$$seed.log; \
+	  $(BENCH_BIN) +test=random +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || grep -q 'BENCH FAIL\|%Error' $$log || ! grep -qx 'BENCH PASS' $$log; then \
+	    failed=$$((failed + 1)); printf 'seed %-4s FAIL  %s\n' $$seed "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	  else \
+	    printf 'seed %-4s PASS\n' $$seed; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Port faults that the bench must catch
+# ------------------------------------------------------------------
+
+# The design's top is renamed and wrapped by tests/cases/bench_faults.sv. Each entry is
+# fault:run:text, with + for a space, and passes when the run fails with that text in a BENCH FAIL line.
+FAULT_DIR  := $(BENCH_DIR)/faults
+FAULT_BIN  := $(FAULT_DIR)/obj/bench
+FAULT_TOP  := rtl/flounder_l1d.sv
+FAULT_RUNS := upgrade_xi_clean:xi:XI_MISS+to+an+XI+crossing+an+upgrade \
+              fatal_without_ue:errors:with+no+rty_err_ue+pulse \
+              ckpt_done_in_retry_dropped:recovery:checkpoint+established+at+the+retry
+
+$(FAULT_BIN): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) tests/cases/bench_faults.sv
+	@mkdir -p $(FAULT_DIR)
+	sed 's/^module flounder_l1d\b/module flounder_l1d_inner/' $(FAULT_TOP) > $(FAULT_DIR)/flounder_l1d_inner.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --top-module $(BENCH_TOP) -j $(BENCH_JOBS) --Mdir $(FAULT_DIR)/obj -o bench \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(filter-out $(FAULT_TOP),$(BENCH_RTL)) $(FAULT_DIR)/flounder_l1d_inner.sv tests/cases/bench_faults.sv \
+	  $(BENCH_MODELS) $(BENCH_FILES) > $(FAULT_DIR)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(FAULT_DIR)/build.log; exit 1; }
+
+.PHONY: bench-faults
+bench-faults: $(FAULT_BIN)
+	@missed=0; \
+	for entry in $(FAULT_RUNS); do \
+	  fault=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; text=$$(echo "$${rest#*:}" | tr '+' ' '); \
+	  log=$(FAULT_DIR)/run.$$fault.log; \
+	  $(FAULT_BIN) +test=$$run +fault=$$fault +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep 'BENCH FAIL' $$log | grep -qF "$$text"; then \
+	    printf '%-28s caught  %s\n' $$fault "$$(grep 'BENCH FAIL' $$log | grep -m1 -F "$$text")"; \
+	  else \
+	    missed=$$((missed + 1)); printf '%-28s MISSED  (test=%s)\n' $$fault $$run; \
+	  fi; \
+	done; \
+	test $$missed -eq 0
+
+# ------------------------------------------------------------------
 # Four-state reset simulation (Icarus)
 # ------------------------------------------------------------------
 

@@ -1029,12 +1029,88 @@ module flounder_l1d_tb;
   // Run: recovery
   // ----------------------------------------------------------------
 
+  // A retry before the first full checkpoint sets FATAL alone, and UE_COUNT counts uncorrectable errors only.
+  task automatic expect_fatal_retry_uncounted(int ue_before);
+    logic [31:0] value;
+    axi_read(REG_ERR_STATUS, value);
+    expect_value("ERR_STATUS.UE and FATAL after a retry with no checkpoint", value[2:1], 2'b10);
+    axi_read(REG_UE_COUNT, value);
+    expect_value("UE_COUNT after a retry with no checkpoint", value, ue_before);
+  endtask
+
+  task automatic checkpoint_edge_sequence(line_t target, int retry_offset);
+    u_core.push_update(9, rng.next64());
+    store_line(target, 1);
+    u_core.push_checkpoint();
+    if (retry_offset > 0) begin
+      u_core.retry_after_acceptance(retry_offset);
+    end
+    store_line(target, 2);
+  endtask
+
+  // The latency from the checkpoint's acceptance to rty_ckpt_done is measured twice without a retry. A retry
+  // whose start edge is one cycle before that rty_ckpt_done falls on the edge that establishes the checkpoint.
+  task automatic retry_at_checkpoint_edge(line_t target);
+    int     latency[2];
+    int     done_before;
+    longint start_edge;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      done_before = u_model.checkpoints_done;
+      checkpoint_edge_sequence(target, 0);
+      wait_for(WAIT_CHECKPOINT, done_before, 400);
+      latency[pass] = int'(u_model.last_ckpt_done_cycle - u_core.checkpoint_accept_cycle);
+      wait_idle();
+      checkpoint();
+      drain();
+    end
+    note($sformatf("checkpoint established %0d and %0d cycles after its acceptance", latency[0], latency[1]));
+    if (latency[0] != latency[1] || latency[0] < 2) begin
+      fail("retry", $sformatf("checkpoint latencies %0d and %0d of one sequence, so the start edge cannot be placed",
+                              latency[0], latency[1]));
+      return;
+    end
+
+    for (int offset = latency[0] - 3; offset <= latency[0] + 1; offset++) begin
+      int retries;
+      if (offset < 1) begin
+        continue;
+      end
+      done_before = u_model.checkpoints_done;
+      retries = u_model.retries_seen;
+      checkpoint_edge_sequence(target, offset);
+      wait_for(WAIT_RETRY, retries, 1500);
+      core_flush();
+      step(3);
+      start_edge = u_model.retry_start_cycle;
+      note($sformatf("retry start edge %0d cycles after the checkpoint, %0d rty_ckpt_done", start_edge - u_core.checkpoint_accept_cycle,
+                     u_model.checkpoints_done - done_before));
+      expect_value("retry start edge after the checkpoint's acceptance", start_edge - u_core.checkpoint_accept_cycle, offset);
+      if (offset <= latency[0] - 2) begin
+        expect_value("rty_ckpt_done of a checkpoint still pending at the retry's start", u_model.checkpoints_done, done_before);
+      end
+      else if (offset == latency[0] - 1) begin
+        expect_value("rty_ckpt_done of a checkpoint established at the retry's start edge", u_model.checkpoints_done, done_before + 1);
+        expect_value("rty_ckpt_done cycle less the first cycle of rty_busy", u_model.last_ckpt_done_cycle - (start_edge + 1), 0);
+      end
+      else begin
+        expect_value("rty_ckpt_done of a checkpoint established before the retry", u_model.checkpoints_done, done_before + 1);
+      end
+      load_line(target, 1);
+      load_line(target, 2);
+      wait_idle();
+      checkpoint();
+      drain();
+    end
+  endtask
+
   task automatic run_recovery();
     int ticket;
     line_t ex_lines[$];
     line_t ro_line;
     logic [31:0] status;
     int count_before;
+    int ue_before;
 
     for (int i = 0; i < 12; i++) begin
       ex_lines.push_back(line(i % 3, 5 * i + 2));
@@ -1111,6 +1187,39 @@ module flounder_l1d_tb;
       retry_now();
     end
     // a fresh value of r5 in a new checkpoint, so that a fault above does not spread to later cases
+    u_core.push_update(5, rng.next64());
+    checkpoint();
+    drain();
+
+    // The update taken with a checkpoint is held while the checkpoint waits for an older store. A retry
+    // then discards the checkpoint and drops the held update, and r5 returns to its value at the checkpoint
+    // before.
+    begin_case("M4 held_update_then_retry");
+    ro_line = line(5, 59);
+    warm('{ro_line}, 1'b0);
+    for (int i = 0; i < 2; i++) begin
+      int done_before;
+      done_before = u_model.checkpoints_done;
+      count_before = u_model.retries_seen;
+      u_l2.hold_fills = 1'b1;
+      store_line(ro_line, i);
+      u_core.push_update(5, rng.next64());
+      step(12);
+      u_core.push_checkpoint();
+      u_core.push_update_with_checkpoint(5, rng.next64());
+      step(30);
+      expect_value("updates waiting after the checkpoint and its paired update", u_core.pending(), 0);
+      expect_value("rty_ckpt_done while the older store waits for its fill", u_model.checkpoints_done, done_before);
+      u_core.request_retry();
+      step(20);
+      u_l2.hold_fills = 1'b0;
+      wait_retry_end(count_before);
+      core_flush();
+      expect_value("rty_ckpt_done of a checkpoint discarded by a retry", u_model.checkpoints_done, done_before);
+      load_line(ro_line, i);
+      wait_idle();
+      send_xi_and_wait(ro_line, RX_XI_RO);
+    end
     u_core.push_update(5, rng.next64());
     checkpoint();
     drain();
@@ -1223,14 +1332,21 @@ module flounder_l1d_tb;
     checkpoint();
     drain();
 
+    begin_case("retry_at_checkpoint_edge");
+    retry_at_checkpoint_edge(ex_lines[9]);
+
     begin_case("R6 retry_after_reset");
     core_reset();
+    axi_write(REG_ERR_STATUS, 32'hF);
+    axi_read(REG_UE_COUNT, status);
+    ue_before = int'(status[15:0]);
     count_before = u_model.retries_seen;
     u_core.request_retry();
     wait_retry_end(count_before);
     if (!rty_fatal) begin
       fail("R6", "rty_fatal low after a retry with no checkpoint");
     end
+    expect_fatal_retry_uncounted(ue_before);
     // every handshake keeps working after rty_fatal
     load_line(ex_lines[0], 0);
     store_line(ex_lines[1], 0);
@@ -1250,12 +1366,14 @@ module flounder_l1d_tb;
       u_core.push_update(r, rng.next64());
     end
     wait_idle();
+    axi_write(REG_ERR_STATUS, 32'hF);
     count_before = u_model.retries_seen;
     u_core.request_retry();
     wait_retry_end(count_before);
     if (!rty_fatal) begin
       fail("R6", "rty_fatal low after a retry following partial register writes");
     end
+    expect_fatal_retry_uncounted(ue_before);
     axi_read(REG_STATUS, status);
     core_reset();
     init_core();
@@ -1279,6 +1397,52 @@ module flounder_l1d_tb;
       core_flush();
       wait_for(WAIT_XI, 0, 400);
       load_line(target, 1);
+      wait_idle();
+    end
+
+    // A load that misses is accepted one to six cycles before the retry's start edge, with a hit behind it.
+    // In half of the rounds a store miss with a CASTOUT comes first, so that the loads behind it replay after
+    // its fill, and in half the missing load's own victim is a changed line. The fill completes, the replayed
+    // requests are dropped, and the restore ends in time.
+    begin_case("retry_crossing_miss");
+    for (int round = 0; round < 24; round++) begin
+      int    retries;
+      int    offset;
+      line_t missing;
+      line_t store_target;
+      line_t full_set[$];
+      offset = 1 + round / 4;
+      missing = line(4 + round % 8, 0);
+      if (round % 4 >= 2) begin
+        full_set.delete();
+        for (int t = 0; t < 4; t++) begin
+          full_set.push_back(line(12 + t, 0));
+        end
+        warm(full_set, 1'b1);
+        make_changed(full_set);
+      end
+      if (round % 2 == 1) begin
+        full_set.delete();
+        for (int t = 0; t < 4; t++) begin
+          full_set.push_back(line(12 + t, 1 + 2 * (round % 5)));
+        end
+        store_target = line(4 + round % 8, 1 + 2 * (round % 5));
+        warm(full_set, 1'b1);
+        make_changed(full_set);
+        store_line(store_target, 3);
+        load_line(ex_lines[0], 0);
+        load_line(ex_lines[1], 0);
+      end
+      retries = u_model.retries_seen;
+      load_line(ex_lines[2], 1);
+      load_line(missing, 0);
+      u_core.retry_after_acceptance(offset);
+      load_line(ex_lines[3], 1);
+      wait_for(WAIT_RETRY, retries, 1500);
+      core_flush();
+      step(3);
+      expect_value("retry start edge after the missing load's acceptance", u_model.retry_start_cycle - u_core.marked_accept_cycle, offset);
+      load_line(missing, 2);
       wait_idle();
     end
 
@@ -1548,6 +1712,37 @@ module flounder_l1d_tb;
     end
     u_l2.fill_ex_pct = 30;
 
+    // Loads keep hitting other lines while the fill of an upgrade is written.
+    begin_case("loads_during_upgrade_fill");
+    begin
+      line_t target;
+      line_t hit_lines[$];
+      target = line(12, 57);
+      for (int t = 0; t < 4; t++) begin
+        hit_lines.push_back(line(t, 58));
+      end
+      warm(hit_lines, 1'b1);
+      warm('{target}, 1'b0);
+      u_l2.fill_delay_min = 1;
+      u_l2.fill_delay_max = 1;
+      for (int round = 0; round < 4; round++) begin
+        start_cycle = cycle;
+        store_line(target, round);
+        for (int i = 0; i < 48; i++) begin
+          load_line(hit_lines[i % 4], (i + round) % 8);
+        end
+        wait_idle();
+        expect_value("FETCH_EX of the upgrade under a load stream", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+        load_line(target, round);
+        wait_idle();
+        checkpoint();
+        drain();
+        send_xi_and_wait(target, RX_XI_RO);
+      end
+      u_l2.fill_delay_min = 2;
+      u_l2.fill_delay_max = 6;
+    end
+
     begin_case("miss_stream_with_stalls");
     random_pool.delete();
     for (int t = 0; t < 8; t++) begin
@@ -1638,6 +1833,53 @@ module flounder_l1d_tb;
       u_l2.fill_ex_pct = 30;
     end
 
+    // The head entry loses its EX mark to an XI_INV and refetches its line, which has left the set. The
+    // refetch must not evict a line that holds a younger buffered store.
+    begin_case("R2 refetch_victim_with_buffered_store");
+    for (int variant = 0; variant < 4; variant++) begin
+      line_t set_lines[$];
+      line_t other;
+      for (int t = 0; t < 4; t++) begin
+        set_lines.push_back(line(t, 53 + variant));
+      end
+      target = set_lines[0];
+      other = set_lines[1 + variant % 3];
+      warm(set_lines, 1'b1);
+      make_changed(set_lines);
+      // the line with the buffered store is least recently used in variants 0 and 1
+      for (int t = 0; t < 4; t++) begin
+        if (set_lines[t] != other) begin
+          load_line(set_lines[t], 1);
+        end
+      end
+      if (variant >= 2) begin
+        load_line(other, 1);
+      end
+      wait_idle();
+      start_cycle = cycle;
+      u_l2.hold_fills = 1'b1;
+      store_line(blocker, 0);
+      store_line(target, 7);
+      if (variant % 2 == 1) begin
+        store_line(other, 4);
+      end
+      step(10);
+      send_xi_and_wait(target, RX_XI_INV);
+      if (variant % 2 == 0) begin
+        store_line(other, 4);
+      end
+      step(10);
+      u_l2.hold_fills = 1'b0;
+      wait_idle();
+      drain();
+      expect_value("FETCH_EX of the line that left under its buffered store", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+      expect_value("CASTOUTs of the line with a buffered store", castouts_of(other, start_cycle), 0);
+      load_all_quadwords(set_lines);
+      checkpoint();
+      drain();
+      send_xi_and_wait(blocker, RX_XI_RO);
+    end
+
     // an XI presented k cycles after a store to a clean exclusive line, then a checkpoint or a retry
     begin_case("R2 M5 M6 M7 store_then_xi");
     target = lines_a[4];
@@ -1680,27 +1922,33 @@ module flounder_l1d_tb;
     load_line(target, 4);
     wait_idle();
 
-    begin_case("M3 xi_cross_upgrade");
-    target = line(14, 44);
-    u_l2.fill_ex_pct = 0;
-    load_line(target, 0);
-    wait_idle();
-    u_l2.arm_cross(TX_FETCH_EX, RX_XI_INV);
-    start_cycle = cycle;
-    store_line(target, 5);
-    wait_idle();
-    drain();
-    expect_value("XI_CLEAN to an XI crossing an upgrade", u_l2.count_tx(TX_XI_CLEAN, target, start_cycle), 1);
-    load_line(target, 5);
-    wait_idle();
+    // The read-only copy is given up when FETCH_EX is sent, so an XI that crosses the upgrade finds no line.
+    for (int kind = 0; kind < 2; kind++) begin
+      begin_case(kind == 0 ? "M3 xi_inv_cross_upgrade" : "M3 xi_ro_cross_upgrade");
+      target = line(14 + kind, 44);
+      u_l2.fill_ex_pct = 0;
+      load_line(target, 0);
+      wait_idle();
+      u_l2.arm_cross(TX_FETCH_EX, kind == 0 ? RX_XI_INV : RX_XI_RO);
+      start_cycle = cycle;
+      store_line(target, 5);
+      wait_idle();
+      drain();
+      expect_value("FETCH_EX of the upgrade", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+      expect_value("XI_MISS to an XI crossing an upgrade", u_l2.count_tx(TX_XI_MISS, target, start_cycle), 1);
+      expect_value("XI_CLEAN and XI_DATA to an XI crossing an upgrade",
+                   u_l2.count_tx(TX_XI_CLEAN, target, start_cycle) + u_l2.count_tx(TX_XI_DATA, target, start_cycle), 0);
+      load_line(target, 5);
+      wait_idle();
+      u_l2.fill_ex_pct = 30;
+      checkpoint();
+      drain();
+      start_cycle = cycle;
+      send_xi_and_wait(target, RX_XI_INV);
+      expect_value("XI_DATA with the stored bytes after the upgrade", u_l2.count_tx(TX_XI_DATA, target, start_cycle), 1);
+    end
     u_l2.fill_delay_min = 2;
     u_l2.fill_delay_max = 6;
-    u_l2.fill_ex_pct = 30;
-    checkpoint();
-    drain();
-    start_cycle = cycle;
-    send_xi_and_wait(target, RX_XI_INV);
-    expect_value("XI_DATA with the stored bytes after the upgrade", u_l2.count_tx(TX_XI_DATA, target, start_cycle), 1);
 
     begin_case("xi_cross_castout");
     lines_a.delete();
@@ -1719,6 +1967,120 @@ module flounder_l1d_tb;
       fail("xi", "an XI crossing a CASTOUT was not answered XI_MISS after the castout");
     end
     load_all_quadwords(lines_a);
+
+    // An XI answer waits for the message in progress on l2_tx, and the beats of that message stay together.
+    begin_case("xi_answers_behind_castout");
+    begin
+      line_t  castout_set[$];
+      line_t  clean_line;
+      line_t  absent_line;
+      longint castout_first;
+      longint castout_end;
+      longint castout_start;
+      for (int t = 0; t < 5; t++) begin
+        castout_set.push_back(line(t, 49));
+      end
+      clean_line = line(6, 50);
+      absent_line = line(7, 51);
+      warm(castout_set[0:3], 1'b1);
+      make_changed(castout_set[0:3]);
+      warm('{clean_line}, 1'b0);
+      start_cycle = cycle;
+      u_l2.tx_ready_pct = 20;
+      load_line(castout_set[4], 0);
+      castout_start = cycle;
+      while (!u_l2.tx_in_message && cycle - castout_start < 200) begin
+        step();
+      end
+      if (!u_l2.tx_in_message) begin
+        fail("xi", "no CASTOUT began for the miss in a set of changed lines");
+      end
+      u_l2.send_xi(clean_line, RX_XI_INV);
+      u_l2.send_xi(absent_line, RX_XI_RO, 1);
+      wait_idle();
+      u_l2.tx_ready_pct = 100;
+      castout_first = -1;
+      castout_end = -1;
+      foreach (u_l2.tx_log[i]) begin
+        if (u_l2.tx_log[i].cmd == TX_CASTOUT && u_l2.tx_log[i].first_cycle >= start_cycle) begin
+          castout_first = u_l2.tx_log[i].first_cycle;
+          castout_end = u_l2.tx_log[i].last_cycle;
+        end
+      end
+      expect_value("CASTOUTs for the miss", u_l2.count_tx_any(TX_CASTOUT, start_cycle), 1);
+      expect_value("XI_CLEAN of the clean line", u_l2.count_tx(TX_XI_CLEAN, clean_line, start_cycle), 1);
+      expect_value("XI_MISS of the absent line", u_l2.count_tx(TX_XI_MISS, absent_line, start_cycle), 1);
+      foreach (u_l2.tx_log[i]) begin
+        if (u_l2.tx_log[i].cmd >= TX_XI_DATA && u_l2.tx_log[i].first_cycle >= castout_first && u_l2.tx_log[i].first_cycle <= castout_end) begin
+          fail("xi", $sformatf("XI answer in cycle %0d inside the CASTOUT that ended in cycle %0d", u_l2.tx_log[i].first_cycle, castout_end));
+        end
+      end
+      load_all_quadwords(castout_set);
+    end
+
+    // A miss sends its FETCH after the XI_DATA in progress on l2_tx, whose beats stay together.
+    begin_case("fetch_behind_xi_data");
+    for (int k = 0; k < 4; k++) begin
+      line_t  changed_line;
+      line_t  miss_line;
+      longint data_first;
+      longint data_last;
+      longint wait_start;
+      changed_line = line(8 + k, 48);
+      miss_line = line(8 + k, 60);
+      warm('{changed_line}, 1'b1);
+      make_changed('{changed_line});
+      start_cycle = cycle;
+      u_l2.tx_ready_pct = 15;
+      u_l2.send_xi(changed_line, RX_XI_INV);
+      wait_start = cycle;
+      while (!u_l2.tx_in_message && cycle - wait_start < 200) begin
+        step();
+      end
+      step(k);
+      load_line(miss_line, k);
+      wait_idle();
+      u_l2.tx_ready_pct = 100;
+      data_first = -1;
+      data_last = -1;
+      foreach (u_l2.tx_log[i]) begin
+        if (u_l2.tx_log[i].cmd == TX_XI_DATA && u_l2.tx_log[i].first_cycle >= start_cycle) begin
+          data_first = u_l2.tx_log[i].first_cycle;
+          data_last = u_l2.tx_log[i].last_cycle;
+        end
+      end
+      expect_value("XI_DATA of the changed line", u_l2.count_tx(TX_XI_DATA, changed_line, start_cycle), 1);
+      expect_value("FETCH_RO of the missing line", u_l2.count_tx(TX_FETCH_RO, miss_line, start_cycle), 1);
+      foreach (u_l2.tx_log[i]) begin
+        if (u_l2.tx_log[i].cmd == TX_FETCH_RO && u_l2.tx_log[i].first_cycle >= data_first && u_l2.tx_log[i].first_cycle <= data_last) begin
+          fail("xi", $sformatf("FETCH_RO in cycle %0d inside the XI_DATA of cycles %0d to %0d", u_l2.tx_log[i].first_cycle, data_first, data_last));
+        end
+      end
+    end
+
+    // An XI that arrives while the response queue is full is answered once the core takes the responses.
+    begin_case("xi_with_response_queue_full");
+    begin
+      line_t clean_line;
+      line_t hit_line;
+      clean_line = line(12, 62);
+      hit_line = line(13, 62);
+      warm('{clean_line, hit_line}, 1'b0);
+      for (int k = 0; k < 3; k++) begin
+        start_cycle = cycle;
+        u_core.rsp_stall_pct = 100;
+        for (int i = 0; i < 9; i++) begin
+          load_line(hit_line, i % 8);
+        end
+        step(12 + 4 * k);
+        u_l2.send_xi(clean_line, RX_XI_RO);
+        step(40);
+        u_core.rsp_stall_pct = 0;
+        wait_idle();
+        expect_value("XI_CLEAN of the clean line after the stall", u_l2.count_tx(TX_XI_CLEAN, clean_line, start_cycle), 1);
+      end
+      load_all_quadwords('{clean_line, hit_line});
+    end
 
     begin_case("xi_pinned_held_until_checkpoint");
     target = lines_a[1];
@@ -1784,10 +2146,28 @@ module flounder_l1d_tb;
     init_core();
   endtask
 
+  // ERR_STATUS is cleared before each fatal case, so that the case alone sets its bits.
+  task automatic clear_error_status(output int ue_count);
+    logic [31:0] value;
+    axi_write(REG_ERR_STATUS, 32'hF);
+    axi_read(REG_UE_COUNT, value);
+    ue_count = int'(value[15:0]);
+  endtask
+
+  // A fatal uncorrectable error sets UE and FATAL and counts once in UE_COUNT.
+  task automatic expect_fatal_ue_counted(string what, int ue_before);
+    logic [31:0] value;
+    axi_read(REG_ERR_STATUS, value);
+    expect_value({"ERR_STATUS after ", what}, value, 32'h6);
+    axi_read(REG_UE_COUNT, value);
+    expect_value({"UE_COUNT after ", what}, value, ue_before + 1);
+  endtask
+
   task automatic run_errors();
     line_t lines_e[$];
     logic [31:0] value;
     longint start_cycle;
+    int ue_before;
 
     for (int t = 0; t < 4; t++) begin
       lines_e.push_back(line(t, 33));
@@ -1870,31 +2250,38 @@ module flounder_l1d_tb;
     expect_value("CE_COUNT after three corrected errors", value, 3);
 
     begin_case("ue_store_read_fatal");
+    clear_error_status(ue_before);
     inject(INJECT_STORE, 2);
     store_line(lines_e[1], 5);
     drain();
     expect_injection_used("store read, double bit");
     recover_from_fatal();
+    expect_fatal_ue_counted("a double-bit error in a store read", ue_before);
     warm(lines_e, 1'b1);
 
     begin_case("ue_castout_read_fatal");
     make_changed(lines_e[2:2]);
+    clear_error_status(ue_before);
     inject(INJECT_CASTOUT, 2);
     send_xi_and_wait(lines_e[2], RX_XI_INV);
     expect_injection_used("XI_DATA read, double bit");
     recover_from_fatal();
+    expect_fatal_ue_counted("a double-bit error in an XI_DATA read", ue_before);
     warm(lines_e, 1'b1);
 
     begin_case("ue_replay_read_fatal");
     store_line(lines_e[0], 3);
     drain();
+    clear_error_status(ue_before);
     inject(INJECT_REPLAY, 2);
     retry_now();
     expect_injection_used("replay read, double bit");
     recover_from_fatal();
+    expect_fatal_ue_counted("a double-bit error in a replay read", ue_before);
 
     begin_case("tag_parity_fatal");
     warm(lines_e, 1'b1);
+    clear_error_status(ue_before);
     inject(INJECT_TAG, 1);
     load_line(lines_e[0], 2);
     step(40);
@@ -1902,13 +2289,17 @@ module flounder_l1d_tb;
     core_flush();
     step(20);
     recover_from_fatal();
+    expect_fatal_ue_counted("a tag parity error", ue_before);
     axi_read(REG_UE_COUNT, value);
-    expect_value("UE_COUNT after four uncorrectable errors", value, 5);
-    axi_read(REG_ERR_STATUS, value);
-    expect_value("ERR_STATUS after fatal errors", value, 32'h6);
+    expect_value("UE_COUNT after one load and four fatal uncorrectable errors", value, 5);
     if (!axi_irq) begin
       fail("irq", "axi_irq low with fatal errors and every interrupt enabled");
     end
+
+    begin_case("ue_count_write_clears");
+    axi_write(REG_UE_COUNT, 32'h0000_1234);
+    axi_read(REG_UE_COUNT, value);
+    expect_value("UE_COUNT after a write", value, 0);
 
     begin_case("errors_flush");
     load_all_quadwords(lines_e);

@@ -43,6 +43,7 @@ module l1d_core_driver
     int          gap;
     logic [5:0]  register;
     logic [63:0] value;
+    int          retry_after;
     longint      tag;
   } core_item_t;
 
@@ -142,6 +143,16 @@ module l1d_core_driver
     retry_request_cycles = cycles;
   endfunction
 
+  // rty_req is sampled exactly this many edges after the last request pushed is accepted
+  function automatic void retry_after_acceptance(int edges);
+    items[items.size() - 1].retry_after = edges;
+  endfunction
+
+  int     retry_countdown = 0;
+  bit     retry_due = 1'b0;
+  longint marked_accept_cycle = -1;
+  longint checkpoint_accept_cycle = -1;
+
   // ----------------------------------------------------------------
   // Records for the figures
   // ----------------------------------------------------------------
@@ -230,6 +241,8 @@ module l1d_core_driver
   // ----------------------------------------------------------------
 
   // The core keeps one checkpoint outstanding: the next goes out only after rty_ckpt_done of the previous one.
+  // A second checkpoint reaching the pipeline while one is pending is replayed after the first one's
+  // rty_ckpt_done. That case rests on the interface statement alone, since no run presents two checkpoints.
   int checkpoints_outstanding = 0;
   bit busy_seen = 1'b0;
 
@@ -286,6 +299,11 @@ module l1d_core_driver
           end
           checkpoints_outstanding++;
           accepted_checkpoints++;
+          checkpoint_accept_cycle = cycle;
+        end
+        if (items[index].retry_after > 0) begin
+          retry_countdown = items[index].retry_after;
+          marked_accept_cycle = cycle;
         end
         if (items[index].op == OP_LOAD) begin
           accepted_loads++;
@@ -457,9 +475,17 @@ module l1d_core_driver
     core_rsp_ready = !(rsp_stall_pct > 0 && rng.chance(rsp_stall_pct));
     core_rest_ready = !(rest_stall_pct > 0 && rng.chance(rest_stall_pct));
 
+    retry_due = 1'b0;
+    if (retry_countdown > 0) begin
+      retry_countdown--;
+      retry_due = retry_countdown == 0;
+    end
     if (retry_request_cycles > 0) begin
       rty_req = 1'b1;
       retry_request_cycles--;
+    end
+    else if (retry_due) begin
+      rty_req = 1'b1;
     end
     else begin
       rty_req = 1'b0;

@@ -200,6 +200,8 @@ module l1d_l2_model
         end
         fetch_outstanding = 1'b1;
         fetch_line = line;
+        // the cache gives up a read-only copy when it sends FETCH_EX
+        holds[line] = HOLD_NONE;
         schedule_fill(line, cmd);
       end
       TX_CASTOUT: begin

@@ -134,6 +134,8 @@ module l1d_ref_model
     int         changed;
     int         fills;
     bit         castout_active;
+    bit         upgrading;
+    longint     given_up_cycle;
 
     function new(line_t line_address);
       line = line_address;
@@ -143,6 +145,8 @@ module l1d_ref_model
       presence = ABSENT;
       state = STATE_RO;
       changed = NO;
+      upgrading = 1'b0;
+      given_up_cycle = -1000;
     endfunction
 
     function qword_t view(int quadword);
@@ -209,6 +213,7 @@ module l1d_ref_model
   response_t    responses[$];
   longint       last_activity_cycle = '0;
   longint       last_update_cycle = '0;
+  longint       last_update_accept_cycle = -1000;
   longint       last_disturb_cycle = '0;
   bit           model_fatal = '0;
 
@@ -272,6 +277,7 @@ module l1d_ref_model
   line_t        xi_line = '0;
   logic [2:0]   xi_cmd = '0;
   longint       xi_accept_cycle = '0;
+  int           xi_accept_retry = -1;
   int           xi_legal = '0;
   bit           xi_fill_after = '0;
   int           xi_busy_low_cycles = '0;
@@ -294,8 +300,11 @@ module l1d_ref_model
   longint       control_write_cycle = '0;
   longint       irq_change_cycle = '0;
 
-  bit           ue_status_uncertain = '0;
-  bit           ue_count_uncertain = '0;
+  // one fatal error shows as an rty_err_ue pulse and the rise of rty_fatal, a few cycles apart at most
+  localparam int FATAL_PAIR_CYCLES = 8;
+  bit           fatal_ue_waiting = '0;
+  bit           fatal_rise_waiting = '0;
+  longint       fatal_event_cycle = '0;
   bit           inject_armed = '0;
   int           inject_target = '0;
   int           inject_mode = '0;
@@ -466,6 +475,7 @@ module l1d_ref_model
       lines[line].presence = ABSENT;
       lines[line].changed = NO;
       lines[line].castout_active = 1'b0;
+      lines[line].upgrading = 1'b0;
     end
     for (int s = 0; s < 64; s++) begin
       set_hole[s] = 1'b0;
@@ -517,7 +527,7 @@ module l1d_ref_model
           entry.line = line;
           entry.quadword = address[6:4];
           entry.expected = record.view(quadword);
-          entry.absent_certain = record.presence == ABSENT && !line_in_transition(line);
+          entry.absent_certain = record.presence == ABSENT && !line_in_transition(line) && record.given_up_cycle < accept_cycle;
           entry.hit_candidate = record.presence == PRESENT && !line_in_transition(line);
           entry.fills_seen = record.fills;
           entry.set_epoch = set_epoch[set_of_line(line)];
@@ -602,7 +612,7 @@ module l1d_ref_model
         if (record.stores_after(oldest)) begin
           excluded++;
         end
-        if (record.presence != PRESENT && (load_waiting_for(record.line) || record.stores_after(oldest))) begin
+        if (record.presence != PRESENT && !record.upgrading && (load_waiting_for(record.line) || record.stores_after(oldest))) begin
           waiting_miss = 1'b1;
         end
       end
@@ -690,6 +700,11 @@ module l1d_ref_model
     count_change_cycle = cycle;
   endfunction
 
+  function automatic bit fatal_injection_armed();
+    return inject_armed && ((inject_mode == 2 && inject_target >= INJECT_STORE && inject_target <= INJECT_REPLAY)
+                            || inject_target == INJECT_TAG);
+  endfunction
+
   function automatic void consume_injection();
     inject_armed = 1'b0;
     err_inject[1:0] = 2'b00;
@@ -747,6 +762,7 @@ module l1d_ref_model
     record.state = cmd == RX_FILL_EX ? STATE_EX : STATE_RO;
     record.changed = record.stores.size() > 0 ? MAYBE : NO;
     record.castout_active = 1'b0;
+    record.upgrading = 1'b0;
     record.fills++;
     set_epoch[set]++;
     if (xi_open && xi_line == line) begin
@@ -784,6 +800,7 @@ module l1d_ref_model
     xi_line = line;
     xi_cmd = cmd;
     xi_accept_cycle = cycle;
+    xi_accept_retry = in_retry ? retries_seen : -1;
     xi_legal = legal_answers(record);
     xi_fill_after = 1'b0;
     xi_busy_low_cycles = 0;
@@ -794,9 +811,32 @@ module l1d_ref_model
   // L2 transmit channel
   // ----------------------------------------------------------------
 
+  // A line is absent from its FETCH on. For an upgrade the read-only copy is given up when FETCH_EX is sent,
+  // and the FILL_EX installs it again in the same way, so an XI that crosses the fetch finds no line.
+  function automatic void give_up_copy(line_record record, bit upgrade);
+    if (record.presence != ABSENT) begin
+      record.upgrading = upgrade && record.presence == PRESENT && record.state == STATE_RO;
+      record.presence = ABSENT;
+      record.given_up_cycle = cycle;
+    end
+    if (xi_open && xi_line == record.line) begin
+      xi_legal |= ANSWER_MISS;
+    end
+  endfunction
+
   function automatic void tx_first_beat(logic [2:0] cmd, line_t line);
     line_record record;
     record = get_line(line);
+    // An XI looked up before a retry's start is answered ahead of the replay, and one that arrives during the
+    // retry after it, so no answer falls in the register stream or answers an XI taken during the retry.
+    if (cmd >= TX_XI_DATA && in_retry && !model_fatal) begin
+      if (xi_open && xi_accept_retry == retries_seen) begin
+        fail("xi", $sformatf("XI to %s taken during the retry in cycle %0d answered before rty_done", hex_line(line), xi_accept_cycle));
+      end
+      else if (restore_index > 0) begin
+        fail("xi", $sformatf("XI to %s answered during the retry after %0d core_rest transfers", hex_line(line), restore_index));
+      end
+    end
     tx_low_bound = record.stores_before(established_seq);
     if (cmd == TX_CASTOUT && !model_fatal) begin
       if (record.presence == ABSENT) begin
@@ -834,6 +874,7 @@ module l1d_ref_model
         fetch_outstanding = 1'b1;
         fetch_line = line;
         mark_possible_victims(line);
+        give_up_copy(record, 1'b0);
       end
       TX_FETCH_EX: begin
         if (!model_fatal && cycle - last_retry_end_cycle > 40 && !in_retry) begin
@@ -847,6 +888,7 @@ module l1d_ref_model
         fetch_outstanding = 1'b1;
         fetch_line = line;
         mark_possible_victims(line);
+        give_up_copy(record, 1'b1);
       end
       TX_CASTOUT: begin
         record.castout_active = 1'b0;
@@ -877,7 +919,12 @@ module l1d_ref_model
               check_write_back("XI_DATA", line, bits, tx_low_bound, high_bound);
             end
           end
-          if (!xi_fill_after) begin
+          if (fetch_outstanding && fetch_line == line) begin
+            // the line stays absent for the fetch that crossed the XI
+            record.presence = ABSENT;
+            record.changed = NO;
+          end
+          else if (!xi_fill_after) begin
             if (xi_cmd == RX_XI_INV || cmd == TX_XI_MISS) begin
               if (record.presence != ABSENT) begin
                 set_hole[set_of_line(line)] = 1'b1;
@@ -926,8 +973,6 @@ module l1d_ref_model
     ce_count = 0;
     ue_count = 0;
     inject_armed = 1'b0;
-    ue_status_uncertain = 1'b0;
-    ue_count_uncertain = 1'b0;
     aw_seen = 1'b0;
     w_seen = 1'b0;
     ar_seen = 1'b0;
@@ -978,9 +1023,6 @@ module l1d_ref_model
               err_change_cycle[i] = cycle;
             end
           end
-          if (data[ERR_UE]) begin
-            ue_status_uncertain = 1'b0;
-          end
           irq_change_cycle = cycle;
         end
       end
@@ -995,7 +1037,6 @@ module l1d_ref_model
       end
       REG_UE_COUNT: begin
         ue_count = 0;
-        ue_count_uncertain = 1'b0;
         count_change_cycle = cycle;
       end
       default: begin
@@ -1079,9 +1120,6 @@ module l1d_ref_model
             compare_mask[i] = 1'b0;
           end
         end
-        if (ue_status_uncertain) begin
-          compare_mask[ERR_UE] = 1'b0;
-        end
       end
       REG_IRQ_EN: expected = {28'h0, irq_enable};
       REG_CE_COUNT: begin
@@ -1092,7 +1130,7 @@ module l1d_ref_model
       end
       REG_UE_COUNT: begin
         expected = 32'(ue_count);
-        if (count_change_cycle >= window_start - 4 || ue_count_uncertain) begin
+        if (count_change_cycle >= window_start - 4) begin
           compare_mask = '0;
         end
       end
@@ -1476,6 +1514,11 @@ module l1d_ref_model
         if (in_retry) begin
           fail("core", "register update accepted during a retry");
         end
+        if (cycle - last_update_accept_cycle < longint'(UPDATE_SPACING)) begin
+          fail("core", $sformatf("register updates accepted %0d cycles apart, the block takes one every %0d at most",
+                                 cycle - last_update_accept_cycle, UPDATE_SPACING));
+        end
+        last_update_accept_cycle = cycle;
         if (core_req_valid && core_req_ready && core_req_op == OP_CKPT) begin
           deferred_valid = 1'b1;
           deferred_register = register;
@@ -1533,25 +1576,59 @@ module l1d_ref_model
         end_retry();
       end
 
-      if (rty_fatal && !previous_fatal) begin
-        if (inject_armed && ((inject_mode == 2 && inject_target >= INJECT_STORE && inject_target <= INJECT_REPLAY) || inject_target == INJECT_TAG)) begin
+      // A fatal uncorrectable error pulses rty_err_ue and raises rty_fatal, in either order, and counts once.
+      if (rty_err_ue) begin
+        if (inject_armed && inject_mode == 2 && inject_target == INJECT_LOAD) begin
+          consume_injection();
           set_error_bit(ERR_UE);
           count_event(1'b1);
+          ue_events++;
+        end
+        else if (fatal_injection_armed()) begin
           consume_injection();
+          set_error_bit(ERR_UE);
+          count_event(1'b1);
+          ue_events++;
+          fatal_ue_waiting = 1'b1;
+          fatal_event_cycle = cycle;
+        end
+        else if (fatal_rise_waiting) begin
+          fatal_rise_waiting = 1'b0;
+        end
+        else begin
+          fail("error", "rty_err_ue pulsed with no double-bit or tag parity error injected");
+        end
+      end
+
+      if (rty_fatal && !previous_fatal) begin
+        if (fatal_ue_waiting) begin
+          fatal_ue_waiting = 1'b0;
+        end
+        else if (fatal_injection_armed()) begin
+          consume_injection();
+          set_error_bit(ERR_UE);
+          count_event(1'b1);
+          ue_events++;
+          fatal_rise_waiting = 1'b1;
+          fatal_event_cycle = cycle;
         end
         else if (!(in_retry && retry_fatal_expected)) begin
           fail("retry", "rty_fatal rose with no cause that the ports show");
         end
-        else begin
-          // whether a fatal retry counts as an uncorrectable error is left open
-          ue_status_uncertain = 1'b1;
-          ue_count_uncertain = 1'b1;
-        end
+        // a retry before the first full checkpoint sets FATAL alone and counts nothing
         set_error_bit(ERR_FATAL);
         model_fatal = 1'b1;
       end
       if (!rty_fatal && previous_fatal) begin
         fail("retry", "rty_fatal fell without a core reset");
+      end
+      if (fatal_ue_waiting && cycle - fatal_event_cycle > longint'(FATAL_PAIR_CYCLES)) begin
+        fail("error", $sformatf("rty_err_ue of a fatal error in cycle %0d, and rty_fatal still low", fatal_event_cycle));
+        fatal_ue_waiting = 1'b0;
+      end
+      if (fatal_rise_waiting && cycle - fatal_event_cycle > longint'(FATAL_PAIR_CYCLES)) begin
+        fail("error", $sformatf("rty_fatal rose on an uncorrectable error in cycle %0d with no rty_err_ue pulse", fatal_event_cycle));
+        fatal_rise_waiting = 1'b0;
       end
 
       if (rty_err_ce) begin
@@ -1564,17 +1641,6 @@ module l1d_ref_model
         set_error_bit(ERR_CE);
         count_event(1'b0);
         ce_events++;
-      end
-      if (rty_err_ue) begin
-        if (inject_armed && inject_mode == 2 && inject_target == INJECT_LOAD) begin
-          consume_injection();
-          set_error_bit(ERR_UE);
-          count_event(1'b1);
-          ue_events++;
-        end
-        else begin
-          fail("error", "rty_err_ue pulsed with no double-bit load error injected");
-        end
       end
 
       // -------------------------------------------------------------
@@ -1740,7 +1806,7 @@ module l1d_ref_model
       axi_sample_1 = axi_rst_n;
     end
 
-    if (axi_started && !axi_quiet && cycle - irq_change_cycle > 8 && !(ue_status_uncertain && irq_enable[ERR_UE])) begin
+    if (axi_started && !axi_quiet && cycle - irq_change_cycle > 8) begin
       if (axi_irq != |(err_status & irq_enable)) begin
         fail("axi", $sformatf("axi_irq is %b with ERR_STATUS %04b and IRQ_EN %04b", axi_irq, err_status, irq_enable));
         irq_change_cycle = cycle;

@@ -15,6 +15,7 @@ package l1d_tb_pkg;
   localparam int LINE_BEATS     = 8;
   localparam int HIT_LATENCY    = 5;
   localparam int RESTORE_LIMIT  = 600;
+  localparam int UPDATE_SPACING = 3;
 
   // ----------------------------------------------------------------
   // Encodings

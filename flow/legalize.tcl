@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# legalize.tcl   Electrical repair and detailed placement
+# ------------------------------------------------------------------
+
+set stage_input $::env(FLOW_DIR)/4_1_global.odb
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+# scan_en is constant in functional mode, which hides its fanout to
+# every scan flop from repair. It is released while the nets are
+# repaired, so the shift-mode enable gets its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair at placement, while moves are cheap. The misses are on
+# the write data bus and its select, which must cross the whole data
+# row within the issue cycle.
+repair_timing -setup -verbose
+
+# ==================================================================
+# Legalization
+# ==================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Repair added cells after the supplies were connected.
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+
+write_db $::env(FLOW_DIR)/4_place.odb

@@ -1,0 +1,12 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+synth-1,synthesis,,,,,,6083.7,46164
+synth-2,synthesis,,,,,,6154.0,46936
+place-0,global placement,,,,,,,
+place-1,detailed placement,-211.0,-11614.5,11.8,,,7596.2,47958
+place-2,detailed placement,-744.6,-368825.4,11.6,,,7803.0,47965
+place-3,detailed placement,-21.3,-135.2,,,,7595.5,47952
+place-4,detailed placement,-21.3,-135.2,11.8,0,,7595.5,47952
+synth-3,synthesis,,,,,,6171.2,47052
+place-5,detailed placement,-15.8,-68.5,11.6,0,,7644.6,48307
+synth-4,synthesis,,,,,,6140.2,46860
+place-6,detailed placement,-8.4,-19.3,11.8,0,,7602.4,48062

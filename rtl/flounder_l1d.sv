@@ -321,6 +321,7 @@ module flounder_l1d #(
   logic           ckpt_clear;
   logic           ckpt_established;
   logic           ckpt_valid;
+  logic           ckpt_valid_next;
 
   // responses and line reads
   logic           rsp_push;
@@ -844,22 +845,23 @@ module flounder_l1d #(
   l1d_checkpoint #(
     .CW (CW)
   ) u_checkpoint (
-    .clk          (clk),
-    .rst_n        (rst_q),
-    .flush        (flush),
-    .commit       (ckpt_commit),
-    .sb_unissued  (sb_unissued),
-    .sb_unlanded  (sb_unlanded),
-    .store_issue  (store_issue),
-    .store_land   (land_valid),
-    .update_idle  (update_idle),
-    .all_written  (all_written),
-    .pending      (ckpt_pending),
-    .pending_next (ckpt_pending_next),
-    .store_block  (ckpt_store_block),
-    .clear        (ckpt_clear),
-    .established  (ckpt_established),
-    .ckpt_valid   (ckpt_valid)
+    .clk             (clk),
+    .rst_n           (rst_q),
+    .flush           (flush),
+    .commit          (ckpt_commit),
+    .sb_unissued     (sb_unissued),
+    .sb_unlanded     (sb_unlanded),
+    .store_issue     (store_issue),
+    .store_land      (land_valid),
+    .update_idle     (update_idle),
+    .all_written     (all_written),
+    .pending         (ckpt_pending),
+    .pending_next    (ckpt_pending_next),
+    .store_block     (ckpt_store_block),
+    .clear           (ckpt_clear),
+    .established     (ckpt_established),
+    .ckpt_valid      (ckpt_valid),
+    .ckpt_valid_next (ckpt_valid_next)
   );
 
   l1d_retry_seq u_retry_seq (
@@ -875,7 +877,7 @@ module flounder_l1d #(
     .store_pipe_idle       (store_pipe_idle),
     .update_idle           (update_idle),
     .l2_idle               (l2_idle),
-    .ckpt_valid            (ckpt_valid),
+    .ckpt_valid            (ckpt_valid_next),
     .store_count           (log_store_count),
     .reg_count             (log_reg_count),
     .log_read_valid        (log_read_valid),

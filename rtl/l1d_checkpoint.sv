@@ -22,7 +22,8 @@ module l1d_checkpoint #(
   output logic           store_block,
   output logic           clear,
   output logic           established,
-  output logic           ckpt_valid
+  output logic           ckpt_valid,
+  output logic           ckpt_valid_next
 );
 
   // The stores in the buffer when the checkpoint leaves CMP are exactly
@@ -81,5 +82,9 @@ module l1d_checkpoint #(
   assign store_block = pending_q & (older_unissued == '0);
   assign established = established_q;
   assign ckpt_valid  = ckpt_valid_q;
+
+  // A retry that starts at the establishing edge returns to this checkpoint,
+  // so its start sees the first full checkpoint as valid already.
+  assign ckpt_valid_next = ckpt_valid_q | (clear & all_written);
 
 endmodule

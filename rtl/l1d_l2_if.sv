@@ -455,7 +455,9 @@ module l1d_l2_if
   assign rollback_no_victim = (job == JOB_LOOK_WAIT) & look_result & ~hit & ~victim_valid;
   assign front_miss_done    = miss_front & (((job == JOB_LOOK_WAIT) & look_result & hit & (hit_ex | ~miss_want_ex))
                                           | ((job == JOB_FILL_WAIT) & fill_installed));
-  assign idle               = (job == JOB_IDLE) & ~miss_outstanding;
+  // A retry does not wait for an outstanding fill. The L2 may hold the fill
+  // behind an XI of the same line, and that XI is answered after the retry.
+  assign idle               = job == JOB_IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -482,6 +484,9 @@ module l1d_l2_if
     end
     else begin
       inval_valid <= 1'b0;
+      if (flush) begin
+        miss_front <= 1'b0;
+      end
       if (front_miss) begin
         front_pending <= 1'b1;
       end
@@ -529,8 +534,12 @@ module l1d_l2_if
           end
         end
         JOB_LOOK_WAIT: begin
+          // a lookup that returns during a retry is dropped with its requests
           if (look_result) begin
-            if (hit && (hit_ex || !miss_want_ex)) begin
+            if (busy) begin
+              job <= JOB_IDLE;
+            end
+            else if (hit && (hit_ex || !miss_want_ex)) begin
               job        <= JOB_IDLE;
               miss_front <= 1'b0;
             end

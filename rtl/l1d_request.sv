@@ -82,11 +82,25 @@ module l1d_request
   logic [1:0]    replay_ptr;
   logic [2:0]    count;
   logic          stall_q;
+  logic          lookup_in_ac;
 
   assign accept        = core_req_valid & core_req_ready;
   assign accept_window = accept & (core_req_op != REQ_RESERVED);
   assign int_grant     = int_want & ~accept;
-  assign replay_inject = ~accept & ~int_grant & ~stall_q & ~flush & (replay_ptr != tail) & ~win_squash;
+  assign replay_inject = ~accept & ~int_grant & ~stall_q & ~flush & (replay_ptr != tail) & ~win_squash
+                       & ~lookup_in_ac;
+
+  // A replay waits while a miss lookup is in AC. A store behind the lookup
+  // would hit the chosen victim, still valid in its CMP cycle, after the
+  // held-way mask was taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_in_ac <= 1'b0;
+    end
+    else begin
+      lookup_in_ac <= int_grant & (int_op == OP_LOOKUP);
+    end
+  end
 
   // ----------------------------------------------------------------
   // Window of requests between acceptance and CMP

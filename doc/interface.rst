@@ -286,8 +286,9 @@ until ``rst_n``. Every handshake keeps working after ``rty_fatal``, but data are
 L2 interface
 ============
 
-The block has at most one miss outstanding. On a miss it picks the victim, the least recently used way of the set that
-holds no line changed since the last checkpoint and no line with a buffered store. A changed victim is sent as CASTOUT
+The block has at most one miss outstanding. On a miss it picks the victim among the ways of the set that hold no line
+changed since the last checkpoint and that no buffered store names: an empty way first, else the least recently used.
+A way still named by a buffered store whose line an XI has taken counts as named. A changed victim is sent as CASTOUT
 before the FETCH, and an unchanged victim is dropped without a message. The fill's command sets the line state: FILL_RO
 installs the line read-only and FILL_EX exclusive. The L2 answers every FETCH_EX with FILL_EX, and may answer FETCH_RO
 with either. The block may hold ``l2_rx_ready`` low in any cycle.
@@ -370,8 +371,9 @@ Retry and a register update                Accepted updates are written and logg
                                            accepted during the retry. An update held at a checkpoint (rule M4) is
                                            dropped, which leaves the restored registers the same.
 Retry and a pending checkpoint             The checkpoint is discarded; the retry returns to the one before.
-Retry and a miss                           The fill in flight completes and installs the line; the replayed requests are
-                                           dropped.
+Retry and a miss                           A FETCH whose victim was chosen by the start edge is still sent, and its
+                                           fill installs the line, possibly after rty_done. A miss found after the
+                                           start edge sends nothing. The requests to be replayed are dropped.
 Retry and an XI                            An XI whose lookup began before the start edge is answered during the
                                            retry, before the replay. An XI that arrives or is held during the retry
                                            is answered after it.

@@ -275,9 +275,9 @@ One miss is outstanding at a time. The steps of a miss are listed below.
 | 1     | CMP finds no valid way with a matching tag. core_req_ready falls, and the      |
 |       | missing request and every younger request in flight are kept for replay.       |
 +-------+--------------------------------------------------------------------------------+
-| 2     | The victim is the least recently used way of the set that is neither pinned    |
-|       | nor holding a buffered store. When no way qualifies, the block rolls back      |
-|       | (section 5.3).                                                                 |
+| 2     | The victim is an empty way, else the least recently used way, among the ways   |
+|       | of the set that are neither pinned nor named by a buffered store. When no way  |
+|       | qualifies, the block rolls back (section 5.3).                                 |
 +-------+--------------------------------------------------------------------------------+
 | 3     | A changed victim is read through the load pipeline, corrected and sent as      |
 |       | CASTOUT in eight beats. A clean victim is dropped without a message.           |

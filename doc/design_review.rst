@@ -110,9 +110,119 @@ testbench runs are named by their plusargs, and the protocol models run with ``m
 |      |          | loads to five in six cycles, or      |                                    |                              |
 |      |          | 12.0 GB/s.                           |                                    |                              |
 +------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R12  | serious  | Line X is RO in way 1 of set 5. ST X | An open upgrade is the one         | +test=misses (ST X to an RO  |
+|      |          | enters the buffer and, from the      | outstanding miss. A miss found     | line, then LD X before       |
+|      |          | head, sends FETCH_EX X and gives up  | while any FETCH is open waits for  | FILL_EX: one FETCH_EX X, no  |
+|      |          | the RO copy. LD X then misses. Only  | that fill and then replays from    | FETCH_RO X, and the load     |
+|      |          | misses count toward the one          | CMP. LD X then hits the filled     | returns the stored bytes).   |
+|      |          | outstanding miss, and an upgrade is  | line and takes the store's bytes   |                              |
+|      |          | not one, so the load's miss goes     | by forwarding.                     |                              |
+|      |          | ahead, takes way 0 (way 1 is named   |                                    |                              |
+|      |          | by ST X) and sends FETCH_RO X while  |                                    |                              |
+|      |          | FETCH_EX X is open. Both fills       |                                    |                              |
+|      |          | install X, in ways 0 and 1, and a    |                                    |                              |
+|      |          | later lookup matches two ways.       |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R13  | serious  | X is RO in way 1 of set 5, and ST X  | As R12, and the way of an open     | +test=recovery (this         |
+|      |          | has sent FETCH_EX X when rty_req     | FETCH is reserved until its fill   | sequence with the bench L2   |
+|      |          | arrives. The retry discards ST X,    | has installed the line. It is not  | holding FILL_EX X past       |
+|      |          | which leaves way 1 empty and named   | taken as an empty way, also when a | rty_done: loads of W and X   |
+|      |          | by no store. The L2 answers only     | retry has discarded the store that | each return their own data). |
+|      |          | after rty_done, because its XI of X  | named it.                          |                              |
+|      |          | is held at another cache. The core   |                                    |                              |
+|      |          | then loads W of set 5, which misses, |                                    |                              |
+|      |          | takes the empty way 1 and is filled  |                                    |                              |
+|      |          | first. FILL_EX X then overwrites way |                                    |                              |
+|      |          | 1 under the tag of W, and a load of  |                                    |                              |
+|      |          | W returns data of X.                 |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R14  | serious  | X is EX and clean. XI_RO X is        | An XI answer also clears the EX    | +test=xi (the M5 to M7 sweep |
+|      |          | answered in CMP in cycle a while ST  | mark of a store to its line that   | of k from 0 to 8 repeated    |
+|      |          | X is in AC and reads the tag macro.  | is in AC or CMP, so that no store  | with XI_RO).                 |
+|      |          | The macro has one port, and nothing  | enters the buffer on a tag read    | murphi/store_pipeline.m      |
+|      |          | orders the XI's write of RO before   | older than the XI's state write.   | extended with XI_RO and the  |
+|      |          | that read, so ST X can see EX. It    |                                    | EX bit read in AC.           |
+|      |          | then enters the buffer in cycle a+1  |                                    |                              |
+|      |          | with its EX mark set, which M5 does  |                                    |                              |
+|      |          | not clear, and lands in a line that  |                                    |                              |
+|      |          | the L2 has just given to another     |                                    |                              |
+|      |          | cache as RO. The store-pipeline      |                                    |                              |
+|      |          | model has no RO lines and no XI_RO.  |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R15  | serious  | The core presents CKPT1 and CKPT2    | The core presents a checkpoint     | +test=recovery (CKPT, CKPT,  |
+|      |          | back to back and then an update of   | only after rty_ckpt_done of the    | an update of r5 and rty_req: |
+|      |          | r5 from A to B. CKPT2 is replayed    | one before, as the model assumes,  | core_rest returns r5 = A).   |
+|      |          | after rty_ckpt_done of CKPT1, and    | and the bench core asserts it. If  | murphi/store_pipeline.m.     |
+|      |          | core_upd_ready rises with that       | the block must accept a second one |                              |
+|      |          | pulse. The update is therefore       | instead, core_upd_ready stays low  |                              |
+|      |          | logged and written before CKPT2 is   | until the last accepted checkpoint |                              |
+|      |          | established, the clear of CKPT2      | is established, and the model is   |                              |
+|      |          | erases its entry, and a later retry  | extended to two.                   |                              |
+|      |          | streams r5 = B instead of A. The     |                                    |                              |
+|      |          | store-pipeline model allows only one |                                    |                              |
+|      |          | outstanding checkpoint.              |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R16  | minor    | A checkpoint is established at the   | Give the model the rule of the     | murphi/store_pipeline.m.     |
+|      |          | edge at which rty_req starts a       | interface and run it again. Worked | +test=recovery (rty_req at   |
+|      |          | retry. The interface pulses          | by hand, the rule is safe, because | the edge that establishes a  |
+|      |          | rty_ckpt_done in the first cycle of  | the clear at that edge leaves an   | checkpoint).                 |
+|      |          | rty_busy and returns to that         | empty log, no younger store has    |                              |
+|      |          | checkpoint. The store-pipeline model | started and a held update is       |                              |
+|      |          | drops the checkpoint in this case    | dropped.                           |                              |
+|      |          | and returns to the one before, so    |                                    |                              |
+|      |          | the block's rule has not been        |                                    |                              |
+|      |          | model-checked.                       |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R17  | minor    | S1 and S2 are back-to-back stores to | A store takes no bypass from a     | +test=errors (ERR_INJECT     |
+|      |          | one quadword, and the read of S1 has | store whose read found an          | TARGET 1, MODE 2 on the      |
+|      |          | an uncorrectable error. The error is | uncorrectable error, and uses its  | first of two back-to-back    |
+|      |          | known only at the end of cycle t+2   | own read of the array instead. The | stores to one quadword, then |
+|      |          | of S1, in which S2 reads. S2 takes   | finding is minor because rty_fatal | a load of it).               |
+|      |          | the merged data of S1 by bypass and  | is already high.                   |                              |
+|      |          | writes it with fresh check bits. The |                                    |                              |
+|      |          | array does not keep its old data, as |                                    |                              |
+|      |          | the interface states, and a later    |                                    |                              |
+|      |          | load of the quadword returns damaged |                                    |                              |
+|      |          | data without core_rsp_err.           |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R18  | minor    | With ERR_INJECT TARGET 1 and MODE 1, | Apply a store-read injection to    | +test=errors (injected       |
+|      |          | a store's read gets bit 0 of         | the data entering the correction   | correctable error on a       |
+|      |          | doubleword 0 flipped. The log takes  | in t+2, after the tap to the log,  | store's read, rty_req, then  |
+|      |          | that doubleword as read in t+1, with | so that the log keeps the stored   | a load of the quadword:      |
+|      |          | the flipped bit and the stored check | codeword.                          | CE_COUNT stays at 1).        |
+|      |          | bits. A retry writes it back, which  |                                    |                              |
+|      |          | leaves a single-bit error in the     |                                    |                              |
+|      |          | array, and a load after the retry    |                                    |                              |
+|      |          | pulses rty_err_ce again. The         |                                    |                              |
+|      |          | interface states that injection      |                                    |                              |
+|      |          | leaves the arrays unchanged.         |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R19  | minor    | In forward mode the core splits an   | State M8 per instruction. The      | +test=rollback (forward mode |
+|      |          | unaligned store into two requests of | first request of an instruction    | with an instruction of two   |
+|      |          | one instruction. M8 lets the second  | waits for rty_ckpt_done of the     | requests).                   |
+|      |          | go only after rty_ckpt_done of a     | checkpoint after the instruction   |                              |
+|      |          | checkpoint that follows the first. A | before it, and the requests of one |                              |
+|      |          | checkpoint can follow only the whole | instruction follow back to back.   |                              |
+|      |          | instruction, so the core stalls or   | An instruction that alone pins a   |                              |
+|      |          | breaks the order that the bench core | whole set must already be          |                              |
+|      |          | asserts.                             | interruptible.                     |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R20  | minor    | After a checkpoint, landed stores    | A way named only by stores to the  | +test=misses (this sequence: |
+|      |          | pin three ways of set 0. ST 0x0000   | line being fetched qualifies for   | no rollback, and a load      |
+|      |          | waits in the buffer, naming the      | that fetch and is taken first, as  | after the fill returns the   |
+|      |          | fourth way, when XI_INV 0x0000 takes | an upgrade refills its own way.    | stored bytes).               |
+|      |          | the line. Its FETCH_EX from the head |                                    |                              |
+|      |          | finds no way, because its own way    |                                    |                              |
+|      |          | counts as named, and the block rolls |                                    |                              |
+|      |          | back although that way is empty and  |                                    |                              |
+|      |          | held for this line.                  |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
 
 Later changes to the architecture are reviewed in the same way, and their findings are added to this table
-as new rows.
+as new rows. Rows R12 to R20 come from the review of the changes made since then, which are the store drain
+schedule, the RO-to-EX upgrade, the model rules M1 to M8, the victim order and the retry's treatment of a
+miss. Their fixes are proposed and are not yet in the plan, and the runs named for them are those that
+should cover them.
 
 ===================
 2 Items found sound
@@ -122,3 +232,33 @@ The review found the timing budgets, the port delays, the load latency of five c
 532 cycles, the log entry of 86 bits, the pin counts per edge and the width of the macro row sound on
 their numbers. Static IR drop was judged plausible but was not computed, and it is left to the IR check of
 sign-off.
+
+The review of the later changes worked from the specification, the interface and the description of the
+protocol models, and no model or bench case was run for it. It found the following sound:
+
+* The store drain. Reads and writes of a store stream fall in alternate cycles, and only the store directly
+  ahead can still be pending at a read. Its merged quadword and check row are registered at the end of its
+  cycle t+2 and are taken by the next store in that store's cycle t+1, in time for its log entry and its
+  merge. Both log entries of a store are written before its write in t+3.
+* A real single-bit error in the old data, which goes to the log as stored and comes back with a replay as
+  it was, to be corrected again by later reads.
+* The budgets that the drain touches. A stream still retires one store per two cycles with the log port
+  busy in every cycle, and loads keep their bank in AC and their latency of five cycles. A replay entry,
+  taken as a read and a write from the macro output with the logged doubleword merged, needs neither the
+  correction of t+2 nor a bypass. A full log then restores in 532 cycles, or in about 560 with a castout,
+  an XI_DATA answer and a fill during the retry, within the 600 required.
+* The upgrade as seen by the L2. An XI that crosses FETCH_EX is answered with XI_MISS, and the FILL_EX
+  brings the latest data. An XI looked up just before FETCH_EX leaves still finds the copy and answers
+  XI_CLEAN, which at worst leaves the L2 listing a copy that is gone, as the silent drop of a clean victim
+  does.
+* The L2 rules M1 to M3. After l2_tx_reset no fill reaches the block for a request it no longer holds, no
+  beat is taken twice, and no fill of a line arrives while the block has an XI of that line open. The
+  waits that M3 can add between two caches end at the hold limit.
+* M4, also with a retry before or after rty_ckpt_done, because the held update is younger than the
+  checkpoint that the retry restores.
+* M5 to M7 for XI_INV. The window of M6, from the read in t to the write in t+3, is the same under the new
+  drain schedule.
+* M8 for instructions of one request, where it ends the repeated rollback of its counterexample.
+* The victim order for misses found in CMP. A way emptied by an XI under a buffered store stays excluded,
+  and no fill lands under a store that still names it. The retry's rule for a miss at its start edge holds
+  once an open FETCH keeps its way until its fill (R13).

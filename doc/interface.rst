@@ -240,7 +240,8 @@ Checkpoints
 -----------
 
 A checkpoint request travels on ``core_req`` in program order with loads and stores. The core presents it only after
-every older register update has been accepted on ``core_upd``. The checkpoint is established once every store accepted
+every older register update has been accepted on ``core_upd``, and only after ``rty_ckpt_done`` of the previous
+checkpoint, so at most one checkpoint is pending (review R15). The checkpoint is established once every store accepted
 before it has landed and every register update accepted before it has been written. The block then empties the undo log
 and pulses ``rty_ckpt_done``. Between the acceptance and ``rty_ckpt_done`` loads and stores are still accepted, but no
 younger store lands.
@@ -271,8 +272,8 @@ The block rolls back by itself, without ``rty_req``, in three cases: a miss find
 the checkpoint or holding a buffered store; a store would need more than the 192 log entries of the store share; or a
 cross-interrogate has been held for HOLD_LIMIT cycles (256 after reset) counted while ``rty_busy`` is low. Then
 ``rty_fwd`` is high with ``rty_done``, and the core must establish a checkpoint after every instruction until it has
-passed the access that blocked. In this forward mode the core presents each request only after ``rty_ckpt_done`` of the
-checkpoint that follows the request before it (model rule M8). An instruction that alone changes four lines of one set, or fills the store share, must be
+passed the access that blocked. In this forward mode the core presents the requests of each instruction only after ``rty_ckpt_done`` of the
+checkpoint that follows the instruction before it (model rule M8, review R19). An instruction that alone changes four lines of one set, or fills the store share, must be
 interruptible in the core.
 
 A retry before the first checkpoint that follows writes of all 64 registers since ``rst_n`` cannot restore anything.
@@ -361,8 +362,9 @@ Checkpoint and register update             Updates accepted before the checkpoin
                                            cycle until rty_ckpt_done (review R4, R5, model rule M4).
 Checkpoint and a younger store             The store is accepted but does not land before rty_ckpt_done, so the
                                            checkpoint clear never removes its log entry (review R4).
-Two checkpoints                            A checkpoint that reaches the pipeline while another is pending is replayed
-                                           after the first one's rty_ckpt_done, so they are established in order.
+Two checkpoints                            The core never presents a second checkpoint while one is pending (review
+                                           R15). Should one reach the pipeline, it is replayed after the first one's
+                                           rty_ckpt_done; updates accepted in between are then not protected.
 Retry and a load in flight                 Its response is dropped if not delivered by the start edge. A request
                                            accepted at the start edge is dropped too.
 Retry and a store in the buffer            The store is discarded.

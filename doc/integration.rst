@@ -120,12 +120,12 @@ The block relies on the L2 for the following:
 The block relies on the core for the following:
 
 * A checkpoint is requested on core_req only after all older register updates have been accepted on
-  core_upd.
+  core_upd, and only after rty_ckpt_done of the previous checkpoint.
 * After rst_n, all 64 registers are written on core_upd and a checkpoint is requested. A retry before that
   checkpoint raises rty_fatal.
 * After rty_done with rty_fwd high, the core establishes a checkpoint after every instruction until it has
-  passed the access that was blocked, and presents each request only after rty_ckpt_done of the
-  checkpoint that follows the request before it (model rule M8).
+  passed the access that was blocked, and presents the requests of each instruction only after
+  rty_ckpt_done of the checkpoint that follows the instruction before it (model rule M8).
 * An instruction that by itself pins four lines of one set, or needs more than the store share of 192 log
   entries, is interruptible.
 * rty_ckpt_req is answered with a checkpoint soon enough to avoid the rollback at the hold limit.

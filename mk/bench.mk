@@ -89,7 +89,9 @@ FAULT_BIN  := $(FAULT_DIR)/obj/bench
 FAULT_TOP  := rtl/flounder_l1d.sv
 FAULT_RUNS := upgrade_xi_clean:xi:XI_MISS+to+an+XI+crossing+an+upgrade \
               fatal_without_ue:errors:with+no+rty_err_ue+pulse \
-              ckpt_done_in_retry_dropped:recovery:checkpoint+established+at+the+retry
+              ckpt_done_in_retry_dropped:recovery:checkpoint+established+at+the+retry \
+              ckpt_valid_always:recovery:STATUS.CKPT_VALID+after+a+retry \
+              inject_mode_reads_zero:errors:ERR_INJECT.MODE+after+an+XI_DATA+read
 
 $(FAULT_BIN): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) tests/cases/bench_faults.sv
 	@mkdir -p $(FAULT_DIR)

@@ -1104,6 +1104,58 @@ module flounder_l1d_tb;
     end
   endtask
 
+  // After rst_n the cache is empty and no register has been written since.
+  task automatic first_checkpoint_setup(line_t target);
+    core_reset();
+    warm('{target}, 1'b1);
+    for (int r = 0; r < REGISTERS; r++) begin
+      u_core.push_update(r, rng.next64());
+    end
+    wait_idle();
+    step(8);
+  endtask
+
+  // The same edge sequence, now on the first full checkpoint after rst_n. Only a checkpoint established
+  // by the retry's start edge gives the retry something to restore, so a retry one edge earlier raises
+  // rty_fatal and leaves STATUS.CKPT_VALID clear.
+  task automatic retry_at_first_checkpoint_edge(line_t target);
+    int          latency;
+    int          done_before;
+    int          retries;
+    bit          established;
+    logic [31:0] status;
+
+    first_checkpoint_setup(target);
+    done_before = u_model.checkpoints_done;
+    checkpoint_edge_sequence(target, 0);
+    wait_for(WAIT_CHECKPOINT, done_before, 400);
+    latency = int'(u_model.last_ckpt_done_cycle - u_core.checkpoint_accept_cycle);
+    wait_idle();
+    note($sformatf("first full checkpoint established %0d cycles after its acceptance", latency));
+
+    for (int offset = latency - 3; offset <= latency + 1; offset++) begin
+      if (offset < 1) begin
+        continue;
+      end
+      first_checkpoint_setup(target);
+      done_before = u_model.checkpoints_done;
+      retries = u_model.retries_seen;
+      checkpoint_edge_sequence(target, offset);
+      wait_for(WAIT_RETRY, retries, 1500);
+      core_flush();
+      step(3);
+      expect_value("retry start edge after the first checkpoint's acceptance", u_model.retry_start_cycle - u_core.checkpoint_accept_cycle, offset);
+      established = offset >= latency - 1;
+      expect_value($sformatf("rty_ckpt_done of the first full checkpoint, retry %0d cycles after it", offset),
+                   u_model.checkpoints_done - done_before, established);
+      expect_value($sformatf("rty_fatal after a retry %0d cycles after the first full checkpoint", offset), rty_fatal, !established);
+      axi_read(REG_STATUS, status);
+      expect_value($sformatf("STATUS.CKPT_VALID after a retry %0d cycles after the first full checkpoint", offset), status[3], established);
+    end
+    core_reset();
+    init_core();
+  endtask
+
   task automatic run_recovery();
     int ticket;
     line_t ex_lines[$];
@@ -1379,6 +1431,10 @@ module flounder_l1d_tb;
     init_core();
     load_all_quadwords(ex_lines[0:1]);
 
+    begin_case("R6 retry_at_first_checkpoint_edge");
+    retry_at_first_checkpoint_edge(ex_lines[10]);
+    load_all_quadwords(ex_lines[10:11]);
+
     // an XI that is still being looked up when a retry starts
     begin_case("retry_crossing_xi");
     for (int offset = 0; offset < 12; offset++) begin
@@ -1453,6 +1509,141 @@ module flounder_l1d_tb;
   // ----------------------------------------------------------------
   // Run: rollback
   // ----------------------------------------------------------------
+
+  task automatic expect_xi_held(line_t target, string what);
+    logic [31:0] status;
+    if (!u_l2.xi_busy()) begin
+      fail("pins", $sformatf("XI to %s answered %s, although a store since the checkpoint changed the line", hex_line(target), what));
+      return;
+    end
+    if (!rty_ckpt_req) begin
+      fail("pins", $sformatf("rty_ckpt_req low while the XI to %s is held %s", hex_line(target), what));
+    end
+    axi_read(REG_STATUS, status);
+    if (!status[4]) begin
+      fail("pins", $sformatf("STATUS.XI_HELD clear while the XI to %s is held %s", hex_line(target), what));
+    end
+  endtask
+
+  // A line with no log entry answers at once. A pin left in place would hold the XI until the hold limit.
+  task automatic expect_xi_answered(line_t target, logic [2:0] kind, string what);
+    longint sent;
+    u_l2.send_xi(target, kind);
+    sent = cycle;
+    step(2);
+    while (u_l2.xi_busy() && cycle - sent < 60) begin
+      step();
+    end
+    if (u_l2.xi_busy()) begin
+      fail("pins", $sformatf("XI to %s not answered within 60 cycles %s", hex_line(target), what));
+      wait_for(WAIT_XI, 0, 2000);
+    end
+  endtask
+
+  // The lines are pinned by one-doubleword stores into an empty log. STATUS.LOG_STORE is polled until it
+  // counts them all, and a store lands two cycles after its entry, so none is left in the buffer.
+  task automatic pin_lines(line_t set_lines[$]);
+    logic [31:0] status;
+    longint      start_cycle;
+    foreach (set_lines[t]) begin
+      u_core.push_store(line_address(set_lines[t], t), t % 2 == 0 ? 16'h00FF : 16'hFF00, rng.qword());
+    end
+    wait_idle();
+    start_cycle = cycle;
+    status = '0;
+    while (status[15:8] != 8'(set_lines.size()) && cycle - start_cycle < 300) begin
+      axi_read(REG_STATUS, status);
+    end
+    expect_value("STATUS.LOG_STORE after one store to each line of the set", status[15:8], set_lines.size());
+    step(4);
+  endtask
+
+  // After a rollback with rty_fwd the core presents the blocked load again in forward mode, with a
+  // checkpoint behind it.
+  task automatic pass_blocked_load(line_t blocked, int quadword);
+    u_core.forward_mode = 1'b1;
+    load_line(blocked, quadword);
+    u_core.push_checkpoint();
+    wait_idle();
+    u_core.forward_mode = 1'b0;
+  endtask
+
+  task automatic pins_in_set(int set);
+    line_t       set_lines[$];
+    line_t       newcomer;
+    line_t       held_line;
+    line_t       victim;
+    longint      start_cycle;
+    int          rollbacks;
+    int          retries;
+    int          done_before;
+
+    for (int t = 0; t < 4; t++) begin
+      set_lines.push_back(line(10 + t, set));
+    end
+    newcomer = line(14, set);
+    warm(set_lines, 1'b1);
+
+    // held XI released by the checkpoint
+    pin_lines(set_lines);
+    held_line = set_lines[(set + 2) % 4];
+    u_l2.send_xi(held_line, RX_XI_RO);
+    step(24);
+    expect_xi_held(held_line, "before the checkpoint");
+    done_before = u_model.checkpoints_done;
+    u_core.push_checkpoint();
+    wait_for(WAIT_CHECKPOINT, done_before, 400);
+    start_cycle = cycle;
+    while (u_l2.xi_busy() && cycle - start_cycle < 40) begin
+      step();
+    end
+    if (u_l2.xi_busy()) begin
+      fail("pins", $sformatf("held XI to %s not answered 40 cycles after rty_ckpt_done", hex_line(held_line)));
+      wait_for(WAIT_XI, 0, 2000);
+    end
+
+    // LRU victim and prompt XI answers once the pins are clear
+    victim = set_lines[(set + 1) % 4];
+    for (int i = 1; i < 4; i++) begin
+      load_line(set_lines[(set + 1 + i) % 4], 2);
+    end
+    wait_idle();
+    rollbacks = u_model.rollbacks_seen;
+    start_cycle = cycle;
+    load_line(newcomer, 3);
+    wait_idle();
+    expect_value("rollbacks for a miss after the checkpoint", u_model.rollbacks_seen, rollbacks);
+    expect_value($sformatf("castouts of the least recently used line %s", hex_line(victim)), castouts_of(victim, start_cycle), 1);
+    foreach (set_lines[t]) begin
+      if (set_lines[t] != victim) begin
+        expect_xi_answered(set_lines[t], RX_XI_INV, "after the checkpoint");
+      end
+    end
+    expect_xi_answered(newcomer, RX_XI_INV, "after the checkpoint");
+
+    // XI held and immediate rollback with every way pinned
+    warm(set_lines, 1'b1);
+    pin_lines(set_lines);
+    held_line = set_lines[set % 4];
+    u_l2.send_xi(held_line, set % 2 == 0 ? RX_XI_RO : RX_XI_INV);
+    step(24);
+    expect_xi_held(held_line, "with every way of its set pinned");
+    rollbacks = u_model.rollbacks_seen;
+    retries = u_model.retries_seen;
+    start_cycle = cycle;
+    load_line(newcomer, 1);
+    wait_for(WAIT_RETRY, retries, 1500);
+    core_flush();
+    expect_value($sformatf("rollbacks for a miss in set %0d with every way pinned", set), u_model.rollbacks_seen, rollbacks + 1);
+    if (u_model.retry_start_cycle - start_cycle > 40) begin
+      fail("pins", $sformatf("rollback for the miss in set %0d started %0d cycles after it", set, u_model.retry_start_cycle - start_cycle));
+    end
+    foreach (set_lines[t]) begin
+      expect_value($sformatf("castouts of pinned line %s", hex_line(set_lines[t])), castouts_of(set_lines[t], start_cycle), 0);
+    end
+    wait_for(WAIT_XI, 0, 400);
+    pass_blocked_load(newcomer, 1);
+  endtask
 
   task automatic run_rollback();
     line_t column[$];
@@ -1592,6 +1783,53 @@ module flounder_l1d_tb;
     expect_value("retries with a hold that outlasts the replay", u_model.retries_seen, count_before + 1);
     expect_value("rollbacks with a hold that outlasts the replay", u_model.rollbacks_seen, rollbacks);
     axi_write(REG_HOLD_LIMIT, 32'd256);
+
+    // Three ways pinned and the fourth holding a store that waits in the buffer behind twelve others
+    begin_case("R1 pinned_and_buffered");
+    begin
+      line_t mixed_lines[$];
+      line_t filler_lines[$];
+      line_t newcomer;
+      for (int t = 0; t < 4; t++) begin
+        mixed_lines.push_back(line(10 + t, 8));
+        filler_lines.push_back(line(10 + t, 7));
+      end
+      newcomer = line(14, 8);
+      warm(mixed_lines, 1'b1);
+      warm(filler_lines, 1'b1);
+      checkpoint();
+      drain();
+      pin_lines(mixed_lines[0:2]);
+      for (int i = 0; i < 12; i++) begin
+        store_line(filler_lines[i % 4], i / 4);
+      end
+      store_line(mixed_lines[3], 1);
+      rollbacks = u_model.rollbacks_seen;
+      count_before = u_model.retries_seen;
+      start_cycle = cycle;
+      load_line(newcomer, 2);
+      wait_for(WAIT_RETRY, count_before, 1500);
+      core_flush();
+      expect_value("rollbacks for a miss with three ways pinned and one buffered", u_model.rollbacks_seen, rollbacks + 1);
+      if (u_model.retry_start_cycle - u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1] > 40) begin
+        fail("pins", $sformatf("rollback started %0d cycles after the miss with every way excluded",
+                               u_model.retry_start_cycle - u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1]));
+      end
+      foreach (mixed_lines[t]) begin
+        expect_value($sformatf("castouts of excluded line %s", hex_line(mixed_lines[t])), castouts_of(mixed_lines[t], start_cycle), 0);
+      end
+      pass_blocked_load(newcomer, 2);
+      load_all_quadwords(mixed_lines);
+    end
+
+    // The way of a line is not visible at the ports, so every set is walked with all four ways in use.
+    begin_case("pins_every_set");
+    cycle_limit = 110000;
+    checkpoint();
+    drain();
+    for (int set = 0; set < 64; set++) begin
+      pins_in_set(set);
+    end
 
     begin_case("rollback_flush");
     flush_and_check();
@@ -1743,6 +1981,56 @@ module flounder_l1d_tb;
       u_l2.fill_delay_max = 6;
     end
 
+    // Four read-only lines fill a set and are upgraded one after the other, in both orders, so that in one
+    // of them a changed line sits in the way next to each upgrade. A FILL_EX in any way but that of the
+    // read-only copy would overwrite a line without a castout or leave a stale copy behind.
+    begin_case("upgrade_fill_keeps_way");
+    for (int round = 0; round < 2; round++) begin
+      line_t upgrade_lines[$];
+      line_t newcomer;
+      int    lru_order[4];
+      for (int t = 0; t < 4; t++) begin
+        upgrade_lines.push_back(line(t, 40 + round));
+      end
+      newcomer = line(4, 40 + round);
+      warm(upgrade_lines, 1'b0);
+      start_cycle = cycle;
+      for (int i = 0; i < 4; i++) begin
+        store_line(upgrade_lines[round == 0 ? i : 3 - i], i);
+      end
+      wait_idle();
+      drain();
+      foreach (upgrade_lines[t]) begin
+        expect_value($sformatf("FETCH_EX of upgraded line %s", hex_line(upgrade_lines[t])), u_l2.count_tx(TX_FETCH_EX, upgrade_lines[t], start_cycle), 1);
+      end
+      expect_value("CASTOUTs while a full set is upgraded", u_l2.count_tx_any(TX_CASTOUT, start_cycle), 0);
+      load_all_quadwords(upgrade_lines);
+      foreach (upgrade_lines[t]) begin
+        expect_value($sformatf("FETCH_RO of upgraded line %s", hex_line(upgrade_lines[t])), u_l2.count_tx(TX_FETCH_RO, upgrade_lines[t], start_cycle), 0);
+      end
+      checkpoint();
+      drain();
+
+      // the least recently used of the four is the victim, and only it leaves
+      lru_order = round == 0 ? '{2, 0, 3, 1} : '{1, 3, 0, 2};
+      foreach (lru_order[i]) begin
+        load_line(upgrade_lines[lru_order[i]], 5);
+      end
+      wait_idle();
+      start_cycle = cycle;
+      load_line(newcomer, 0);
+      wait_idle();
+      foreach (upgrade_lines[t]) begin
+        expect_value($sformatf("CASTOUTs of %s for the miss after the upgrades", hex_line(upgrade_lines[t])),
+                     castouts_of(upgrade_lines[t], start_cycle), t == lru_order[0] ? 1 : 0);
+      end
+      for (int i = 1; i < 4; i++) begin
+        load_line(upgrade_lines[lru_order[i]], 6);
+      end
+      wait_idle();
+      expect_value("FETCH_RO of the three lines that stayed", u_l2.count_tx_any(TX_FETCH_RO, start_cycle), 1);
+    end
+
     begin_case("miss_stream_with_stalls");
     random_pool.delete();
     for (int t = 0; t < 8; t++) begin
@@ -1880,6 +2168,62 @@ module flounder_l1d_tb;
       send_xi_and_wait(blocker, RX_XI_RO);
     end
 
+    // The refetch picks its victim while the core streams loads to another line of the set, so the LRU
+    // order is read in the cycle in which a load's use of that line is recorded. A fourth line is pinned,
+    // which leaves the streamed line and the least recently used one to choose from. The way of a line is
+    // not visible at the ports, so every assignment of the four roles to the lines of the set is taken.
+    begin_case("refetch_victim_under_load_stream");
+    begin
+      int variant;
+      variant = 0;
+      for (int refetched = 0; refetched < 4; refetched++) begin
+        for (int streamed = 0; streamed < 4; streamed++) begin
+          for (int oldest = 0; oldest < 4; oldest++) begin
+            line_t set_lines[$];
+            line_t pinned_line;
+            if (streamed == refetched || oldest == refetched || oldest == streamed) begin
+              continue;
+            end
+            for (int t = 0; t < 4; t++) begin
+              set_lines.push_back(line(10 + t, 17 + variant));
+            end
+            pinned_line = set_lines[6 - refetched - streamed - oldest];
+            variant++;
+            warm(set_lines, 1'b1);
+            make_changed(set_lines);
+            load_line(set_lines[oldest], 0);
+            load_line(set_lines[streamed], 0);
+            wait_idle();
+            pin_lines('{pinned_line});
+
+            start_cycle = cycle;
+            u_l2.hold_fills = 1'b1;
+            store_line(blocker, 0);
+            store_line(set_lines[refetched], 7);
+            step(10);
+            send_xi_and_wait(set_lines[refetched], RX_XI_INV);
+            for (int i = 0; i < 64; i++) begin
+              load_line(set_lines[streamed], i % 8);
+            end
+            step(4);
+            u_l2.hold_fills = 1'b0;
+            wait_idle();
+            drain();
+            for (int t = 0; t < 4; t++) begin
+              if (t != refetched) begin
+                expect_value($sformatf("CASTOUTs of %s for the refetch of %s under loads of %s", hex_line(set_lines[t]),
+                                       hex_line(set_lines[refetched]), hex_line(set_lines[streamed])),
+                             castouts_of(set_lines[t], start_cycle), t == oldest ? 1 : 0);
+              end
+            end
+            checkpoint();
+            drain();
+            send_xi_and_wait(blocker, RX_XI_RO);
+          end
+        end
+      end
+    end
+
     // an XI presented k cycles after a store to a clean exclusive line, then a checkpoint or a retry
     begin_case("R2 M5 M6 M7 store_then_xi");
     target = lines_a[4];
@@ -1969,24 +2313,29 @@ module flounder_l1d_tb;
     load_all_quadwords(lines_a);
 
     // An XI answer waits for the message in progress on l2_tx, and the beats of that message stay together.
+    // Each round takes l2_tx_ready at another rate, so that an answer also finds the transmit queue full.
     begin_case("xi_answers_behind_castout");
-    begin
+    for (int round = 0; round < 4; round++) begin
       line_t  castout_set[$];
       line_t  clean_line;
       line_t  absent_line;
       longint castout_first;
       longint castout_end;
       longint castout_start;
+      int     set;
+      int     ready_pct[4];
+      set = round == 0 ? 49 : 3 * round - 1;
+      ready_pct = '{20, 10, 30, 15};
       for (int t = 0; t < 5; t++) begin
-        castout_set.push_back(line(t, 49));
+        castout_set.push_back(line(t, set));
       end
-      clean_line = line(6, 50);
-      absent_line = line(7, 51);
+      clean_line = line(6, set + 1);
+      absent_line = line(7, set + 2);
       warm(castout_set[0:3], 1'b1);
       make_changed(castout_set[0:3]);
       warm('{clean_line}, 1'b0);
       start_cycle = cycle;
-      u_l2.tx_ready_pct = 20;
+      u_l2.tx_ready_pct = ready_pct[round];
       load_line(castout_set[4], 0);
       castout_start = cycle;
       while (!u_l2.tx_in_message && cycle - castout_start < 200) begin
@@ -2134,6 +2483,14 @@ module flounder_l1d_tb;
   task automatic expect_injection_used(string what);
     $display("cycle %0d waiting for the injected error (%s)", cycle, what);
     wait_for(WAIT_INJECTION, 0, 200);
+  endtask
+
+  // No read of another kind has taken the injection, so MODE is unchanged and rty_err_ce has not pulsed.
+  task automatic expect_injection_armed(string what, int mode, int ce_before);
+    logic [31:0] value;
+    axi_read(REG_ERR_INJECT, value);
+    expect_value({"ERR_INJECT.MODE after ", what}, value[1:0], mode);
+    expect_value({"rty_err_ce pulses after ", what}, u_model.ce_events, ce_before);
   endtask
 
   task automatic recover_from_fatal();
@@ -2300,6 +2657,75 @@ module flounder_l1d_tb;
     axi_write(REG_UE_COUNT, 32'h0000_1234);
     axi_read(REG_UE_COUNT, value);
     expect_value("UE_COUNT after a write", value, 0);
+
+    // An injection waits for a read of its own target, and reads of every other kind pass it by.
+    begin_case("inject_target_isolation");
+    begin
+      line_t iso_lines[$];
+      line_t xi_lines[$];
+      line_t newcomer;
+      int    ce_before;
+      for (int t = 0; t < 4; t++) begin
+        iso_lines.push_back(line(4 + t, 34));
+        xi_lines.push_back(line(4 + t, 35));
+      end
+      newcomer = line(8, 34);
+      warm(iso_lines, 1'b1);
+      warm(xi_lines, 1'b1);
+      make_changed(iso_lines);
+      make_changed(xi_lines);
+
+      // the load misses, and the CASTOUT of its changed victim is read before the load itself
+      inject(INJECT_LOAD, 2);
+      start_cycle = cycle;
+      load_line(newcomer, 0);
+      wait_idle();
+      expect_injection_used("load behind a CASTOUT, double bit");
+      expect_value("CASTOUTs for the load that carries the injection", u_l2.count_tx_any(TX_CASTOUT, start_cycle), 1);
+      if (rty_fatal) begin
+        fail("error", "rty_fatal after an uncorrectable error injected for a load, with a CASTOUT ahead of the load");
+      end
+
+      ce_before = u_model.ce_events;
+      inject(INJECT_LOAD, 1);
+      send_xi_and_wait(xi_lines[0], RX_XI_INV);
+      expect_injection_armed("an XI_DATA read with a load target", 1, ce_before);
+      load_line(newcomer, 1);
+      wait_idle();
+      expect_injection_used("load after an XI_DATA read, single bit");
+
+      ce_before = u_model.ce_events;
+      inject(INJECT_STORE, 1);
+      send_xi_and_wait(xi_lines[1], RX_XI_RO);
+      expect_injection_armed("an XI_DATA read with a store target", 1, ce_before);
+      store_line(xi_lines[3], 2);
+      drain();
+      expect_injection_used("store read after an XI_DATA read, single bit");
+      checkpoint();
+      drain();
+
+      ce_before = u_model.ce_events;
+      inject(INJECT_REPLAY, 1);
+      send_xi_and_wait(xi_lines[2], RX_XI_INV);
+      expect_injection_armed("an XI_DATA read with a replay target", 1, ce_before);
+      store_line(xi_lines[3], 3);
+      drain();
+      retry_now();
+      expect_injection_used("replay read after an XI_DATA read, single bit");
+
+      ce_before = u_model.ce_events;
+      inject(INJECT_CASTOUT, 1);
+      for (int q = 0; q < 4; q++) begin
+        load_line(xi_lines[3], q);
+      end
+      store_line(xi_lines[3], 4);
+      drain();
+      expect_injection_armed("loads and a store read with a castout target", 1, ce_before);
+      checkpoint();
+      drain();
+      send_xi_and_wait(xi_lines[3], RX_XI_INV);
+      expect_injection_used("XI_DATA read after loads and a store read, single bit");
+    end
 
     begin_case("errors_flush");
     load_all_quadwords(lines_e);
@@ -2494,6 +2920,40 @@ module flounder_l1d_tb;
       fail("reset", $sformatf("first AXI read after axi_rst_n accepted in cycle %0d, released in cycle %0d", u_model.ar_cycle, release_cycle));
     end
     expect_value("ID read in the first AXI cycle after reset", value, ID_VALUE);
+
+    // The four ways of a set are pinned when rst_n comes. Refilled in the same order before the first
+    // checkpoint, whose clear would hide a pin left by the reset, the lines answer every XI at once, and a
+    // miss in the set finds a victim.
+    begin_case("pins_cleared_by_reset");
+    begin
+      line_t pinned_lines[$];
+      line_t newcomer;
+      int    rollbacks;
+      for (int t = 0; t < 4; t++) begin
+        pinned_lines.push_back(line(10 + t, 21));
+      end
+      newcomer = line(14, 21);
+      checkpoint();
+      drain();
+      warm(pinned_lines, 1'b1);
+      pin_lines(pinned_lines);
+      core_reset();
+      warm(pinned_lines, 1'b1);
+      rollbacks = u_model.rollbacks_seen;
+      load_cycle = cycle;
+      load_line(newcomer, 0);
+      wait_idle();
+      expect_value("rollbacks for a miss in a set pinned before rst_n", u_model.rollbacks_seen, rollbacks);
+      expect_value("FETCH_RO of the line that misses in that set", u_l2.count_tx(TX_FETCH_RO, newcomer, load_cycle), 1);
+      pinned_lines.push_back(newcomer);
+      foreach (pinned_lines[t]) begin
+        expect_xi_answered(pinned_lines[t], RX_XI_INV, "after rst_n");
+      end
+      if (rty_fatal) begin
+        fail("pins", "rty_fatal after accesses to a set that was pinned before rst_n");
+      end
+      init_core();
+    end
 
     begin_case("resets_flush");
     load_all_quadwords(lines_r);

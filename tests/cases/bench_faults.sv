@@ -77,6 +77,8 @@ module flounder_l1d (
   bit upgrade_xi_clean = 1'b0;
   bit fatal_without_ue = 1'b0;
   bit ckpt_done_in_retry_dropped = 1'b0;
+  bit ckpt_valid_always = 1'b0;
+  bit inject_mode_reads_zero = 1'b0;
 
   initial begin
     string fault;
@@ -85,18 +87,31 @@ module flounder_l1d (
     upgrade_xi_clean = fault == "upgrade_xi_clean";
     fatal_without_ue = fault == "fatal_without_ue";
     ckpt_done_in_retry_dropped = fault == "ckpt_done_in_retry_dropped";
+    ckpt_valid_always = fault == "ckpt_valid_always";
+    inject_mode_reads_zero = fault == "inject_mode_reads_zero";
   end
 
   logic [2:0] inner_tx_cmd;
   logic       inner_err_ue;
   logic       inner_ckpt_done;
+  logic [31:0] inner_rdata;
 
   flounder_l1d_inner u_inner (
     .*,
     .l2_tx_cmd     (inner_tx_cmd),
     .rty_err_ue    (inner_err_ue),
-    .rty_ckpt_done (inner_ckpt_done)
+    .rty_ckpt_done (inner_ckpt_done),
+    .axi_rdata     (inner_rdata)
   );
+
+  // Address of the AXI read in progress
+  logic [11:0] read_address = '0;
+
+  always @(posedge clk) begin
+    if (axi_arvalid && axi_arready) begin
+      read_address <= axi_araddr;
+    end
+  end
 
   // Upgrade line from the FETCH_EX until the first beat of its fill
   logic        upgrade_open = 1'b0;
@@ -115,6 +130,8 @@ module flounder_l1d (
   // upgrade_xi_clean: an XI crossing the block's own FETCH_EX is answered as if the read-only copy stayed
   // fatal_without_ue: a fatal uncorrectable error raises rty_fatal with no rty_err_ue pulse
   // ckpt_done_in_retry_dropped: rty_ckpt_done is lost when it falls in a cycle of rty_busy
+  // ckpt_valid_always: STATUS.CKPT_VALID reads 1 even before the first full checkpoint
+  // inject_mode_reads_zero: ERR_INJECT.MODE reads 0 while an injection is still armed
   always_comb begin
     l2_tx_cmd = inner_tx_cmd;
     if (upgrade_xi_clean && upgrade_open && inner_tx_cmd == XI_MISS && l2_tx_addr == upgrade_line) begin
@@ -127,6 +144,13 @@ module flounder_l1d (
     rty_ckpt_done = inner_ckpt_done;
     if (ckpt_done_in_retry_dropped && rty_busy) begin
       rty_ckpt_done = 1'b0;
+    end
+    axi_rdata = inner_rdata;
+    if (ckpt_valid_always && read_address == 12'h008) begin
+      axi_rdata[3] = 1'b1;
+    end
+    if (inject_mode_reads_zero && read_address == 12'h014) begin
+      axi_rdata[1:0] = 2'b00;
     end
   end
 

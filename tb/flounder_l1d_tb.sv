@@ -658,6 +658,23 @@ module flounder_l1d_tb;
   end
 
   // ----------------------------------------------------------------
+  // Last load response at the port
+  // ----------------------------------------------------------------
+
+  // The scoreboard stops comparing data after rty_fatal, so cases that judge data beyond it read them here.
+  qword_t last_rsp_data = '0;
+  bit     last_rsp_err = 1'b0;
+  int     rsp_taken = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && core_rsp_valid && core_rsp_ready) begin
+      last_rsp_data <= core_rsp_data;
+      last_rsp_err <= core_rsp_err;
+      rsp_taken <= rsp_taken + 1;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Constrained-random traffic
   // ----------------------------------------------------------------
 
@@ -745,7 +762,12 @@ module flounder_l1d_tb;
         step();
       end
 
-      if (u_core.pending() < 8) begin
+      // forward mode ends once the last checkpoint that it asked for has been taken
+      if (u_core.forward_mode && forward_left == 0 && u_core.idle()) begin
+        u_core.forward_mode = 1'b0;
+      end
+
+      if (u_core.pending() < 8 && !(u_core.forward_mode && forward_left == 0)) begin
         int   choice;
         int   gap;
         line_t target;
@@ -779,9 +801,6 @@ module flounder_l1d_tb;
         if (forward_left > 0) begin
           u_core.push_checkpoint();
           forward_left--;
-        end
-        else if (u_core.pending() == 0) begin
-          u_core.forward_mode = 1'b0;
         end
         issued++;
         if (retry_permil > 0 && rng.below(1000) < retry_permil && u_model.checkpoint_valid && !rty_busy) begin
@@ -1502,6 +1521,68 @@ module flounder_l1d_tb;
       wait_idle();
     end
 
+    // The core queues two checkpoints and then an update of r5. The bench core holds the second checkpoint
+    // until rty_ckpt_done of the first, so the update belongs after the second, and the retry streams the value
+    // of r5 that the second one holds.
+    begin_case("R15 checkpoint_checkpoint_update_retry");
+    for (int round = 0; round < 2; round++) begin
+      int done_before;
+      done_before = u_model.checkpoints_done;
+      u_core.push_update(5, rng.next64());
+      if (round == 1) begin
+        store_line(ex_lines[3], 6);
+      end
+      u_core.push_checkpoint();
+      u_core.push_checkpoint();
+      u_core.push_update(5, rng.next64());
+      wait_for(WAIT_CHECKPOINT, done_before + 1, 800);
+      wait_idle();
+      step(12);
+      retry_now();
+      load_line(ex_lines[3], 6);
+      wait_idle();
+    end
+
+    // A retry discards a store whose FETCH_EX is open, and the bench L2 holds that FILL_EX past rty_done.
+    // The other three ways of the set hold lines, so the upgrading line's way is the only one without a line.
+    // A miss in the set after the retry must not take that way before the fill has installed the line.
+    begin_case("R13 retry_discards_upgrading_store");
+    for (int round = 0; round < 2; round++) begin
+      line_t  set_lines[$];
+      line_t  upgraded;
+      line_t  newcomer;
+      longint start_cycle;
+      longint wait_start;
+      for (int t = 0; t < 3; t++) begin
+        set_lines.push_back(line(8 + t, 13 + 2 * round));
+      end
+      upgraded = line(11, 13 + 2 * round);
+      newcomer = line(12, 13 + 2 * round);
+      warm(set_lines, 1'b1);
+      warm('{upgraded}, 1'b0);
+      start_cycle = cycle;
+      u_l2.hold_line = upgraded;
+      u_l2.hold_line_valid = 1'b1;
+      store_line(upgraded, 2);
+      wait_start = cycle;
+      while (u_l2.count_tx(TX_FETCH_EX, upgraded, start_cycle) == 0 && cycle - wait_start < 200) begin
+        step();
+      end
+      expect_value("R13 FETCH_EX of the upgrade before the retry", u_l2.count_tx(TX_FETCH_EX, upgraded, start_cycle), 1);
+      retry_now();
+      step(20 * round);
+      load_line(newcomer, 1);
+      load_line(set_lines[round], 0);
+      step(80);
+      u_l2.hold_line_valid = 1'b0;
+      wait_idle();
+      load_line(newcomer, 1);
+      load_line(upgraded, 2);
+      load_all_quadwords('{newcomer, upgraded});
+      expect_value("R13 FETCH_EX of the upgraded line", u_l2.count_tx(TX_FETCH_EX, upgraded, start_cycle), 1);
+    end
+    u_l2.hold_line_valid = 1'b0;
+
     begin_case("recovery_flush");
     flush_and_check();
   endtask
@@ -1696,6 +1777,47 @@ module flounder_l1d_tb;
     if (u_l2.count_tx(TX_FETCH_RO, column[4], start_cycle) + u_l2.count_tx(TX_FETCH_EX, column[4], start_cycle) != 1) begin
       fail("R1", "the blocked load did not fetch its line once");
     end
+    load_all_quadwords(column);
+    checkpoint();
+    drain();
+
+    // In forward mode an unaligned store is one instruction of two requests. The two go back to back, and one
+    // checkpoint follows the pair, which the bench core checks.
+    begin_case("R19 forward_mode_two_request_instruction");
+    column.delete();
+    for (int t = 0; t < 5; t++) begin
+      column.push_back(line(t, 11));
+    end
+    warm(column[0:3], 1'b1);
+    checkpoint();
+    drain();
+    rollbacks = u_model.rollbacks_seen;
+    count_before = u_model.retries_seen;
+    for (int t = 0; t < 4; t++) begin
+      store_line(column[t], t);
+    end
+    load_line(column[4], 0);
+    wait_retry_end(count_before);
+    core_flush();
+    expect_value("R19 rollbacks after the column walk", u_model.rollbacks_seen, rollbacks + 1);
+    rollbacks = u_model.rollbacks_seen;
+    u_core.forward_mode = 1'b1;
+    for (int t = 0; t < 4; t++) begin
+      if (t == 2) begin
+        u_core.push_store(line_address(column[t], 2), 16'hFF00, rng.qword());
+        u_core.push_store(line_address(column[t], 3), 16'h00FF, rng.qword());
+        u_core.same_instruction();
+      end
+      else begin
+        store_line(column[t], t);
+      end
+      u_core.push_checkpoint();
+    end
+    load_line(column[4], 0);
+    u_core.push_checkpoint();
+    wait_idle();
+    u_core.forward_mode = 1'b0;
+    expect_value("R19 rollbacks in forward mode with a two-request instruction", u_model.rollbacks_seen, rollbacks);
     load_all_quadwords(column);
     checkpoint();
     drain();
@@ -2031,6 +2153,120 @@ module flounder_l1d_tb;
       expect_value("FETCH_RO of the three lines that stayed", u_l2.count_tx_any(TX_FETCH_RO, start_cycle), 1);
     end
 
+    // A load of a line whose upgrade is open misses, since the read-only copy left with FETCH_EX. It waits for
+    // the FILL_EX, because one miss is outstanding at most, and must not fetch a second copy into another way.
+    // A second copy would show in the later loads, in the XI answer or in the castouts below.
+    begin_case("R12 load_during_upgrade");
+    for (int gap = 0; gap < 6; gap++) begin
+      line_t target;
+      line_t evictors[$];
+      int    quadword;
+      target = line(6, 10 + gap);
+      quadword = (3 * gap) % 8;
+      warm('{target}, 1'b0);
+      start_cycle = cycle;
+      u_l2.hold_fills = 1'b1;
+      u_core.push_store(line_address(target, quadword), 16'h0FF0, rng.qword());
+      load_line(target, quadword, gap);
+      load_line(target, (quadword + 5) % 8);
+      step(40);
+      expect_value("R12 FETCH_EX of the upgrade before its fill", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+      u_l2.hold_fills = 1'b0;
+      wait_idle();
+      drain();
+      expect_value("R12 FETCH_EX of the upgraded line", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+      expect_value("R12 FETCH_RO of the line while its upgrade is open", u_l2.count_tx(TX_FETCH_RO, target, start_cycle), 0);
+      load_all_quadwords('{target});
+      checkpoint();
+      drain();
+      start_cycle = cycle;
+      if (gap % 2 == 0) begin
+        send_xi_and_wait(target, RX_XI_INV);
+        expect_value("R12 XI_DATA of the upgraded line", u_l2.count_tx(TX_XI_DATA, target, start_cycle), 1);
+      end
+      else begin
+        for (int t = 0; t < 4; t++) begin
+          evictors.push_back(line(7 + t, 10 + gap));
+        end
+        warm(evictors, 1'b0);
+        expect_value("R12 CASTOUTs of the upgraded line after four misses in its set", castouts_of(target, start_cycle), 1);
+      end
+      load_line(target, quadword);
+      wait_idle();
+      expect_value("R12 FETCH_RO of the line after it left", u_l2.count_tx(TX_FETCH_RO, target, start_cycle), 1);
+    end
+
+    // Three ways are pinned by landed stores, and a store to the fourth line waits in the buffer behind a
+    // store whose upgrade is held. XI_INV then takes the fourth line. Its refetch from the head may take the
+    // way that the store names, or roll back at once, and either way the store must land after that.
+    begin_case("R20 refetch_with_three_ways_pinned");
+    for (int round = 0; round < 2; round++) begin
+      line_t  pinned_set[$];
+      line_t  target;
+      line_t  blocker;
+      int     rollbacks;
+      int     retries;
+      bit     rolled_back;
+      longint wait_start;
+      for (int t = 0; t < 4; t++) begin
+        pinned_set.push_back(line(t, 20 + round));
+      end
+      target = pinned_set[3];
+      blocker = line(9, 22 + round);
+      warm(pinned_set, 1'b1);
+      warm('{blocker}, 1'b0);
+      checkpoint();
+      drain();
+      pin_lines(pinned_set[0:2]);
+      rollbacks = u_model.rollbacks_seen;
+      retries = u_model.retries_seen;
+      start_cycle = cycle;
+      u_l2.hold_fills = 1'b1;
+      store_line(blocker, 0);
+      store_line(target, 5);
+      step(10);
+      send_xi_and_wait(target, RX_XI_INV);
+      step(10 + 20 * round);
+      u_l2.hold_fills = 1'b0;
+      wait_start = cycle;
+      while (cycle - wait_start < 2000 && !(u_model.retries_seen > retries && !rty_busy && !u_model.in_retry)
+             && !(u_model.retries_seen == retries && system_idle() && cycle - last_activity_cycle >= 60)) begin
+        step();
+      end
+      rolled_back = u_model.retries_seen > retries;
+      if (rolled_back) begin
+        core_flush();
+        step(3);
+        expect_value("R20 rollbacks for the refetch", u_model.rollbacks_seen, rollbacks + 1);
+        note("R20 the refetch with three ways pinned rolled back");
+        u_core.forward_mode = 1'b1;
+        for (int t = 0; t < 3; t++) begin
+          store_line(pinned_set[t], t);
+          u_core.push_checkpoint();
+        end
+        store_line(blocker, 0);
+        u_core.push_checkpoint();
+        store_line(target, 5);
+        u_core.push_checkpoint();
+        load_line(target, 5);
+        u_core.push_checkpoint();
+        wait_idle();
+        u_core.forward_mode = 1'b0;
+        expect_value("R20 rollbacks in forward mode after the refetch", u_model.rollbacks_seen, rollbacks + 1);
+      end
+      else begin
+        drain();
+        note("R20 the refetch with three ways pinned took the way of its store");
+        expect_value("R20 FETCH_EX of the line taken under its buffered store", u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+      end
+      expect_value("R20 CASTOUTs of the pinned lines", castouts_of(pinned_set[0], start_cycle) + castouts_of(pinned_set[1], start_cycle)
+                   + castouts_of(pinned_set[2], start_cycle), 0);
+      load_line(target, 5);
+      load_all_quadwords(pinned_set);
+      checkpoint();
+      drain();
+    end
+
     begin_case("miss_stream_with_stalls");
     random_pool.delete();
     for (int t = 0; t < 8; t++) begin
@@ -2251,6 +2487,51 @@ module flounder_l1d_tb;
         wait_idle();
       end
     end
+    checkpoint();
+    drain();
+
+    // The same sweep with XI_RO. An XI_RO answered without the store leaves the line read-only, so the store
+    // must send FETCH_EX and land after FILL_EX. A store that lands in the read-only line makes the next
+    // XI_INV an XI_DATA from a line that the L2 holds as read-only, which the bench L2 reports.
+    begin_case("R14 store_then_xi_ro");
+    target = line(9, 60);
+    for (int ending = 0; ending < 2; ending++) begin
+      for (int k = 0; k <= 8; k++) begin
+        int clean_answers;
+        send_xi_and_wait(target, RX_XI_INV);
+        u_l2.fill_ex_pct = 100;
+        load_line(target, 0);
+        wait_idle();
+        u_l2.fill_ex_pct = 30;
+        checkpoint();
+        drain();
+        start_cycle = cycle;
+        u_l2.send_xi(target, RX_XI_RO, k);
+        store_line(target, k % 8);
+        step(30);
+        if (ending == 0) begin
+          checkpoint();
+        end
+        else begin
+          retry_now();
+        end
+        wait_idle();
+        drain();
+        clean_answers = u_l2.count_tx(TX_XI_CLEAN, target, start_cycle) + u_l2.count_tx(TX_XI_MISS, target, start_cycle);
+        if (clean_answers > 0) begin
+          note($sformatf("R14 XI_RO %0d cycles after the store answered without the store", k));
+        end
+        else begin
+          note($sformatf("R14 XI_RO %0d cycles after the store answered with XI_DATA", k));
+        end
+        if (ending == 0 && clean_answers > 0) begin
+          expect_value($sformatf("R14 FETCH_EX of the store behind an XI_RO %0d cycles later", k), u_l2.count_tx(TX_FETCH_EX, target, start_cycle), 1);
+        end
+        load_line(target, k % 8);
+        wait_idle();
+      end
+    end
+    send_xi_and_wait(target, RX_XI_INV);
     checkpoint();
     drain();
 
@@ -2606,6 +2887,24 @@ module flounder_l1d_tb;
     axi_read(REG_CE_COUNT, value);
     expect_value("CE_COUNT after three corrected errors", value, 3);
 
+    // The log must take the old doubleword as stored, so that the replay leaves no error in the array.
+    begin_case("R18 ce_store_read_then_retry");
+    for (int round = 0; round < 2; round++) begin
+      axi_write(REG_CE_COUNT, 32'h0);
+      inject(INJECT_STORE, 1);
+      u_core.push_store(line_address(lines_e[1], 6 + round), round == 0 ? 16'hFFFF : 16'h00F0, rng.qword());
+      drain();
+      expect_injection_used("store read before a retry, single bit");
+      retry_now();
+      load_line(lines_e[1], 6 + round);
+      load_line(lines_e[1], 6 + round);
+      wait_idle();
+      step(8);
+      axi_read(REG_CE_COUNT, value);
+      expect_value("R18 CE_COUNT after the retry and loads of the restored quadword", value, 1);
+    end
+    axi_write(REG_ERR_STATUS, 32'hF);
+
     begin_case("ue_store_read_fatal");
     clear_error_status(ue_before);
     inject(INJECT_STORE, 2);
@@ -2657,6 +2956,58 @@ module flounder_l1d_tb;
     axi_write(REG_UE_COUNT, 32'h0000_1234);
     axi_read(REG_UE_COUNT, value);
     expect_value("UE_COUNT after a write", value, 0);
+
+    // The first of two back-to-back stores to one quadword finds an uncorrectable error in its read. It does
+    // not write, so the second store merges over the quadword as the array holds it. Byte 0, whose bits the
+    // injection flips, is written by neither store. The scoreboard stops at rty_fatal, so the load and the
+    // XI_DATA are compared here.
+    begin_case("R17 ue_store_read_then_store");
+    begin
+      qword_t      old_value;
+      qword_t      second_data;
+      qword_t      expected;
+      logic [15:0] second_be;
+      int          responses_before;
+      longint      start_cycle_xi;
+      warm(lines_e, 1'b1);
+      clear_error_status(ue_before);
+      old_value = u_model.expected_qword(lines_e[0], 6);
+      second_be = 16'h0F00;
+      second_data = rng.qword();
+      expected = merge_bytes(old_value, second_data, second_be);
+      inject(INJECT_STORE, 2);
+      u_core.push_store(line_address(lines_e[0], 6), 16'h00FE, rng.qword());
+      u_core.push_store(line_address(lines_e[0], 6), second_be, second_data);
+      drain();
+      expect_injection_used("first of two stores to one quadword, double bit");
+      if (!rty_fatal) begin
+        fail("R17", "rty_fatal low after an uncorrectable error in a store's read");
+      end
+      responses_before = rsp_taken;
+      load_line(lines_e[0], 6);
+      wait_idle();
+      step(2);
+      if (rsp_taken != responses_before + 1) begin
+        fail("R17", $sformatf("%0d load responses to one load", rsp_taken - responses_before));
+      end
+      else if (last_rsp_err || last_rsp_data != expected) begin
+        fail("R17", $sformatf("load after the failed store returned %032h err %0b, expected %032h (old data with the second store's bytes)",
+                              last_rsp_data, last_rsp_err, expected));
+      end
+      u_core.push_checkpoint();
+      wait_for(WAIT_CHECKPOINT, u_model.checkpoints_done, 400);
+      drain();
+      start_cycle_xi = cycle;
+      send_xi_and_wait(lines_e[0], RX_XI_INV);
+      if (u_l2.count_tx(TX_XI_DATA, lines_e[0], start_cycle_xi) != 1) begin
+        fail("R17", "XI_INV of the line with the second store not answered with XI_DATA");
+      end
+      else if (u_l2.image_qword(lines_e[0], 6) != expected) begin
+        fail("R17", $sformatf("XI_DATA quadword 6 after the failed store is %032h, expected %032h", u_l2.image_qword(lines_e[0], 6), expected));
+      end
+      recover_from_fatal();
+      expect_fatal_ue_counted("a double-bit error in the first of two stores", ue_before);
+    end
 
     // An injection waits for a read of its own target, and reads of every other kind pass it by.
     begin_case("inject_target_isolation");

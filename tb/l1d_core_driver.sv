@@ -40,6 +40,7 @@ module l1d_core_driver
     qword_t      data;
     bit          kill;
     bit          with_checkpoint;
+    bit          continues;
     int          gap;
     logic [5:0]  register;
     logic [63:0] value;
@@ -60,7 +61,8 @@ module l1d_core_driver
   int rest_stall_pct = 0;
   int bubble_pct     = 0;
 
-  // In forward mode, after a rollback, no request goes out while a checkpoint is outstanding.
+  // In forward mode, after a rollback, the first request of an instruction goes out only after rty_ckpt_done of
+  // the checkpoint that follows the instruction before it. The requests of one instruction go back to back.
   bit forward_mode = 0;
 
   // ----------------------------------------------------------------
@@ -141,6 +143,11 @@ module l1d_core_driver
 
   function automatic void request_retry(int cycles = 1);
     retry_request_cycles = cycles;
+  endfunction
+
+  // The last request pushed belongs to the same instruction as the request before it.
+  function automatic void same_instruction();
+    items[items.size() - 1].continues = 1'b1;
   endfunction
 
   // rty_req is sampled exactly this many edges after the last request pushed is accepted
@@ -241,10 +248,13 @@ module l1d_core_driver
   // ----------------------------------------------------------------
 
   // The core keeps one checkpoint outstanding: the next goes out only after rty_ckpt_done of the previous one.
-  // A second checkpoint reaching the pipeline while one is pending is replayed after the first one's
-  // rty_ckpt_done. That case rests on the interface statement alone, since no run presents two checkpoints.
+  // Programs may queue two checkpoints back to back, and the second is held here. What the block does with a
+  // second checkpoint in its pipeline is therefore never exercised.
   int checkpoints_outstanding = 0;
   bit busy_seen = 1'b0;
+
+  // Set in forward mode from the first request of an instruction until the checkpoint after it
+  bit instruction_open = 1'b0;
 
   always @(posedge clk) begin
     req_taken <= 1'b0;
@@ -265,6 +275,7 @@ module l1d_core_driver
     if (!rst_n) begin
       written_since_reset = '0;
       checkpoints_outstanding = 0;
+      instruction_open = 1'b0;
     end
     if (rty_ckpt_done && checkpoints_outstanding > 0) begin
       checkpoints_outstanding--;
@@ -272,6 +283,7 @@ module l1d_core_driver
     // a retry discards the pending checkpoint
     if (rty_busy && !busy_seen) begin
       checkpoints_outstanding = 0;
+      instruction_open = 1'b0;
     end
     busy_seen = rty_busy;
 
@@ -282,8 +294,21 @@ module l1d_core_driver
         fail("core driver", "accepted request not in the program");
       end
       else begin
-        if (forward_mode && checkpoints_outstanding > 0) begin
-          fail("core rule", "request accepted in forward mode while a checkpoint is outstanding");
+        // forward mode rules, per instruction
+        if (forward_mode && items[index].op != OP_CKPT) begin
+          if (!items[index].continues && checkpoints_outstanding > 0) begin
+            fail("core rule", "instruction accepted in forward mode while a checkpoint is outstanding");
+          end
+          if (!items[index].continues && instruction_open) begin
+            fail("core rule", "instruction accepted in forward mode with no checkpoint after the instruction before it");
+          end
+          if (items[index].continues && !instruction_open) begin
+            fail("core rule", "request of an instruction accepted in forward mode after a checkpoint inside the instruction");
+          end
+          instruction_open = 1'b1;
+        end
+        if (items[index].op == OP_CKPT) begin
+          instruction_open = 1'b0;
         end
 
         // interface rules of the checkpoint
@@ -417,7 +442,7 @@ module l1d_core_driver
         else if (items[index].op == OP_CKPT && (older_update_waiting(index) || checkpoints_outstanding > 0)) begin
           core_req_valid = 1'b0;
         end
-        else if (forward_mode && checkpoints_outstanding > 0) begin
+        else if (forward_mode && checkpoints_outstanding > 0 && !items[index].continues) begin
           core_req_valid = 1'b0;
         end
         else if (bubble_pct > 0 && rng.chance(bubble_pct)) begin

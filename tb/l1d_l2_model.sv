@@ -51,6 +51,8 @@ module l1d_l2_model
   int fill_delay_max    = 6;
   int fill_ex_pct       = 30;
   bit hold_fills        = 0;
+  bit hold_line_valid   = 0;
+  line_t hold_line      = '0;
   int random_xi_permil  = 0;
   int xi_timeout        = 4000;
   line_t xi_pool[$];
@@ -373,9 +375,19 @@ module l1d_l2_model
     if (!rx_active && !l2_tx_reset) begin
       rx_item_t item;
       bit chosen;
+      int fill_index;
       chosen = 1'b0;
-      if (!hold_fills && fills.size() > 0 && fills[0].due <= longint'(cycle) && !(xi_open && xi_line == fills[0].line)) begin
-        item = fills.pop_front();
+      fill_index = -1;
+      // a held line stands aside, as for an XI of that line open at another cache
+      foreach (fills[i]) begin
+        if (!(hold_line_valid && fills[i].line == hold_line)) begin
+          fill_index = i;
+          break;
+        end
+      end
+      if (!hold_fills && fill_index >= 0 && fills[fill_index].due <= longint'(cycle) && !(xi_open && xi_line == fills[fill_index].line)) begin
+        item = fills[fill_index];
+        fills.delete(fill_index);
         chosen = 1'b1;
       end
       else if (!xi_open && xis.size() > 0 && xis[0].due <= longint'(cycle)) begin

@@ -151,6 +151,7 @@ module flounder_l1d #(
   logic           cmp_store;
   logic           hit;
   logic [1:0]     hit_way;
+  logic [3:0]     hit_select;
   logic           hit_ex;
   logic           hit_changed;
   logic           hit_pinned;
@@ -219,6 +220,7 @@ module flounder_l1d #(
   logic           s2_valid;
   logic           s3_valid;
   logic           s3_writes_data;
+  logic           s3_data_pending;
   logic           s3_writes_row;
   logic           s3_wait;
   logic [1:0]     s3_way;
@@ -409,6 +411,7 @@ module flounder_l1d #(
   ) u_request (
     .clk                 (clk),
     .rst_n               (rst_q),
+    .rst_n_next          (rst_n),
     .scan_en             (scan_en),
     .flush               (flush),
     .retry_now           (retry_now),
@@ -479,7 +482,7 @@ module flounder_l1d #(
     .cmp_kill            (cmp_kill),
     .cmp_store           (cmp_store),
     .hit                 (hit),
-    .hit_way             (hit_way),
+    .hit_select          (hit_select),
     .data_rdata          (data_rdata),
     .check_rdata         (check_rdata),
     .win_head_be         (win_head_be),
@@ -517,6 +520,7 @@ module flounder_l1d #(
   l1d_resp_queue u_resp_queue (
     .clk            (clk),
     .rst_n          (rst_q),
+    .rst_n_next     (rst_n),
     .scan_en        (scan_en),
     .clear          (retry_now | flush),
     .push           (rsp_push),
@@ -552,6 +556,7 @@ module flounder_l1d #(
     .held_ways        (held_ways),
     .hit              (hit),
     .hit_way          (hit_way),
+    .hit_select       (hit_select),
     .hit_ex           (hit_ex),
     .hit_changed      (hit_changed),
     .hit_pinned       (hit_pinned),
@@ -645,6 +650,7 @@ module flounder_l1d #(
     .s2_valid            (s2_valid),
     .s3_valid            (s3_valid),
     .s3_writes_data      (s3_writes_data),
+    .s3_data_pending     (s3_data_pending),
     .s3_writes_row       (s3_writes_row),
     .s3_way              (s3_way),
     .s3_set              (s3_set),
@@ -742,6 +748,7 @@ module flounder_l1d #(
     .s2_valid            (s2_valid),
     .s3_valid            (s3_valid),
     .s3_writes_data      (s3_writes_data),
+    .s3_data_pending     (s3_data_pending),
     .s3_way              (s3_way),
     .s3_set              (s3_set),
     .s3_qw               (s3_qw),
@@ -775,6 +782,7 @@ module flounder_l1d #(
   l1d_undo_log u_undo_log (
     .clk               (clk),
     .rst_n             (rst_q),
+    .scan_en           (scan_en),
     .clear             (log_clear),
     .store_reserve     (log_reserve),
     .store_valid       (store_log_valid),
@@ -809,6 +817,7 @@ module flounder_l1d #(
   l1d_backup_regs u_backup_regs (
     .clk             (clk),
     .rst_n           (rst_q),
+    .rst_n_next      (rst_n),
     .scan_en         (scan_en),
     .retry_now       (retry_now),
     .busy            (busy),
@@ -847,6 +856,7 @@ module flounder_l1d #(
   ) u_checkpoint (
     .clk             (clk),
     .rst_n           (rst_q),
+    .rst_n_next      (rst_n),
     .flush           (flush),
     .commit          (ckpt_commit),
     .sb_unissued     (sb_unissued),
@@ -867,6 +877,7 @@ module flounder_l1d #(
   l1d_retry_seq u_retry_seq (
     .clk                   (clk),
     .rst_n                 (rst_q),
+    .rst_n_next            (rst_n),
     .scan_en               (scan_en),
     .rty_req               (rty_req),
     .retry_start           (retry_start),
@@ -918,6 +929,7 @@ module flounder_l1d #(
   l1d_l2_if u_l2_if (
     .clk                (clk),
     .rst_n              (rst_q),
+    .rst_n_next         (rst_n),
     .scan_en            (scan_en),
     .flush              (flush),
     .busy               (busy),
@@ -998,6 +1010,7 @@ module flounder_l1d #(
   l1d_errors u_errors (
     .clk                (clk),
     .rst_n              (rst_q),
+    .rst_n_next         (rst_n),
     .inject_mode        (inject_mode),
     .inject_target      (inject_target),
     .evt_inject_taken   (evt_inject_taken),
@@ -1041,14 +1054,14 @@ module flounder_l1d #(
     .status             (status)
   );
 
-  assign rty_busy      = busy & rst_q;
-  assign rty_done      = retry_done & rst_q;
-  assign rty_fwd       = retry_forward & rst_q;
-  assign rty_ckpt_req  = ckpt_req & rst_q;
-  assign rty_ckpt_done = ckpt_established & rst_q;
-  assign rty_err_ce    = err_ce & rst_q;
-  assign rty_err_ue    = err_ue & rst_q;
-  assign rty_fatal     = fatal & rst_q;
+  assign rty_busy      = busy;
+  assign rty_done      = retry_done;
+  assign rty_fwd       = retry_forward;
+  assign rty_ckpt_req  = ckpt_req;
+  assign rty_ckpt_done = ckpt_established;
+  assign rty_err_ce    = err_ce;
+  assign rty_err_ue    = err_ue;
+  assign rty_fatal     = fatal;
 
   l1d_axi_xfer u_axi_xfer (
     .clk                (clk),

@@ -5,6 +5,7 @@
 module l1d_backup_regs (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
   input  logic           scan_en,
   input  logic           retry_now,
   input  logic           busy,
@@ -149,9 +150,15 @@ module l1d_backup_regs (
         logged[number] <= 1'b1;
       end
     end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    if (!rst_n_next) begin
+      ready_q <= 1'b0;
+    end
   end
 
-  assign core_upd_ready = ready_q & rst_n;
+  assign core_upd_ready = ready_q;
   assign idle           = (state == UPD_IDLE) | (state == UPD_HOLD);
   assign all_written    = &written;
 
@@ -254,6 +261,10 @@ module l1d_backup_regs (
         skid_read_ptr <= ~skid_read_ptr;
       end
     end
+
+    if (!rst_n_next) begin
+      out_valid <= 1'b0;
+    end
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
@@ -293,7 +304,7 @@ module l1d_backup_regs (
     end
   end
 
-  assign core_rest_valid = out_valid & rst_n;
+  assign core_rest_valid = out_valid;
   assign core_rest_data  = out_data;
   assign stream_done     = streaming & take & (sent == 7'd63);
 

@@ -7,6 +7,7 @@ module l1d_checkpoint #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
   input  logic           flush,
 
   input  logic           commit,
@@ -71,6 +72,12 @@ module l1d_checkpoint #(
       if (establish && !flush && all_written) begin
         ckpt_valid_q <= 1'b1;
       end
+    end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    if (!rst_n_next) begin
+      established_q <= 1'b0;
     end
   end
 

@@ -29,6 +29,7 @@ module l1d_directory
   // lookup results in CMP
   output logic           hit,
   output logic [1:0]     hit_way,
+  output logic [3:0]     hit_select,
   output logic           hit_ex,
   output logic           hit_changed,
   output logic           hit_pinned,
@@ -74,10 +75,6 @@ module l1d_directory
   logic [3:0] set_changed;
   logic [3:0] set_pinned;
 
-  assign set_valid   = valid[cmp_set];
-  assign set_changed = changed[cmp_set];
-  assign set_pinned  = pinned[cmp_set];
-
   // ----------------------------------------------------------------
   // CMP: compare
   // ----------------------------------------------------------------
@@ -93,14 +90,17 @@ module l1d_directory
 
   assign inject_tag_taken = compares & inject_tag;
 
+  // The injected flip of way 0's parity bit enters at the end of its
+  // parity tree, so the late select costs one gate.
+  logic [3:0] inject_flip;
+
+  assign inject_flip = {3'd0, inject_tag};
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_word[w] = tag_rdata[w*64 +: 64];
-    end
-    way_word[0][28] = tag_rdata[28] ^ inject_tag;
-    for (int w = 0; w < 4; w++) begin
+      way_word[w]   = tag_rdata[w*64 +: 64];
       tag_match[w]  = set_valid[w] & (way_word[w][26:0] == cmp_tag);
-      parity_bad[w] = set_valid[w] & (^way_word[w][28:0]);
+      parity_bad[w] = set_valid[w] & ((^way_word[w][28:0]) ^ inject_flip[w]);
       way_hit[w]    = tag_match[w] & ~parity_bad[w];
       way_ex[w]     = way_word[w][27];
     end
@@ -111,6 +111,16 @@ module l1d_directory
     for (int w = 3; w >= 0; w--) begin
       if (way_hit[w]) begin
         hit_way = 2'(w);
+      end
+    end
+  end
+
+  // the same choice one-hot, for the way select of the data
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      hit_select[w] = way_hit[w];
+      for (int v = 0; v < w; v++) begin
+        hit_select[w] = hit_select[w] & ~way_hit[v];
       end
     end
   end
@@ -160,7 +170,8 @@ module l1d_directory
     .touch_valid (touch_valid),
     .touch_set   (touch_set),
     .touch_way   (touch_way),
-    .query_set   (cmp_set),
+    .query_valid (ac_valid),
+    .query_set   (ac_set),
     .recent_over (recent_over)
   );
 
@@ -202,11 +213,85 @@ module l1d_directory
   // State updates
   // ----------------------------------------------------------------
 
-  logic xi_change;
-  logic install;
+  // An XI changes the way that hits, unless it is pinned. The way is
+  // taken one-hot, so the state enables skip the encode of hit_way.
+  logic [3:0] xi_way;
+  logic       xi_change;
+  logic       install;
 
-  assign xi_change = cmp_valid & (cmp_op == OP_XI_LOOK) & hit & ~hit_pinned;
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      xi_way[w] = cmp_valid & (cmp_op == OP_XI_LOOK) & hit_select[w] & ~set_pinned[w];
+    end
+  end
+
+  assign xi_change = |xi_way;
   assign install   = cmp_valid & (cmp_op == OP_FILL_WR);
+
+  // AC: state row of the set
+  // The row is read in AC with the updates of the same edge applied, and
+  // the set is decoded there too, so that nothing in CMP selects by
+  // cmp_set. The order of the updates follows the state registers below.
+  logic [63:0] cmp_set_hot;
+  logic [63:0] ac_set_hot;
+  logic [3:0]  row_valid;
+  logic [3:0]  row_changed;
+  logic [3:0]  row_pinned;
+  logic        same_set;
+
+  assign same_set = cmp_set == ac_set;
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      ac_set_hot[s] = ac_set == 6'(s);
+    end
+  end
+
+  always_comb begin
+    row_valid   = valid[ac_set];
+    row_changed = changed[ac_set];
+    row_pinned  = pinned[ac_set];
+    for (int w = 0; w < 4; w++) begin
+      if (changed_valid && changed_set == ac_set && changed_way == 2'(w)) begin
+        row_changed[w] = 1'b1;
+      end
+      if (pin_valid && pin_set == ac_set && pin_way == 2'(w)) begin
+        row_pinned[w] = 1'b1;
+      end
+      else if (pin_clear) begin
+        row_pinned[w] = 1'b0;
+      end
+      if (install && same_set && cmp_way == 2'(w)) begin
+        row_valid[w]   = 1'b1;
+        row_changed[w] = 1'b0;
+      end
+      if (xi_way[w] && same_set) begin
+        row_changed[w] = 1'b0;
+        if (!cmp_ex) begin
+          row_valid[w] = 1'b0;
+        end
+      end
+      if (inval_valid && inval_set == ac_set && inval_way == 2'(w)) begin
+        row_valid[w]   = 1'b0;
+        row_changed[w] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_set_hot <= 64'd0;
+      set_valid   <= 4'd0;
+      set_changed <= 4'd0;
+      set_pinned  <= 4'd0;
+    end
+    else if (ac_valid) begin
+      cmp_set_hot <= ac_set_hot;
+      set_valid   <= row_valid;
+      set_changed <= row_changed;
+      set_pinned  <= row_pinned;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,11 +313,11 @@ module l1d_directory
           else if (pin_clear) begin
             pinned[s][w] <= 1'b0;
           end
-          if (install && cmp_set == 6'(s) && cmp_way == 2'(w)) begin
+          if (install && cmp_set_hot[s] && cmp_way == 2'(w)) begin
             valid[s][w]   <= 1'b1;
             changed[s][w] <= 1'b0;
           end
-          if (xi_change && cmp_set == 6'(s) && hit_way == 2'(w)) begin
+          if (xi_way[w] && cmp_set_hot[s]) begin
             changed[s][w] <= 1'b0;
             if (!cmp_ex) begin
               valid[s][w] <= 1'b0;
@@ -275,7 +360,7 @@ module l1d_directory
       if (fill_write && ac_way == 2'(w)) begin
         tag_wdata[w*64 +: 64] = fill_word;
       end
-      if (!fill_write && hit_way == 2'(w)) begin
+      if (!fill_write && hit_select[w]) begin
         tag_wdata[w*64 + 27] = 1'b0;
         tag_wdata[w*64 + 28] = ^tag_rdata[w*64 +: 27];
       end

@@ -7,6 +7,7 @@ module l1d_errors
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
 
   // injection setting from the control space
   input  logic [1:0]     inject_mode,
@@ -63,12 +64,15 @@ module l1d_errors
   // ----------------------------------------------------------------
 
   // After an injection the setting is ignored until the control space
-  // has taken the event and cleared MODE.
+  // has taken the event and cleared MODE. The selects feed the tag parity
+  // and the way select late in their cycle, so the reset, with its large
+  // fanout, is kept out of them. An injection taken in the first reset
+  // cycle changes only state that the reset clears.
   logic inject_used;
   logic armed;
   logic taken;
 
-  assign armed = ((inject_mode == 2'd1) | (inject_mode == 2'd2)) & ~inject_used & rst_n;
+  assign armed = ((inject_mode == 2'd1) | (inject_mode == 2'd2)) & ~inject_used;
   assign taken = taken_load | taken_line | taken_store | taken_replay | taken_tag;
 
   assign inject_load   = armed & (inject_target == INJECT_LOAD);
@@ -128,6 +132,15 @@ module l1d_errors
       fatal_pulse    <= fatal_event;
       rollback_pulse <= rollback;
       rty_ckpt_req   <= thresh_reached | xi_held;
+    end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    if (!rst_n_next) begin
+      rty_err_ce   <= 1'b0;
+      rty_err_ue   <= 1'b0;
+      fatal_q      <= 1'b0;
+      rty_ckpt_req <= 1'b0;
     end
   end
 

@@ -18,6 +18,7 @@ module l1d_issue
   input  logic           s2_valid,
   input  logic           s3_valid,
   input  logic           s3_writes_data,
+  input  logic           s3_data_pending,
   input  logic           s3_writes_row,
   input  logic [1:0]     s3_way,
   input  logic [5:0]     s3_set,
@@ -131,12 +132,14 @@ module l1d_issue
     end
   end
 
-  // S3 yields to AC, a fill beat yields to AC and to an S3 data write.
+  // S3 yields to AC. A fill beat yields to AC and to any S3 data write,
+  // granted or not, so that the write data select comes from registers
+  // and not from the bank owner of this cycle.
   logic s3_write_data;
 
   assign s3_grant      = s3_valid & ~ac_bank_owned[s3_qw[0]];
   assign s3_write_data = s3_grant & s3_writes_data;
-  assign fill_grant    = fill_valid & ~ac_bank_owned[fill_qw[0]] & ~s3_write_data;
+  assign fill_grant    = fill_valid & ~ac_bank_owned[fill_qw[0]] & ~s3_data_pending;
 
   // ----------------------------------------------------------------
   // Issue decision
@@ -207,9 +210,16 @@ module l1d_issue
   // Data macros, way w bank b at index 2w+b
   // ----------------------------------------------------------------
 
+  // The address select of a macro does not wait for the issue decision.
+  // An owner that does not depend on it (AC, then a pending S3 write) is
+  // placed first, and the issue candidate next unless a fill owns the
+  // bank. A granted issue never shares its bank with S3 or a fill, and a
+  // macro that no owner enables ignores its address.
   logic issue_reads_data;
+  logic candidate_reads;
 
   assign issue_reads_data = issue_valid & (issue_kind != KIND_FILL);
+  assign candidate_reads  = issue_kind != KIND_FILL;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -217,20 +227,25 @@ module l1d_issue
       logic issue_hit;
       logic s3_hit;
       logic fill_hit;
+      logic s3_target;
+      logic candidate_target;
       ac_hit    = ac_bank_owned[m % 2];
       issue_hit = issue_reads_data & (issue_way == 2'(m / 2)) & (issue_qw[0] == 1'(m % 2));
       s3_hit    = s3_write_data & (s3_way == 2'(m / 2)) & (s3_qw[0] == 1'(m % 2));
       fill_hit  = fill_grant & (fill_way == 2'(m / 2)) & (fill_qw[0] == 1'(m % 2));
       data_ce[m] = ac_hit | issue_hit | s3_hit | fill_hit;
       data_we[m] = ~ac_hit & ~issue_hit & (s3_hit | fill_hit);
+      s3_target        = s3_data_pending & (s3_way == 2'(m / 2)) & (s3_qw[0] == 1'(m % 2));
+      candidate_target = candidate_reads & ~fill_bank_busy[m % 2] & (issue_way == 2'(m / 2))
+                       & (issue_qw[0] == 1'(m % 2));
       if (ac_hit) begin
         data_addr[m] = {ac_set, ac_qw[2:1]};
       end
-      else if (issue_hit) begin
-        data_addr[m] = {issue_set, issue_qw[2:1]};
-      end
-      else if (s3_hit) begin
+      else if (s3_target) begin
         data_addr[m] = {s3_set, s3_qw[2:1]};
+      end
+      else if (candidate_target) begin
+        data_addr[m] = {issue_set, issue_qw[2:1]};
       end
       else begin
         data_addr[m] = {fill_set, fill_qw[2:1]};
@@ -238,7 +253,7 @@ module l1d_issue
     end
   end
 
-  assign data_wdata = s3_write_data ? s3_qw_data : fill_data;
+  assign data_wdata = s3_data_pending ? s3_qw_data : fill_data;
 
   // ----------------------------------------------------------------
   // Check macros
@@ -255,11 +270,11 @@ module l1d_issue
       if (ac_bank_owned[b]) begin
         check_addr[b] = ac_set;
       end
-      else if (issue_hit) begin
-        check_addr[b] = issue_set;
+      else if (s3_bank_busy[b]) begin
+        check_addr[b] = s3_set;
       end
       else begin
-        check_addr[b] = s3_set;
+        check_addr[b] = issue_set;
       end
     end
   end

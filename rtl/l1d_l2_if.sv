@@ -7,6 +7,7 @@ module l1d_l2_if
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
   input  logic           scan_en,
   input  logic           flush,
   input  logic           busy,
@@ -101,17 +102,20 @@ module l1d_l2_if
   // ----------------------------------------------------------------
 
   // Fill beats wait in a two-entry queue for a free data macro. An XI
-  // is one beat and the L2 sends the next only after the answer.
+  // is one beat and the L2 sends the next only after the answer. The
+  // oldest beat always sits in beat_head, so the write data bus to the
+  // data row starts at a flop rather than at a select.
   logic         rx_ready_q;
   logic         rx_take;
   logic         rx_fill;
   logic         rx_xi;
-  logic [127:0] beat_data [2];
+  logic [127:0] beat_head;
+  logic [127:0] beat_next;
   logic [1:0]   beat_count;
-  logic         beat_write_ptr;
-  logic         beat_read_ptr;
   logic         beat_pop;
   logic [1:0]   beat_count_next;
+  logic         head_load;
+  logic         next_load;
 
   assign rx_take = l2_rx_valid & l2_rx_ready;
   assign rx_fill = rx_take & ((l2_rx_cmd == RX_FILL_RO) | (l2_rx_cmd == RX_FILL_EX));
@@ -121,42 +125,63 @@ module l1d_l2_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_ready_q     <= 1'b0;
-      beat_count     <= 2'd0;
-      beat_write_ptr <= 1'b0;
-      beat_read_ptr  <= 1'b0;
+      rx_ready_q <= 1'b0;
+      beat_count <= 2'd0;
     end
     else begin
       rx_ready_q <= beat_count_next <= 2'd1;
       beat_count <= beat_count_next;
-      if (rx_fill) begin
-        beat_write_ptr <= ~beat_write_ptr;
-      end
-      if (beat_pop) begin
-        beat_read_ptr <= ~beat_read_ptr;
-      end
+    end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    if (!rst_n_next) begin
+      rx_ready_q <= 1'b0;
     end
   end
 
-  assign l2_rx_ready = rx_ready_q & rst_n;
+  assign l2_rx_ready = rx_ready_q;
 
-  for (genvar i = 0; i < 2; i++) begin : g_beat
-    logic beat_clk;
+  // l2_rx_ready is high only while the queue holds at most one beat, so
+  // a beat never arrives with two waiting.
+  assign head_load = (rx_fill & ((beat_count == 2'd0) | ((beat_count == 2'd1) & beat_pop)))
+                   | ((beat_count == 2'd2) & beat_pop);
+  assign next_load = rx_fill & (beat_count == 2'd1) & ~beat_pop;
 
-    l1d_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (rx_fill && beat_write_ptr == 1'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
+  logic head_clk;
+  logic next_clk;
 
-    logic [127:0] data_q;
+  l1d_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge beat_clk) begin
-      data_q <= l2_rx_data;
+  l1d_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (beat_count == 2'd2) begin
+      beat_head <= beat_next;
     end
+    else begin
+      beat_head <= l2_rx_data;
+    end
+  end
 
-    assign beat_data[i] = data_q;
+  always_ff @(posedge next_clk) begin
+    beat_next <= l2_rx_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rx_fill && beat_count == 2'd2));
+    end
   end
 
   // pending cross-interrogate
@@ -242,6 +267,10 @@ module l1d_l2_if
       end
       txq_count <= txq_count + 3'(txq_push) - 3'(txq_pop);
     end
+
+    if (!rst_n_next) begin
+      tx_out_valid <= 1'b0;
+    end
   end
 
   for (genvar i = 0; i < TXQ; i++) begin : g_txq
@@ -301,7 +330,7 @@ module l1d_l2_if
     end
   end
 
-  assign l2_tx_valid = tx_out_valid & rst_n;
+  assign l2_tx_valid = tx_out_valid;
 
   // ----------------------------------------------------------------
   // Jobs
@@ -672,7 +701,7 @@ module l1d_l2_if
   assign fill_way    = miss_way;
   assign fill_set    = miss_set;
   assign fill_qw     = beats_written;
-  assign fill_data   = beat_data[beat_read_ptr];
+  assign fill_data   = beat_head;
   assign beat_pop    = fill_active & (fill_grant | ~miss_outstanding | fill_complete);
 
   for (genvar d = 0; d < 2; d++) begin : g_fill_enc
@@ -717,8 +746,30 @@ module l1d_l2_if
     fill_check[beats_written] <= {beat_check[1], beat_check[0]};
   end
 
+  // The row requests come from a flop of their own rather than from the
+  // job decode, since they travel to the issue decision at the west end.
+  logic row_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_pending <= 1'b0;
+    end
+    else if (job == JOB_IDLE && fill_complete) begin
+      row_pending <= 1'b1;
+    end
+    else if (fill_row_issue && rows_issued == 2'd1) begin
+      row_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (row_pending == ((job == JOB_FILL_ROW) && (rows_issued != 2'd2)));
+    end
+  end
+
   // bank b holds quadwords b, b+2, b+4 and b+6
-  assign fill_row_valid = (job == JOB_FILL_ROW) & (rows_issued != 2'd2);
+  assign fill_row_valid = row_pending;
   assign fill_row_bank  = rows_issued[0];
   assign fill_row_set   = miss_set;
   assign fill_row_way   = miss_way;

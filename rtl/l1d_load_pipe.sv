@@ -34,7 +34,7 @@ module l1d_load_pipe
 
   // directory results in CMP
   input  logic           hit,
-  input  logic [1:0]     hit_way,
+  input  logic [3:0]     hit_select,
 
   // macro read data
   input  logic [127:0]   data_rdata [8],
@@ -107,14 +107,26 @@ module l1d_load_pipe
     .gated_clk   (cmp_clk)
   );
 
+  // The check slot of the quadword, one-hot over bank and slot, so that
+  // each select bit drives only its own 64 check bits.
+  logic [7:0] ac_slot_hot;
+  logic [7:0] cmp_slot_hot;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      ac_slot_hot[i] = {ac_qw[0], ac_qw[2:1]} == 3'(i);
+    end
+  end
+
   always_ff @(posedge cmp_clk) begin
-    cmp_op   <= ac_op;
-    cmp_set  <= ac_set;
-    cmp_qw   <= ac_qw;
-    cmp_way  <= ac_way;
-    cmp_tag  <= ac_real_tag;
-    cmp_ex   <= ac_ex;
-    cmp_kill <= ac_kill;
+    cmp_op       <= ac_op;
+    cmp_set      <= ac_set;
+    cmp_qw       <= ac_qw;
+    cmp_slot_hot <= ac_slot_hot;
+    cmp_way      <= ac_way;
+    cmp_tag      <= ac_real_tag;
+    cmp_ex       <= ac_ex;
+    cmp_kill     <= ac_kill;
   end
 
   // ----------------------------------------------------------------
@@ -143,7 +155,9 @@ module l1d_load_pipe
 
   assign win_pop             = (is_load | is_store | is_ckpt) & ~win_squash & ~flush;
   assign win_pop_store       = win_pop & is_store;
-  assign win_pop_killed_load = win_pop & is_load & cmp_kill;
+  // A killed load never misses, so its pop is written without the compare
+  // and the response credit it frees does not wait for the tag macro.
+  assign win_pop_killed_load = is_load & cmp_kill & ~flush;
   assign store_alloc         = win_pop & is_store & ~cmp_kill & ~store_empty;
   assign ckpt_commit         = win_pop & is_ckpt;
   assign front_miss          = miss_squash;
@@ -165,28 +179,35 @@ module l1d_load_pipe
   // ----------------------------------------------------------------
 
   // The bank is known from the CMP register, so only the way select
-  // waits for the compare.
+  // waits for the compare. The select is one-hot, so the hit of each way
+  // drives its own quarter of the AND-OR select. The check bits of all
+  // four ways are registered as read and selected in CHK, because the
+  // check macros lie far from the data way select.
   logic [127:0] bank_data  [4];
   logic [15:0]  bank_check [4];
-  logic [255:0] bank_row;
-  logic [1:0]   select_way;
+  logic [3:0]   select_hot;
   logic [127:0] way_data;
-  logic [15:0]  way_check;
   logic         is_line;
 
-  assign is_line    = cmp_valid & (cmp_op == OP_LINE_READ);
-  assign select_way = is_line ? cmp_way : hit_way;
-  assign bank_row   = cmp_qw[0] ? check_rdata[1] : check_rdata[0];
+  assign is_line = cmp_valid & (cmp_op == OP_LINE_READ);
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
+      select_hot[w] = is_line ? (cmp_way == 2'(w)) : hit_select[w];
       bank_data[w]  = cmp_qw[0] ? data_rdata[2*w+1] : data_rdata[2*w];
-      bank_check[w] = bank_row[(w*4 + int'(cmp_qw[2:1]))*16 +: 16];
+      bank_check[w] = 16'd0;
+      for (int i = 0; i < 8; i++) begin
+        bank_check[w] = bank_check[w] | ({16{cmp_slot_hot[i]}} & check_rdata[i / 4][(w*4 + i%4)*16 +: 16]);
+      end
     end
   end
 
-  assign way_data  = bank_data[select_way];
-  assign way_check = bank_check[select_way];
+  always_comb begin
+    way_data = 128'd0;
+    for (int w = 0; w < 4; w++) begin
+      way_data = way_data | ({128{select_hot[w]}} & bank_data[w]);
+    end
+  end
 
   logic chk_next;
   logic chk_valid;
@@ -199,6 +220,8 @@ module l1d_load_pipe
   assign inject_now        = inject_load_taken | inject_line_taken;
 
   logic [127:0] chk_data;
+  logic [15:0]  chk_way_check [4];
+  logic [3:0]   chk_way_hot;
   logic [15:0]  chk_check;
   logic         chk_clk;
 
@@ -223,7 +246,17 @@ module l1d_load_pipe
   always_ff @(posedge chk_clk) begin
     chk_data    <= {way_data[127:2], way_data[1] ^ (inject_now & inject_double),
                     way_data[0] ^ inject_now};
-    chk_check   <= way_check;
+    chk_way_hot <= select_hot;
+    for (int w = 0; w < 4; w++) begin
+      chk_way_check[w] <= bank_check[w];
+    end
+  end
+
+  always_comb begin
+    chk_check = 16'd0;
+    for (int w = 0; w < 4; w++) begin
+      chk_check = chk_check | ({16{chk_way_hot[w]}} & chk_way_check[w]);
+    end
   end
 
   assign chk_load = chk_valid & ~chk_is_line;
@@ -233,18 +266,33 @@ module l1d_load_pipe
   // ----------------------------------------------------------------
 
   logic [7:0]   chk_syndrome [2];
+  logic [1:0]   chk_single;
+  logic [1:0]   chk_double;
   logic         cor_valid;
   logic         cor_is_line;
   logic [127:0] cor_data;
   logic [7:0]   cor_syndrome [2];
+  logic [1:0]   cor_single;
+  logic [1:0]   cor_double;
   logic         cor_clk;
   logic         chk_keep;
 
+  // The error class is decoded here and registered, because its decode
+  // is deep and its flags travel to the error unit and the response queue.
   for (genvar d = 0; d < 2; d++) begin : g_syndrome
     l1d_secded_syn u_syn (
       .data     (chk_data[d*64 +: 64]),
       .check    (chk_check[d*8 +: 8]),
       .syndrome (chk_syndrome[d])
+    );
+
+    l1d_secded_fix u_class (
+      .data     (chk_data[d*64 +: 64]),
+      .syndrome (chk_syndrome[d]),
+      .data_out (),
+      .flip     (),
+      .single   (chk_single[d]),
+      .double   (chk_double[d])
     );
   end
 
@@ -272,6 +320,8 @@ module l1d_load_pipe
     cor_data        <= chk_data;
     cor_syndrome[0] <= chk_syndrome[0];
     cor_syndrome[1] <= chk_syndrome[1];
+    cor_single      <= chk_single;
+    cor_double      <= chk_double;
   end
 
   assign cor_load = cor_valid & ~cor_is_line;
@@ -281,16 +331,15 @@ module l1d_load_pipe
   // ----------------------------------------------------------------
 
   logic [127:0] fixed;
-  logic [1:0]   single;
-  logic [1:0]   double;
 
   for (genvar d = 0; d < 2; d++) begin : g_fix
     l1d_secded_fix u_fix (
       .data     (cor_data[d*64 +: 64]),
       .syndrome (cor_syndrome[d]),
       .data_out (fixed[d*64 +: 64]),
-      .single   (single[d]),
-      .double   (double[d])
+      .flip     (),
+      .single   (),
+      .double   ()
     );
   end
 
@@ -304,11 +353,11 @@ module l1d_load_pipe
 
   assign cor_keep        = cor_valid & ~(flush & ~cor_is_line);
   assign rsp_push        = cor_keep & ~cor_is_line;
-  assign rsp_err         = |double;
+  assign rsp_err         = |cor_double;
   assign line_push       = cor_valid & cor_is_line;
   assign line_data       = fixed;
-  assign err_single      = cor_keep & (|single);
-  assign err_double_load = rsp_push & (|double);
-  assign err_double_line = line_push & (|double);
+  assign err_single      = cor_keep & (|cor_single);
+  assign err_double_load = rsp_push & (|cor_double);
+  assign err_double_line = line_push & (|cor_double);
 
 endmodule

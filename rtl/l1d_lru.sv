@@ -10,6 +10,7 @@ module l1d_lru (
   input  logic [5:0] touch_set,
   input  logic [1:0] touch_way,
 
+  input  logic       query_valid,
   input  logic [5:0] query_set,
   output logic [3:0] recent_over [4]
 );
@@ -55,11 +56,23 @@ module l1d_lru (
     end
   end
 
-  // recent_over[w][v]: way v was used after way w
+  // The order of the set is read one cycle ahead of its use, with the
+  // touch written at the same edge applied.
+  logic [5:0] row;
   logic [5:0] bits;
 
-  assign bits = order[query_set];
+  assign row = (touch_valid && touch_set == query_set) ? touched(order[query_set], touch_way) : order[query_set];
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bits <= 6'd0;
+    end
+    else if (query_valid) begin
+      bits <= row;
+    end
+  end
+
+  // recent_over[w][v]: way v was used after way w
   always_comb begin
     recent_over[0] = {~bits[2], ~bits[1], ~bits[0], 1'b0};
     recent_over[1] = {~bits[4], ~bits[3], 1'b0, bits[0]};

@@ -10,6 +10,7 @@ module l1d_request
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
   input  logic           scan_en,
   input  logic           flush,
   input  logic           retry_now,
@@ -76,19 +77,24 @@ module l1d_request
   logic          ready_q;
   logic          accept;
   logic          accept_window;
+  logic          replay_waiting;
   logic          replay_inject;
-  logic [1:0]    head;
-  logic [1:0]    tail;
-  logic [1:0]    replay_ptr;
   logic [2:0]    count;
   logic          stall_q;
   logic          lookup_in_ac;
 
-  assign accept        = core_req_valid & core_req_ready;
-  assign accept_window = accept & (core_req_op != REQ_RESERVED);
-  assign int_grant     = int_want & ~accept;
-  assign replay_inject = ~accept & ~int_grant & ~stall_q & ~flush & (replay_ptr != tail) & ~win_squash
-                       & ~lookup_in_ac;
+  // The pointers carry one bit above the slot index. A miss stops the port
+  // a cycle late, so the window can hold four requests, and a full window
+  // must not read as an empty one.
+  logic [2:0]    head;
+  logic [2:0]    tail;
+  logic [2:0]    replay_ptr;
+
+  assign accept         = core_req_valid & core_req_ready;
+  assign accept_window  = accept & (core_req_op != REQ_RESERVED);
+  assign int_grant      = int_want & ~accept;
+  assign replay_waiting = ~accept & ~int_grant & ~stall_q & ~flush & (replay_ptr != tail) & ~lookup_in_ac;
+  assign replay_inject  = replay_waiting & ~win_squash;
 
   // A replay waits while a miss lookup is in AC. A store behind the lookup
   // would hit the chosen victim, still valid in its CMP cycle, after the
@@ -122,7 +128,7 @@ module l1d_request
 
     l1d_clock_gate u_push_gate (
       .clk         (clk),
-      .enable      (accept_window && tail == 2'(i)),
+      .enable      (accept_window && tail[1:0] == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (push_clk)
     );
@@ -164,17 +170,23 @@ module l1d_request
     assign win_kill[i] = kill_q;
   end
 
-  assign win_head_be   = win_be[head];
-  assign win_head_data = win_data[head];
+  assign win_head_be   = win_be[head[1:0]];
+  assign win_head_data = win_data[head[1:0]];
 
   logic [2:0] count_next;
-  logic [1:0] tail_next;
-  logic [1:0] replay_next;
+  logic [2:0] tail_next;
+  logic [2:0] replay_next;
+
+  // A request taken while the pipeline is stalled stays in the window and
+  // enters AC with the replay.
+  logic accept_enter;
+
+  assign accept_enter = accept_window & ~stall_q;
 
   always_comb begin
     count_next  = count + 3'(accept_window) - 3'(win_pop);
-    tail_next   = tail + 2'(accept_window);
-    replay_next = replay_ptr + 2'(accept_window) + 2'(replay_inject);
+    tail_next   = tail + 3'(accept_window);
+    replay_next = replay_ptr + 3'(accept_enter) + 3'(replay_inject);
     if (win_squash) begin
       replay_next = head;
     end
@@ -182,20 +194,20 @@ module l1d_request
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      head       <= 2'd0;
-      tail       <= 2'd0;
-      replay_ptr <= 2'd0;
+      head       <= 3'd0;
+      tail       <= 3'd0;
+      replay_ptr <= 3'd0;
       count      <= 3'd0;
       ra_pending <= 1'b0;
       ra_slot    <= 2'd0;
     end
     else begin
-      head       <= head + 2'(win_pop);
+      head       <= head + 3'(win_pop);
       tail       <= tail_next;
       replay_ptr <= replay_next;
       count      <= count_next;
       ra_pending <= accept_window;
-      ra_slot    <= tail;
+      ra_slot    <= tail[1:0];
     end
   end
 
@@ -216,9 +228,9 @@ module l1d_request
       ac_fresh  <= 1'b0;
     end
     else begin
-      ac_valid  <= ((accept_window | replay_inject) & ~win_squash) | int_grant;
-      ac_window <= accept_window | replay_inject;
-      ac_fresh  <= accept_window;
+      ac_valid  <= ((accept_enter | replay_inject) & ~win_squash) | int_grant;
+      ac_window <= accept_enter | replay_inject;
+      ac_fresh  <= accept_enter;
     end
   end
 
@@ -240,7 +252,7 @@ module l1d_request
       ac_way   <= 2'd0;
       ac_tag   <= 27'd0;
       ac_ex    <= 1'b0;
-      ac_index <= tail;
+      ac_index <= tail[1:0];
     end
     else if (int_grant) begin
       ac_op    <= int_op;
@@ -252,13 +264,13 @@ module l1d_request
       ac_index <= 2'd0;
     end
     else begin
-      ac_op    <= {2'd0, win_op[replay_ptr]};
-      ac_set   <= win_set[replay_ptr];
-      ac_qw    <= win_qw[replay_ptr];
+      ac_op    <= {2'd0, win_op[replay_ptr[1:0]]};
+      ac_set   <= win_set[replay_ptr[1:0]];
+      ac_qw    <= win_qw[replay_ptr[1:0]];
       ac_way   <= 2'd0;
       ac_tag   <= 27'd0;
       ac_ex    <= 1'b0;
-      ac_index <= replay_ptr;
+      ac_index <= replay_ptr[1:0];
     end
   end
 
@@ -318,7 +330,7 @@ module l1d_request
   assign accept_load  = accept & (core_req_op == REQ_LOAD);
   assign accept_store = accept & (core_req_op == REQ_STORE);
   assign accept_ckpt  = accept & (core_req_op == REQ_CKPT);
-  assign pop_ckpt     = win_pop & (win_op[head] == REQ_CKPT);
+  assign pop_ckpt     = win_pop & (win_op[head[1:0]] == REQ_CKPT);
 
   assign load_credits_next  = load_credits + 3'(accept_load) - 3'(rsp_pop) - 3'(win_pop_killed_load);
   assign window_stores_next = window_stores + CW'(accept_store) - CW'(win_pop_store);
@@ -344,19 +356,28 @@ module l1d_request
   // Ready
   // ----------------------------------------------------------------
 
-  // Buffered stores count from the store buffer, in-flight ones from
-  // the window, and a store leaving the window this cycle is counted once.
-  logic [CW:0] stores_total;
-  logic        store_room;
-  logic        load_room;
-  logic        ready_next;
+  // Ready is decided without the compare of this cycle. A miss or a held
+  // checkpoint stops the port one cycle later through stall_q, and the
+  // request taken in that cycle fills the fourth window entry. Counts
+  // leave out the CMP request, as if it stayed in the window, and a
+  // store that leaves it is counted once, in the window or in the buffer.
+  logic [2:0]    replay_ready;
+  logic [2:0]    count_ready;
+  logic [2:0]    load_credits_ready;
+  logic [CW:0]   stores_total;
+  logic          store_room;
+  logic          load_room;
+  logic          ready_next;
 
-  assign stores_total = {1'b0, sb_occupied} + (CW+1)'(store_alloc) + {1'b0, window_stores_next};
-  assign store_room   = stores_total < (CW+1)'(SB_DEPTH);
-  assign load_room    = load_credits_next < 3'd6;
+  assign replay_ready       = replay_ptr + 3'(accept_window) + 3'(replay_waiting);
+  assign count_ready        = count + 3'(accept_window);
+  assign load_credits_ready = load_credits + 3'(accept_load) - 3'(rsp_pop) - 3'(win_pop_killed_load);
+  assign stores_total       = {1'b0, sb_occupied} + {1'b0, window_stores} + (CW+1)'(accept_store);
+  assign store_room         = stores_total < (CW+1)'(SB_DEPTH);
+  assign load_room          = load_credits_ready < 3'd6;
 
-  assign ready_next = ~retry_now & ~busy & ~flush & ~stall_next & (replay_next == tail_next)
-                    & ~int_want & ~s3_wait & store_room & load_room & (count_next <= 3'd3);
+  assign ready_next = ~retry_now & ~busy & ~flush & ~stall_q & (replay_ready == tail_next)
+                    & ~int_want & ~s3_wait & store_room & load_room & (count_ready <= 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,8 +386,14 @@ module l1d_request
     else begin
       ready_q <= ready_next;
     end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    if (!rst_n_next) begin
+      ready_q <= 1'b0;
+    end
   end
 
-  assign core_req_ready = ready_q & rst_n;
+  assign core_req_ready = ready_q;
 
 endmodule

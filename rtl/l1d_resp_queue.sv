@@ -5,6 +5,7 @@
 module l1d_resp_queue (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
   input  logic           scan_en,
   input  logic           clear,
 
@@ -33,7 +34,7 @@ module l1d_resp_queue (
   logic         out_load;
   logic         out_from_queue;
 
-  assign core_rsp_valid = out_valid & rst_n;
+  assign core_rsp_valid = out_valid;
   assign core_rsp_data  = out_data;
   assign core_rsp_err   = out_err;
   assign pop            = core_rsp_valid & core_rsp_ready;
@@ -84,6 +85,12 @@ module l1d_resp_queue (
         write_ptr <= advance(write_ptr);
       end
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    if (!rst_n_next) begin
+      out_valid <= 1'b0;
     end
   end
 

@@ -7,6 +7,7 @@ module l1d_retry_seq
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_next,
   input  logic           scan_en,
 
   // retry starts
@@ -76,6 +77,7 @@ module l1d_retry_seq
   rty_state_t state;
   logic       busy_q;
   logic       done_q;
+  logic       done_port_q;
   logic       forward_q;
   logic       flush_q;
   logic       skip_q;
@@ -140,6 +142,7 @@ module l1d_retry_seq
       state           <= RTY_IDLE;
       busy_q          <= 1'b0;
       done_q          <= 1'b0;
+      done_port_q     <= 1'b0;
       forward_q       <= 1'b0;
       flush_q         <= 1'b0;
       skip_q          <= 1'b0;
@@ -157,6 +160,7 @@ module l1d_retry_seq
       reg_read_q   <= reg_read;
       stream_start <= 1'b0;
       done_q       <= 1'b0;
+      done_port_q  <= 1'b0;
       forward_q    <= 1'b0;
       if (mem_read || reg_read) begin
         entries_left <= entries_left - 8'd1;
@@ -180,9 +184,10 @@ module l1d_retry_seq
         RTY_DRAIN: begin
           if (!flush_q && store_pipe_idle && update_idle && l2_idle) begin
             if (skip_q) begin
-              state     <= RTY_DONE;
-              done_q    <= 1'b1;
-              forward_q <= block_started_q;
+              state       <= RTY_DONE;
+              done_q      <= 1'b1;
+              done_port_q <= 1'b1;
+              forward_q   <= block_started_q;
             end
             else if (store_count != 8'd0) begin
               state        <= RTY_MEM;
@@ -216,9 +221,10 @@ module l1d_retry_seq
         end
         RTY_STREAM: begin
           if (stream_done) begin
-            state     <= RTY_DONE;
-            done_q    <= 1'b1;
-            forward_q <= block_started_q;
+            state       <= RTY_DONE;
+            done_q      <= 1'b1;
+            done_port_q <= 1'b1;
+            forward_q   <= block_started_q;
           end
         end
         default: begin
@@ -226,6 +232,16 @@ module l1d_retry_seq
           busy_q <= 1'b0;
         end
       endcase
+    end
+
+    // The port flops clear at the first edge that samples rst_n low, one
+    // edge ahead of rst_n, so the outputs need no gate with the reset.
+    // rty_done has a flop of its own, since done_q also clears the log and
+    // the pinned bits and is placed among them.
+    if (!rst_n_next) begin
+      busy_q      <= 1'b0;
+      done_port_q <= 1'b0;
+      forward_q   <= 1'b0;
     end
   end
 
@@ -251,7 +267,7 @@ module l1d_retry_seq
   assign replay_valid = replay_held;
   assign flush        = flush_q;
   assign busy         = busy_q;
-  assign done         = done_q;
+  assign done         = done_port_q;
   assign forward      = forward_q;
   assign finish       = done_q;
 

@@ -6,6 +6,7 @@ module l1d_secded_fix (
   input  logic [63:0] data,
   input  logic [7:0]  syndrome,
   output logic [63:0] data_out,
+  output logic [63:0] flip,
   output logic        single,
   output logic        double
 );
@@ -50,6 +51,7 @@ module l1d_secded_fix (
   end
 
   assign data_out = data ^ data_flip;
+  assign flip     = data_flip;
   assign single   = |data_flip | |check_flip;
   assign double   = |syndrome & ~single;
 

@@ -34,6 +34,7 @@ module l1d_store_pipe #(
   output logic           s2_valid,
   output logic           s3_valid,
   output logic           s3_writes_data,
+  output logic           s3_data_pending,
   output logic [1:0]     s3_way,
   output logic [5:0]     s3_set,
   output logic [2:0]     s3_qw,
@@ -86,7 +87,33 @@ module l1d_store_pipe #(
   logic [7:0]    s1_log_index1;
   logic          s1_inject_single;
   logic          s1_inject_double;
+  logic          s1_match_row;
+  logic          s1_match_qw;
+  logic [7:0]    s1_macro_hot;
+  logic [1:0]    s1_bank_hot;
+  logic [15:0]   s1_slot_hot;
   logic          s1_clk;
+
+  // The macro, bank and check slot of the read are decoded at issue, so
+  // that each select bit of the S1 read mux comes from a flop of its own.
+  logic [7:0]    issue_macro_hot;
+  logic [1:0]    issue_bank_hot;
+  logic [15:0]   issue_slot_hot;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      issue_macro_hot[m] = {issue_way, issue_qw[0]} == 3'(m);
+    end
+    for (int b = 0; b < 2; b++) begin
+      issue_bank_hot[b] = issue_qw[0] == 1'(b);
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      issue_slot_hot[slot] = {issue_way, issue_qw[2:1]} == 4'(slot);
+    end
+  end
+
+  logic          issue_match_row;
+  logic          issue_match_qw;
 
   l1d_clock_gate u_s1_gate (
     .clk         (clk),
@@ -107,6 +134,11 @@ module l1d_store_pipe #(
     s1_log_index1    <= issue_log_index1;
     s1_inject_single <= issue_inject_single;
     s1_inject_double <= issue_inject_double;
+    s1_match_row     <= issue_match_row;
+    s1_match_qw      <= issue_match_qw;
+    s1_macro_hot     <= issue_macro_hot;
+    s1_bank_hot      <= issue_bank_hot;
+    s1_slot_hot      <= issue_slot_hot;
   end
 
   always_ff @(posedge clk) begin
@@ -126,28 +158,34 @@ module l1d_store_pipe #(
   logic         s1_bypass_qw;
   logic [127:0] s1_raw_qw;
   logic [255:0] s1_raw_row;
-  logic [3:0]   s1_slot_index;
   logic [15:0]  s1_raw_slot;
 
   // read data of the one macro that was read
   always_comb begin
-    s1_read_qw = 128'd0;
+    s1_read_qw  = 128'd0;
+    s1_read_row = 256'd0;
     for (int m = 0; m < 8; m++) begin
-      if (s1_way == 2'(m / 2) && s1_qw[0] == 1'(m % 2)) begin
-        s1_read_qw = s1_read_qw | data_rdata[m];
-      end
+      s1_read_qw = s1_read_qw | ({128{s1_macro_hot[m]}} & data_rdata[m]);
     end
-    s1_read_row = s1_qw[0] ? check_rdata[1] : check_rdata[0];
+    for (int b = 0; b < 2; b++) begin
+      s1_read_row = s1_read_row | ({256{s1_bank_hot[b]}} & check_rdata[b]);
+    end
   end
 
   // The store in S3 writes after this store read, so its quadword and
-  // check row are taken from the S3 registers.
-  assign s1_bypass_row = s3_valid & (s3_qw[0] == s1_qw[0]) & (s3_set == s1_set);
-  assign s1_bypass_qw  = s1_bypass_row & s3_writes_data & (s3_way == s1_way) & (s3_qw == s1_qw);
+  // check row are taken from the S3 registers. A store in S3 whose read
+  // found an uncorrectable error writes nothing, and is not bypassed.
+  assign s1_bypass_row = s1_match_row & s3_writes_row;
+  assign s1_bypass_qw  = s1_match_qw & s3_writes_data;
   assign s1_raw_qw     = s1_bypass_qw ? s3_qw_data : s1_read_qw;
   assign s1_raw_row    = s1_bypass_row ? s3_row : s1_read_row;
-  assign s1_slot_index = {s1_way, s1_qw[2:1]};
-  assign s1_raw_slot   = s1_raw_row[s1_slot_index*16 +: 16];
+
+  always_comb begin
+    s1_raw_slot = 16'd0;
+    for (int slot = 0; slot < 16; slot++) begin
+      s1_raw_slot = s1_raw_slot | ({16{s1_slot_hot[slot]}} & s1_raw_row[slot*16 +: 16]);
+    end
+  end
 
   logic log0_valid;
 
@@ -180,6 +218,22 @@ module l1d_store_pipe #(
   logic          s2_clk;
 
   assign s2_move = s2_valid & (~s3_valid | s3_grant);
+
+  // The store that sits in S3 during an issue's S1 cycle is known at
+  // issue: S2 moves on whenever an operation issues, and otherwise an S3
+  // write held back stays. Its address is compared then, so that the
+  // bypass select in S1 comes from a register.
+  logic          s3_next_valid;
+  logic [1:0]    s3_next_way;
+  logic [5:0]    s3_next_set;
+  logic [2:0]    s3_next_qw;
+
+  assign s3_next_valid   = s2_valid | (s3_valid & ~s3_grant);
+  assign s3_next_way     = s2_valid ? s2_way : s3_way;
+  assign s3_next_set     = s2_valid ? s2_set : s3_set;
+  assign s3_next_qw      = s2_valid ? s2_qw : s3_qw;
+  assign issue_match_row = s3_next_valid & (s3_next_qw[0] == issue_qw[0]) & (s3_next_set == issue_set);
+  assign issue_match_qw  = issue_match_row & (s3_next_way == issue_way) & (s3_next_qw == issue_qw);
 
   l1d_clock_gate u_s2_gate (
     .clk         (clk),
@@ -250,6 +304,7 @@ module l1d_store_pipe #(
   logic [127:0] s2_checked_qw;
   logic [7:0]   s2_syndrome [2];
   logic [63:0]  s2_fixed    [2];
+  logic [63:0]  s2_flip     [2];
   logic [1:0]   s2_single;
   logic [1:0]   s2_double;
 
@@ -270,6 +325,7 @@ module l1d_store_pipe #(
       .data     (s2_checked_qw[d*64 +: 64]),
       .syndrome (s2_syndrome[d]),
       .data_out (s2_fixed[d]),
+      .flip     (s2_flip[d]),
       .single   (s2_single[d]),
       .double   (s2_double[d])
     );
@@ -293,11 +349,35 @@ module l1d_store_pipe #(
     end
   end
 
+  // new check bits
+  // The code is linear, so the check bits of the merge are encoded from
+  // the store bytes over the uncorrected old bytes, and a corrected bit
+  // that the store leaves in place adds its column, which is the syndrome.
+  // The encoder then runs beside the syndrome instead of after the
+  // correction.
+  logic [127:0] s2_mixed_qw;
+  logic [7:0]   s2_mixed_check [2];
+  logic [1:0]   s2_kept_flip;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      s2_mixed_qw[b*8 +: 8] = s2_be[b] ? s2_data[b*8 +: 8] : s2_checked_qw[b*8 +: 8];
+    end
+    for (int d = 0; d < 2; d++) begin
+      s2_kept_flip[d] = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        s2_kept_flip[d] = s2_kept_flip[d] | (s2_flip[d][i] & ~s2_be[d*8 + i/8]);
+      end
+    end
+  end
+
   for (genvar d = 0; d < 2; d++) begin : g_encode
     l1d_secded_enc u_enc (
-      .data  (s2_merged_qw[d*64 +: 64]),
-      .check (s2_new_check[d])
+      .data  (s2_mixed_qw[d*64 +: 64]),
+      .check (s2_mixed_check[d])
     );
+
+    assign s2_new_check[d] = s2_mixed_check[d] ^ ({8{s2_kept_flip[d]}} & s2_syndrome[d]);
   end
 
   logic [127:0] s2_write_qw;
@@ -373,23 +453,28 @@ module l1d_store_pipe #(
 
   // A store whose old quadword is uncorrectable leaves the array as it
   // was, since the merged data would carry the error with fresh check bits.
+  // s3_data_pending is s3_valid and s3_writes_data in one flop, for the
+  // write data select of the whole data row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_valid       <= 1'b0;
-      s3_orphan      <= 1'b0;
-      s3_skip        <= 1'b0;
-      s3_writes_data <= 1'b0;
+      s3_valid        <= 1'b0;
+      s3_orphan       <= 1'b0;
+      s3_skip         <= 1'b0;
+      s3_writes_data  <= 1'b0;
+      s3_data_pending <= 1'b0;
     end
     else begin
       if (s2_move) begin
-        s3_valid       <= 1'b1;
-        s3_orphan      <= s2_orphan | flush;
-        s3_skip        <= (s2_kind == KIND_STORE) & s2_ue;
-        s3_writes_data <= (s2_kind != KIND_FILL) & ~((s2_kind == KIND_STORE) & s2_ue);
+        s3_valid        <= 1'b1;
+        s3_orphan       <= s2_orphan | flush;
+        s3_skip         <= (s2_kind == KIND_STORE) & s2_ue;
+        s3_writes_data  <= (s2_kind != KIND_FILL) & ~((s2_kind == KIND_STORE) & s2_ue);
+        s3_data_pending <= (s2_kind != KIND_FILL) & ~((s2_kind == KIND_STORE) & s2_ue);
       end
       else begin
         if (s3_grant) begin
-          s3_valid <= 1'b0;
+          s3_valid        <= 1'b0;
+          s3_data_pending <= 1'b0;
         end
         if (flush) begin
           s3_orphan <= 1'b1;
@@ -417,10 +502,14 @@ module l1d_store_pipe #(
   assign changed_set   = s3_set;
   assign changed_way   = s3_way;
 
-  // S2 is free whenever S1 moves on
+  // S2 is free whenever S1 moves on, and the match taken at issue is
+  // the one against S3 now
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(s1_valid && s2_valid && !s2_move));
+      assert (s3_data_pending == (s3_valid && s3_writes_data));
+      assert (!s1_valid || (s1_match_row == (s3_valid && s3_qw[0] == s1_qw[0] && s3_set == s1_set)));
+      assert (!s1_valid || (s1_match_qw == (s1_match_row && s3_way == s1_way && s3_qw == s1_qw)));
     end
   end
 

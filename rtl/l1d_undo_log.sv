@@ -7,6 +7,7 @@ module l1d_undo_log
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          clear,
 
   // store entries, reserved at issue and written from the store pipeline
@@ -119,26 +120,49 @@ module l1d_undo_log
     end
   end
 
-  assign log_wdata = {10'd0, ^{entry_type, entry_location}, entry_location, entry_type, entry_check, entry_data};
-
   // ----------------------------------------------------------------
   // Port
   // ----------------------------------------------------------------
 
-  assign log_ce = store_valid | reg_grant | read_valid;
-  assign log_we = store_valid | reg_grant;
+  // Writes are registered beside the log macros, so the old doubleword and
+  // the update address each get a cycle of their own. A store's last entry
+  // then reaches the macros at the edge of its data-array write at the
+  // latest, and a replay reads only after every write has drained.
+  logic        write_valid_q;
+  logic [7:0]  write_addr_q;
+  logic [85:0] write_data_q;
+  logic        write_clk;
 
-  always_comb begin
-    if (store_valid) begin
-      log_addr = store_index;
-    end
-    else if (reg_grant) begin
-      log_addr = 8'(LOG_REG_BASE) + {1'b0, reg_count_q};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
     end
     else begin
-      log_addr = read_index;
+      write_valid_q <= store_valid | reg_grant;
     end
   end
+
+  l1d_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (store_valid | reg_grant),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (store_valid) begin
+      write_addr_q <= store_index;
+    end
+    else begin
+      write_addr_q <= 8'(LOG_REG_BASE) + {1'b0, reg_count_q};
+    end
+    write_data_q <= {^{entry_type, entry_location}, entry_location, entry_type, entry_check, entry_data};
+  end
+
+  assign log_ce    = write_valid_q | read_valid;
+  assign log_we    = write_valid_q;
+  assign log_addr  = write_valid_q ? write_addr_q : read_index;
+  assign log_wdata = {10'd0, write_data_q};
 
   assign read_data         = log_rdata[63:0];
   assign read_check        = log_rdata[71:64];
@@ -146,5 +170,12 @@ module l1d_undo_log
   assign read_location     = log_rdata[84:73];
   // The unused upper bits are written as zeros and checked with the parity.
   assign read_parity_error = (^log_rdata[85:72]) | (|log_rdata[95:86]);
+
+  // A replay read never meets a write still in the register
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_valid_q && read_valid));
+    end
+  end
 
 endmodule

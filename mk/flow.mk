@@ -9,7 +9,8 @@ SB_DEPTH      ?= 16
 # The memory set is derived from the RTL, so it is read only by the
 # targets that need it, and made first when it is missing.
 FLOW_GOALS = synth floorplan pdn global place place-report place-picture ci-flow flow-checks \
-             check-floorplan checks-catch-faults early
+             check-floorplan checks-catch-faults early \
+             cts global-route route final gds handoff signoff
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 include $(FLOW_MEMORIES)
 endif
@@ -132,3 +133,123 @@ early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/flounder_l1d.toml -j $(THREADS) --early $(FLOW_DIR)/4_place.odb
 
 ci-flow: flow-checks
+
+# ------------------------------------------------------------------
+# Clock tree, routing and final database
+# ------------------------------------------------------------------
+
+# The routing stages run on exactly six threads, so that a rerun of
+# the router repeats its result.
+BACKEND_THREADS ?= 6
+
+BACKEND_STAGE = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(BACKEND_THREADS) \
+                FLOW_SDC=constraints/func.sdc MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+                openroad -no_init -no_splash -exit
+
+.PHONY: cts
+cts: $(FLOW_DIR)/5_1_cts.odb
+
+$(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(STAGE_LOG)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# Detailed routing starts only from timing near closure at global
+# route. A run may lower these floors on the command line to reach a
+# layout, and its record says so.
+ROUTE_SETUP_FLOOR_PS ?= -50
+ROUTE_HOLD_FLOOR_PS  ?= 0
+
+.PHONY: global-route route final
+global-route: $(FLOW_DIR)/5_2_grt.odb
+route:        $(FLOW_DIR)/5_2_route.odb
+final:        $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_summary.txt \
+              $(FLOW_DIR)/reports/6_final_shift_summary.txt
+
+$(FLOW_DIR)/5_2_grt.odb: $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl flow/corners.tcl
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb flow/route.tcl flow/corners.tcl
+	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) \
+	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
+    $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/corners.tcl
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/finish.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/reports/6_final_%_summary.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/report_final.tcl \
+    constraints/%.sdc
+	FLOW_MODE=$* $(subst constraints/func.sdc,constraints/$*.sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/report_final.tcl \
+	  2>&1 | tee $(STAGE_LOG)/6_report_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The flow's def2stream script with the platform's layer map. The
+# .lyt names its LEFs relative to the DEF's folder, so it is made
+# there. The memories have no layout and stay empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LYT      = $(FLOW_DIR)/objects/klayout.lyt
+GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(MACRO_LEFS)
+GDS_CELLS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: gds
+gds: $(FLOW_DIR)/6_final.gds
+
+$(GDS_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(GDS_LYT)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=flounder_l1d -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(GDS_LYT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_LOG)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+	! grep -q "^\[ERROR\]" $(STAGE_LOG)/6_gds.log
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Liberty is written one corner a session, from an SDC without the
+# input driving cell, which the timing model would count into every
+# arc. The copy lives only in the build folder.
+HANDOFF_DIR = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final.gds  $(HANDOFF_DIR)/flounder_l1d.gds
+	cp $(FLOW_DIR)/6_final.v    $(HANDOFF_DIR)/flounder_l1d.v
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/flounder_l1d_slow.spef
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/flounder_l1d_fast.spef
+	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF_DIR)/views_func.sdc
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(HANDOFF_DIR)/flounder_l1d_$$corner.lib \
+	    $(subst constraints/func.sdc,$(HANDOFF_DIR)/views_func.sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff.tcl \
+	    > $(STAGE_LOG)/handoff_$$corner.log 2>&1 || { tail $(STAGE_LOG)/handoff_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_DIR)/flounder_l1d_$$mode.sdc \
+	    $(subst constraints/func.sdc,constraints/$$mode.sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff.tcl \
+	    > $(STAGE_LOG)/handoff_$$mode.log 2>&1 || { tail $(STAGE_LOG)/handoff_$$mode.log; exit 1; }; \
+	done
+	HANDOFF_CORNER=slow HANDOFF_LEF=$(HANDOFF_DIR)/flounder_l1d.lef $(BACKEND_STAGE) $(FLOW_SCRIPTS)/handoff.tcl \
+	  > $(STAGE_LOG)/handoff_lef.log 2>&1 || { tail $(STAGE_LOG)/handoff_lef.log; exit 1; }
+	ls -l $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------
+# Power sources and sign-off
+# ------------------------------------------------------------------
+
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/3_pdn.odb flow/power_sources.tcl
+	POWER_DB=$(FLOW_DIR)/3_pdn.odb POWER_SOURCES=signoff/power_sources.toml \
+	  openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+.PHONY: signoff
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb
+	signoff run signoff/flounder_l1d.toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff/full

@@ -10,3 +10,9 @@ synth-3,synthesis,,,,,,6171.2,47052
 place-5,detailed placement,-15.8,-68.5,11.6,0,,7644.6,48307
 synth-4,synthesis,,,,,,6140.2,46860
 place-6,detailed placement,-8.4,-19.3,11.8,0,,7602.4,48062
+cts-1,clock tree (stopped in repair),-224.8,-130743.3,-514.4,,,,
+cts-2,clock tree (stopped in repair),-209.7,-101891.4,-484.8,,,,
+cts-3,clock tree,2.6,0.0,-58.0,,,8889.2,63031
+cts-4,clock tree (stopped in hold repair),,,,,,,
+cts-5,clock tree,0.9,0.0,-9.7,,,8471.6,55121
+cts-6,clock tree,0.9,0.0,-11.3,,,8482.4,55169

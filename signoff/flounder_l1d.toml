@@ -2,7 +2,7 @@
 # flounder_l1d.toml   Sign-off configuration of flounder_l1d
 # ------------------------------------------------------------------
 
-include  = "signoff/flounder_l1d.limits.toml"
+include  = ["signoff/flounder_l1d.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 

@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------
+# corners.tcl   Slow and fast corners for the routing stages
+# ------------------------------------------------------------------
+
+# The caller sets stage_input to the database to start from, and
+# clock_tree_built to 1 once the tree exists. stage_spef, where set,
+# is read in place of the estimate.
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+set_thread_count $::env(FLOW_THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+# A view of one corner is written from a session with that corner
+# alone, which the caller asks for with stage_corners. The memories
+# ship one typical view, which every corner takes, and the SDC gives
+# them the 10% derate of a typical-only view.
+if {![info exists stage_corners]} {
+  set stage_corners {slow fast}
+}
+define_corners {*}$stage_corners
+
+set kit_corners {slow SS typical TT fast FF}
+foreach corner $stage_corners {
+  set kit_corner [dict get $kit_corners $corner]
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+read_db $stage_input
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------
+# Parasitic estimate and cell choice
+# ------------------------------------------------------------------
+
+source $platform_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021). These are the values of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The stock clock estimate is 51 ohm/um. The tree is routed on M4 to
+# M7, so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# Once the tree is built, the port budgets count from the registers'
+# mean clock arrival, which the SDC measures as it is read. Wires are
+# estimated or read first so that the measure sees them.
+set ::clock_tree_built $clock_tree_built
+if {$clock_tree_built && [info exists stage_spef]} {
+  foreach corner $stage_corners {
+    read_spef -corner $corner $stage_spef
+  }
+} elseif {$clock_tree_built} {
+  estimate_parasitics -placement
+}
+read_sdc $::env(FLOW_SDC)
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------
+# Slack of one corner, in ps
+# ------------------------------------------------------------------
+
+proc corner_slack {corner side} {
+  return [expr {1e12 * [sta::worst_slack_scene $corner $side]}]
+}
+
+proc corner_tns {corner side} {
+  return [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $side]}]
+}
+
+# ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
+
+# Hold is repaired with scan_en free, so that the shift paths into
+# the scan inputs are repaired too, at both corners.
+#
+# With two corners in one session, axi_clk takes the fast corner's
+# latency at the slow corner as well, so paths between axi_clk and
+# core_clk show hold misses of some 60 ps that a one-corner session
+# does not. They stall the repair of every other path, so the first
+# pass leaves them out and the second takes them in.
+#
+# The scan inputs alone need some thousands of hold buffers, so the
+# kit's delay cells (HB1xp67 to HB4xp67), barred with the other
+# fractional drives, are freed for this repair only. One of them does
+# the work of two or three BUFx2.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  repair_timing -hold -hold_margin $margin -verbose
+  unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  repair_timing -hold -hold_margin $margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $delay_cells
+}

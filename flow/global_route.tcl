@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------
+# global_route.tcl   Global route and repair on its parasitics
+# ------------------------------------------------------------------
+
+set stage_input $::env(FLOW_DIR)/5_1_cts.odb
+set clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# ==================================================================
+# Layers
+# ==================================================================
+
+# Signals stay on M2 to M7, since M8 and M9 carry the supply mesh.
+# The clock uses M4 and up, where its wires are fast.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The trial route at placement took 25% off every layer, used 34% of
+# M2, 36% of M3, 32% of M4, 24% of M5, 29% of M6 and 6% of M7, and
+# needed 22 extra passes to clear local overflow. The tree and the
+# hold buffers add some 7,000 cells since, so M3 to M6 keep that
+# setting, M2 keeps a little more room for pin access, and M7 gives
+# the long wires more of its tracks.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.10
+
+# The memory clock pins sit at the far end of their macros from the
+# logic, 25 to 45 um of wire from the nearest legal spot for their
+# buffer. Those wires are drawn at twice the width, and spaced twice as
+# far, to keep the pin slew under 60 ps.
+create_ndr -name macro_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match macro_clock_* [$net getName]]} {
+    assign_ndr -ndr macro_clock -net [$net getName]
+  }
+}
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+# A route that ends with overflow stops the flow here. Its database is
+# kept beside the stage's for the congestion picture.
+proc route_or_stop {report} {
+  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report -verbose} message]} {
+    write_db $::env(FLOW_DIR)/5_2_grt_overflow.odb
+    error "global_route: $message"
+  }
+}
+
+pin_access
+route_or_stop $reports/5_2_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+proc legalize_and_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
+repair_design -verbose
+legalize_and_reroute $reports/5_2_grt_congestion_design.rpt
+
+repair_timing -setup -repair_tns 100 -verbose
+
+repair_hold 10
+repair_timing -setup -repair_tns 100 -verbose
+legalize_and_reroute $reports/5_2_grt_congestion_timing.rpt
+
+# ==================================================================
+# Antennas
+# ==================================================================
+
+# The technology LEF holds no antenna rules, so this is expected to
+# find nothing. It runs so that a rule added to the kit is repaired.
+repair_antennas -iterations 5
+check_antennas -report_file $reports/5_2_grt_antennas.rpt
+global_connect
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_2_grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_2_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_grt_electrical.rpt
+report_clock_skew > $reports/5_2_grt_skew.rpt
+report_clock_skew -hold >> $reports/5_2_grt_skew.rpt
+report_design_area
+
+set summary [open $reports/5_2_grt_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%-24s %10.1f" "setup WNS $corner (ps)" [corner_slack $corner max]]
+  puts $summary [format "%-24s %10.1f" "setup TNS $corner (ps)" [corner_tns $corner max]]
+  puts $summary [format "%-24s %10.1f" "hold WNS $corner (ps)" [corner_slack $corner min]]
+}
+close $summary
+puts [exec cat $reports/5_2_grt_summary.txt]
+
+write_db $::env(FLOW_DIR)/5_2_grt.odb

@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# handoff.tcl   Abstract, timing model and constraints for integration
+# ------------------------------------------------------------------
+
+# One session writes the views of one corner and one SDC, so that no
+# view takes another corner's figures.
+set stage_corners [list $::env(HANDOFF_CORNER)]
+set stage_input   $::env(FLOW_DIR)/6_final.odb
+set stage_spef    $::env(FLOW_DIR)/6_final.spef
+set clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+foreach corner $stage_corners {
+  read_spef -corner $corner $stage_spef
+}
+
+if {[info exists ::env(HANDOFF_LIB)]} {
+  write_timing_model -library_name flounder_l1d_$::env(HANDOFF_CORNER) -cell_name flounder_l1d $::env(HANDOFF_LIB)
+}
+if {[info exists ::env(HANDOFF_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+}
+if {[info exists ::env(HANDOFF_SDC)]} {
+  write_sdc -no_timestamp $::env(HANDOFF_SDC)
+}

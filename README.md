@@ -20,14 +20,16 @@ macros south of the way select.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement
-are in place at full size, and CI passes on them. Clock tree synthesis, routing, GDS and a whole sign-off run have not
-landed yet, so the timing, power, IR-drop, DRC and LVS targets are open; signoff/pending lists every open check with its
+are in place at full size, and CI passes on them. The clock tree stage has run on the placed design (runs/cts_1.rst).
+Routing, GDS and a whole sign-off run have not been reached yet, so the timing, power, IR-drop, DRC and LVS targets are
+open; signoff/pending lists every open check with its
 reason. The design is one flat level, so flat timing across a hierarchy does not apply. RTL freeze has not been
 declared, and the outline will be fixed from the frozen netlist.
 
 The table compares each target of the specification with the latest measured figure and the run that gave it. The bench
-figures come from the sign-off bench check at commit 7316329 (the same figures at 05382e8, in a CI run on a clean clone),
-and the layout figures from run place-6 (runs/place_5.rst), built from the RTL of commit 0bde157.
+figures come from the sign-off bench check at commit 54ad939 (the same figures at 05382e8, in a CI run on a clean clone),
+and the layout figures from runs place-6 and cts-5 (runs/place_5.rst, runs/cts_1.rst), built from the RTL of commit
+0bde157.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +39,7 @@ and the layout figures from run place-6 (runs/place_5.rst), built from the RTL o
 | Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH | bench `+test=stores` |
 | Restore of a full log | at most 600 cycles | 521 cycles | bench `+test=recovery` |
 | Core clock 900 MHz, setup at SS with OCV | slack at least 0 | -8.4 ps at placement with ideal clocks; -310 ps on trial global-route wires | place-6 |
-| Hold at SS and FF | slack at least 0 | not measured with a clock tree | |
+| Hold at SS and FF | slack at least 0 | -9.7 ps after the clock tree, on placement estimates, 5,940 hold buffers | cts-5 |
 | Cells as placed | about 48,000 | 48,062 (SB_DEPTH 16) | place-6 |
 | Outline and starting utilization | 4:3, 56% | 242.62 x 181.44 um die, 238.30 x 177.12 um core, 56.16% | place-6 |
 | SLVT share | at most 32% of cells | 9.2% | place-6 |
@@ -46,12 +48,15 @@ and the layout figures from run place-6 (runs/place_5.rst), built from the RTL o
 | DRC, LVS | no class beyond a stock block | not run | |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
 | Coverage | 90% of lines and branches | 99.85% lines, 99.61% branches | sign-off `--only coverage`, commit 3a08573 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `--only mutants`, commit 7316329 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `--only mutants`, commit 54ad939 |
 
-The known weaknesses are these. Setup on global-route wires misses by about 310 ps on RTL paths that runs/place_5.rst
-names (data-array write select, log write data, set select of the load pipeline), and the RTL is being changed for them.
-The review of the architecture changes (doc/design_review.rst, R12 to R20) lists cases that have no bench case yet.
-The macros have only a typical-corner view, so every figure that rests on their timing is an estimate.
+The known weaknesses are these. Setup on global-route wires of place-6 missed by 310 ps on RTL paths that
+runs/place_5.rst names (data-array write select, log write data, set select of the load pipeline). Commit 54ad939 is a
+first step on those paths; the flow has not yet been rerun on it in build/flow, so no landed record gives its figures.
+The review of the architecture changes (doc/design_review.rst, R12 to R20) has a bench case for each finding, and all
+pass on commit 54ad939; R17 failed on the RTL before it. One mutant survives (a syndrome bit of doubleword 1 stuck at
+0 in the load pipeline) and needs a better test. The macros have only a typical-corner view, so every figure that
+rests on their timing is an estimate.
 
 ## Test command
 

@@ -17,17 +17,18 @@ file mkdir $reports
 # The clock uses M4 and up, where its wires are fast.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The trial route at placement took 25% off every layer, used 34% of
-# M2, 36% of M3, 32% of M4, 24% of M5, 29% of M6 and 6% of M7, and
-# needed 22 extra passes to clear local overflow. The tree and the
-# hold buffers add some 7,000 cells since, so M3 to M6 keep that
-# setting, M2 keeps a little more room for pin access, and M7 gives
-# the long wires more of its tracks.
+# The overflow lies at the check macros, whose 1,040 pins face each
+# other across one 10.8 um channel, on the horizontal layers. With 25%
+# off every layer a route after the tree stood at 915 (M6 679, M4 209)
+# after three extra passes, and was still clearing after 33. The
+# horizontal layers M4 and M6 therefore keep almost all their tracks,
+# which left 39 after three passes. The vertical layers are half used
+# or less.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 
 # The memory clock pins sit at the far end of their macros from the
@@ -48,7 +49,7 @@ foreach net [[ord::get_db_block] getNets] {
 # A route that ends with overflow stops the flow here. Its database is
 # kept beside the stage's for the congestion picture.
 proc route_or_stop {report} {
-  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report -verbose} message]} {
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $report -verbose} message]} {
     write_db $::env(FLOW_DIR)/5_2_grt_overflow.odb
     error "global_route: $message"
   }

@@ -156,7 +156,7 @@ $(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl c
 # route. A run may lower these floors on the command line to reach a
 # layout, and its record says so.
 ROUTE_SETUP_FLOOR_PS ?= -50
-ROUTE_HOLD_FLOOR_PS  ?= 0
+ROUTE_HOLD_FLOOR_PS  ?= -10
 
 .PHONY: global-route route final
 global-route: $(FLOW_DIR)/5_2_grt.odb

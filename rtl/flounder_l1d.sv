@@ -170,6 +170,7 @@ module flounder_l1d #(
   logic           stalled;
   logic           store_alloc;
   logic [15:0]    win_head_be;
+  logic           win_head_empty;
   logic [127:0]   win_head_data;
   logic           ckpt_commit;
   logic           ckpt_accept;
@@ -449,6 +450,7 @@ module flounder_l1d #(
     .stall_clear         (stall_clear),
     .store_alloc         (store_alloc),
     .win_head_be         (win_head_be),
+    .win_head_empty      (win_head_empty),
     .win_head_data       (win_head_data),
     .sb_occupied         (sb_occupied),
     .rsp_pop             (rsp_pop),
@@ -485,7 +487,7 @@ module flounder_l1d #(
     .hit_select          (hit_select),
     .data_rdata          (data_rdata),
     .check_rdata         (check_rdata),
-    .win_head_be         (win_head_be),
+    .win_head_empty      (win_head_empty),
     .stalled             (stalled),
     .ckpt_busy           (ckpt_pending),
     .front_miss_done     (front_miss_done),
@@ -929,7 +931,6 @@ module flounder_l1d #(
   l1d_l2_if u_l2_if (
     .clk                (clk),
     .rst_n              (rst_q),
-    .rst_n_next         (rst_n),
     .scan_en            (scan_en),
     .flush              (flush),
     .busy               (busy),

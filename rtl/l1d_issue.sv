@@ -212,14 +212,13 @@ module l1d_issue
 
   // The address select of a macro does not wait for the issue decision.
   // An owner that does not depend on it (AC, then a pending S3 write) is
-  // placed first, and the issue candidate next unless a fill owns the
-  // bank. A granted issue never shares its bank with S3 or a fill, and a
-  // macro that no owner enables ignores its address.
-  logic issue_reads_data;
-  logic candidate_reads;
+  // placed first, then the replay entry and the buffer head, each taken
+  // straight from its own registers, unless a fill owns the bank. A
+  // granted issue never shares its bank with S3 or a fill, and a macro
+  // that no owner enables ignores its address. A fill row reads no data.
+  logic head_candidate;
 
-  assign issue_reads_data = issue_valid & (issue_kind != KIND_FILL);
-  assign candidate_reads  = issue_kind != KIND_FILL;
+  assign head_candidate = ~replay_valid & ~fill_row_valid;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -228,24 +227,28 @@ module l1d_issue
       logic s3_hit;
       logic fill_hit;
       logic s3_target;
-      logic candidate_target;
-      ac_hit    = ac_bank_owned[m % 2];
-      issue_hit = issue_reads_data & (issue_way == 2'(m / 2)) & (issue_qw[0] == 1'(m % 2));
-      s3_hit    = s3_write_data & (s3_way == 2'(m / 2)) & (s3_qw[0] == 1'(m % 2));
-      fill_hit  = fill_grant & (fill_way == 2'(m / 2)) & (fill_qw[0] == 1'(m % 2));
+      logic replay_target;
+      logic head_target;
+      ac_hit        = ac_bank_owned[m % 2];
+      s3_target     = s3_data_pending & (s3_way == 2'(m / 2)) & (s3_qw[0] == 1'(m % 2));
+      replay_target = replay_valid & (replay_way == 2'(m / 2)) & (replay_qw[0] == 1'(m % 2));
+      head_target   = head_candidate & (head_way == 2'(m / 2)) & (head_qw[0] == 1'(m % 2));
+      issue_hit     = (replay_issue & replay_target) | (store_issue & head_target);
+      s3_hit        = s3_write_data & (s3_way == 2'(m / 2)) & (s3_qw[0] == 1'(m % 2));
+      fill_hit      = fill_grant & (fill_way == 2'(m / 2)) & (fill_qw[0] == 1'(m % 2));
       data_ce[m] = ac_hit | issue_hit | s3_hit | fill_hit;
       data_we[m] = ~ac_hit & ~issue_hit & (s3_hit | fill_hit);
-      s3_target        = s3_data_pending & (s3_way == 2'(m / 2)) & (s3_qw[0] == 1'(m % 2));
-      candidate_target = candidate_reads & ~fill_bank_busy[m % 2] & (issue_way == 2'(m / 2))
-                       & (issue_qw[0] == 1'(m % 2));
       if (ac_hit) begin
         data_addr[m] = {ac_set, ac_qw[2:1]};
       end
       else if (s3_target) begin
         data_addr[m] = {s3_set, s3_qw[2:1]};
       end
-      else if (candidate_target) begin
-        data_addr[m] = {issue_set, issue_qw[2:1]};
+      else if (replay_target && !fill_bank_busy[m % 2]) begin
+        data_addr[m] = {replay_set, replay_qw[2:1]};
+      end
+      else if (head_target && !fill_bank_busy[m % 2]) begin
+        data_addr[m] = {head_set, head_qw[2:1]};
       end
       else begin
         data_addr[m] = {fill_set, fill_qw[2:1]};

@@ -7,7 +7,6 @@ module l1d_l2_if
 (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           rst_n_next,
   input  logic           scan_en,
   input  logic           flush,
   input  logic           busy,
@@ -132,15 +131,9 @@ module l1d_l2_if
       rx_ready_q <= beat_count_next <= 2'd1;
       beat_count <= beat_count_next;
     end
-
-    // The port flops clear at the first edge that samples rst_n low, one
-    // edge ahead of rst_n, so the outputs need no gate with the reset.
-    if (!rst_n_next) begin
-      rx_ready_q <= 1'b0;
-    end
   end
 
-  assign l2_rx_ready = rx_ready_q;
+  assign l2_rx_ready = rx_ready_q & rst_n;
 
   // l2_rx_ready is high only while the queue holds at most one beat, so
   // a beat never arrives with two waiting.
@@ -237,6 +230,7 @@ module l1d_l2_if
   logic [1:0]   txq_write_ptr;
   logic [1:0]   txq_read_ptr;
   logic [2:0]   txq_count;
+  logic         txq_any;
   logic         tx_out_valid;
   logic         tx_out_free;
   logic         txq_pop;
@@ -244,9 +238,14 @@ module l1d_l2_if
   logic         txq_push;
 
   assign tx_out_free = ~tx_out_valid | (l2_tx_valid & l2_tx_ready);
-  assign txq_pop     = tx_out_free & (txq_count != 3'd0);
-  assign tx_direct   = tx_push & tx_out_free & (txq_count == 3'd0);
-  assign txq_push    = tx_push & ~tx_direct;
+  // txq_any is txq_count != 0 in a flop of its own, for the select of
+  // the wide output register.
+  logic [2:0] txq_count_next;
+
+  assign txq_pop        = tx_out_free & txq_any;
+  assign tx_direct      = tx_push & tx_out_free & ~txq_any;
+  assign txq_push       = tx_push & ~tx_direct;
+  assign txq_count_next = txq_count + 3'(txq_push) - 3'(txq_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,10 +253,11 @@ module l1d_l2_if
       txq_write_ptr <= 2'd0;
       txq_read_ptr  <= 2'd0;
       txq_count     <= 3'd0;
+      txq_any       <= 1'b0;
     end
     else begin
       if (tx_out_free) begin
-        tx_out_valid <= (txq_count != 3'd0) | tx_push;
+        tx_out_valid <= txq_any | tx_push;
       end
       if (txq_push) begin
         txq_write_ptr <= txq_write_ptr + 2'd1;
@@ -265,11 +265,8 @@ module l1d_l2_if
       if (txq_pop) begin
         txq_read_ptr <= txq_read_ptr + 2'd1;
       end
-      txq_count <= txq_count + 3'(txq_push) - 3'(txq_pop);
-    end
-
-    if (!rst_n_next) begin
-      tx_out_valid <= 1'b0;
+      txq_count <= txq_count_next;
+      txq_any   <= txq_count_next != 3'd0;
     end
   end
 
@@ -302,13 +299,13 @@ module l1d_l2_if
 
   l1d_clock_gate u_tx_out_gate (
     .clk         (clk),
-    .enable      (tx_out_free & ((txq_count != 3'd0) | tx_push)),
+    .enable      (tx_out_free & (txq_any | tx_push)),
     .test_enable (scan_en),
     .gated_clk   (tx_out_clk)
   );
 
   always_ff @(posedge tx_out_clk) begin
-    if (txq_count != 3'd0) begin
+    if (txq_any) begin
       l2_tx_addr <= txq_addr[txq_read_ptr];
       l2_tx_data <= txq_data[txq_read_ptr];
     end
@@ -322,7 +319,7 @@ module l1d_l2_if
     if (!rst_n) begin
       l2_tx_cmd <= TX_FETCH_RO;
     end
-    else if (tx_out_free && txq_count != 3'd0) begin
+    else if (tx_out_free && txq_any) begin
       l2_tx_cmd <= txq_cmd[txq_read_ptr];
     end
     else if (tx_out_free && tx_push) begin
@@ -330,7 +327,7 @@ module l1d_l2_if
     end
   end
 
-  assign l2_tx_valid = tx_out_valid;
+  assign l2_tx_valid = tx_out_valid & rst_n;
 
   // ----------------------------------------------------------------
   // Jobs
@@ -448,6 +445,8 @@ module l1d_l2_if
   end
 
   // single-beat messages and line beats
+  // The fields are chosen by the source alone and are used only with
+  // tx_push, so the queue space check stays off the wide data select.
   always_comb begin
     tx_push      = 1'b0;
     tx_push_cmd  = line_cmd;
@@ -456,14 +455,14 @@ module l1d_l2_if
     if (line_push) begin
       tx_push = 1'b1;
     end
-    else if (job == JOB_FETCH && txq_count != 3'(TXQ)) begin
-      tx_push      = 1'b1;
+    else if (job == JOB_FETCH) begin
+      tx_push      = txq_count != 3'(TXQ);
       tx_push_cmd  = miss_want_ex ? TX_FETCH_EX : TX_FETCH_RO;
       tx_push_addr = {miss_tag, miss_set};
       tx_push_data = 128'd0;
     end
-    else if (job == JOB_XI_ANSWER && txq_count != 3'(TXQ)) begin
-      tx_push      = 1'b1;
+    else if (job == JOB_XI_ANSWER) begin
+      tx_push      = txq_count != 3'(TXQ);
       tx_push_cmd  = answer_cmd;
       tx_push_addr = xi_addr;
       tx_push_data = 128'd0;
@@ -541,7 +540,7 @@ module l1d_l2_if
           else if (xi_pending && !xi_held_q && !busy) begin
             job <= JOB_XI_WAIT;
           end
-          else if (!miss_outstanding && front_pending && !front_miss) begin
+          else if (!miss_outstanding && front_pending) begin
             job           <= JOB_LOOK_ISSUE;
             front_pending <= 1'b0;
             miss_front    <= 1'b1;
@@ -762,9 +761,14 @@ module l1d_l2_if
     end
   end
 
+  // A front miss stalls the window until it is served, so no second one
+  // arrives while the first waits for the job, and the job start does not
+  // wait on the compare of this cycle.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (row_pending == ((job == JOB_FILL_ROW) && (rows_issued != 2'd2)));
+      assert (!(front_pending && front_miss));
+      assert (txq_any == (txq_count != 3'd0));
     end
   end
 

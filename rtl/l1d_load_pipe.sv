@@ -41,7 +41,7 @@ module l1d_load_pipe
   input  logic [255:0]   check_rdata [2],
 
   // window and store buffer
-  input  logic [15:0]    win_head_be,
+  input  logic           win_head_empty,
   input  logic           stalled,
   input  logic           ckpt_busy,
   input  logic           front_miss_done,
@@ -146,7 +146,7 @@ module l1d_load_pipe
   assign is_load     = cmp_valid & cmp_window & (cmp_op == OP_LOAD);
   assign is_store    = cmp_valid & cmp_window & (cmp_op == OP_STORE);
   assign is_ckpt     = cmp_valid & cmp_window & (cmp_op == OP_CKPT);
-  assign store_empty = win_head_be == 16'd0;
+  assign store_empty = win_head_empty;
   assign cmp_store   = cmp_valid & cmp_window & (cmp_op == OP_STORE) & ~cmp_kill & ~store_empty;
 
   assign miss_squash = ((is_load | (is_store & ~store_empty)) & ~cmp_kill & ~hit) & ~flush;

@@ -56,6 +56,7 @@ module l1d_request
   input  logic           stall_clear,
   input  logic           store_alloc,
   output logic [15:0]    win_head_be,
+  output logic           win_head_empty,
   output logic [127:0]   win_head_data,
 
   // occupancy elsewhere
@@ -112,13 +113,14 @@ module l1d_request
   // Window of requests between acceptance and CMP
   // ----------------------------------------------------------------
 
-  logic [1:0]   win_op   [WIN];
-  logic [5:0]   win_set  [WIN];
-  logic [2:0]   win_qw   [WIN];
-  logic [15:0]  win_be   [WIN];
-  logic [127:0] win_data [WIN];
-  logic [26:0]  win_ra   [WIN];
-  logic         win_kill [WIN];
+  logic [1:0]   win_op    [WIN];
+  logic [5:0]   win_set   [WIN];
+  logic [2:0]   win_qw    [WIN];
+  logic [15:0]  win_be    [WIN];
+  logic         win_empty [WIN];
+  logic [127:0] win_data  [WIN];
+  logic [26:0]  win_ra    [WIN];
+  logic         win_kill  [WIN];
   logic         ra_pending;
   logic [1:0]   ra_slot;
 
@@ -144,16 +146,18 @@ module l1d_request
     logic [5:0]   set_q;
     logic [2:0]   qw_q;
     logic [15:0]  be_q;
+    logic         empty_q;
     logic [127:0] data_q;
     logic [26:0]  ra_q;
     logic         kill_q;
 
     always_ff @(posedge push_clk) begin
-      op_q   <= core_req_op;
-      set_q  <= core_req_addr[12:7];
-      qw_q   <= core_req_addr[6:4];
-      be_q   <= core_req_be;
-      data_q <= core_req_data;
+      op_q    <= core_req_op;
+      set_q   <= core_req_addr[12:7];
+      qw_q    <= core_req_addr[6:4];
+      be_q    <= core_req_be;
+      empty_q <= core_req_be == 16'd0;
+      data_q  <= core_req_data;
     end
 
     always_ff @(posedge ra_clk) begin
@@ -161,17 +165,19 @@ module l1d_request
       kill_q <= core_ra_kill;
     end
 
-    assign win_op[i]   = op_q;
-    assign win_set[i]  = set_q;
-    assign win_qw[i]   = qw_q;
-    assign win_be[i]   = be_q;
-    assign win_data[i] = data_q;
-    assign win_ra[i]   = ra_q;
-    assign win_kill[i] = kill_q;
+    assign win_op[i]    = op_q;
+    assign win_set[i]   = set_q;
+    assign win_qw[i]    = qw_q;
+    assign win_be[i]    = be_q;
+    assign win_empty[i] = empty_q;
+    assign win_data[i]  = data_q;
+    assign win_ra[i]    = ra_q;
+    assign win_kill[i]  = kill_q;
   end
 
-  assign win_head_be   = win_be[head[1:0]];
-  assign win_head_data = win_data[head[1:0]];
+  assign win_head_be    = win_be[head[1:0]];
+  assign win_head_data  = win_data[head[1:0]];
+  assign win_head_empty = win_empty[head[1:0]];
 
   logic [2:0] count_next;
   logic [2:0] tail_next;

@@ -37,22 +37,33 @@ module l1d_secded_fix (
 
   localparam logic [511:0] COLUMN = column_table();
 
-  logic [63:0] data_flip;
-  logic [7:0]  check_flip;
+  // Syndromes of a single-bit error, data or check bit, as a table of all
+  // 256 values, so that the error class is one function of eight inputs
+  // rather than an OR over 72 compares.
+  function automatic logic [255:0] single_table();
+    single_table = 256'b0;
+    for (int index = 0; index < 64; index++) begin
+      single_table[COLUMN[index * 8 +: 8]] = 1'b1;
+    end
+    for (int row = 0; row < 8; row++) begin
+      single_table[1 << row] = 1'b1;
+    end
+  endfunction
 
-  // data and check bit matches
+  localparam logic [255:0] SINGLE = single_table();
+
+  logic [63:0] data_flip;
+
+  // data bit matches
   always_comb begin
     for (int index = 0; index < 64; index++) begin
       data_flip[index] = (syndrome == COLUMN[index * 8 +: 8]);
-    end
-    for (int row = 0; row < 8; row++) begin
-      check_flip[row] = (syndrome == 8'(1 << row));
     end
   end
 
   assign data_out = data ^ data_flip;
   assign flip     = data_flip;
-  assign single   = |data_flip | |check_flip;
+  assign single   = SINGLE[syndrome];
   assign double   = |syndrome & ~single;
 
 endmodule

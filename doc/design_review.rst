@@ -136,7 +136,7 @@ testbench runs are named by their plusargs, and the protocol models run with ``m
 |      |          | 1 under the tag of W, and a load of  |                                    |                              |
 |      |          | W returns data of X.                 |                                    |                              |
 +------+----------+--------------------------------------+------------------------------------+------------------------------+
-| R14  | serious  | X is EX and clean. XI_RO X is        | An XI answer also clears the EX    | +test=xi (the M5 to M7 sweep |
+| R14  | serious  | X is EX and clean. XI_RO X is        | An XI answer also clears the EX    | +test=xi (the M5 and M9 sweep|
 |      |          | answered in CMP in cycle a while ST  | mark of a store to its line that   | of k from 0 to 8 repeated    |
 |      |          | X is in AC and reads the tag macro.  | is in AC or CMP, so that no store  | with XI_RO).                 |
 |      |          | The macro has one port, and nothing  | enters the buffer on a tag read    | murphi/store_pipeline.m      |
@@ -217,12 +217,92 @@ testbench runs are named by their plusargs, and the protocol models run with ``m
 |      |          | back although that way is empty and  |                                    |                              |
 |      |          | held for this line.                  |                                    |                              |
 +------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R21  | serious  | Line X is EX, clean and unpinned,    | Already handled. An XI is looked   | +test=xi (XI_INV and XI_RO   |
+|      |          | and store S to X is at the head of   | up only once no store is between   | swept over offsets -6 to 12  |
+|      |          | the buffer. S is granted its read in | its read and its write, and no     | around the store's           |
+|      |          | cycle t, and its first log entry     | store read is granted from then    | acceptance, then a retry or  |
+|      |          | pins X only from t+2. An XI_INV of X | until the answer, so S lands and   | checkpoint). Model rule M9   |
+|      |          | in CMP in t+1 sees no pin, is        | pins X before the lookup, which    | in murphi/store_pipeline.m.  |
+|      |          | answered XI_CLEAN and invalidates X. | then holds the XI. The             |                              |
+|      |          | S still writes in t+3 into an        | specification now states the rule. |                              |
+|      |          | invalid line, and its log entry      |                                    |                              |
+|      |          | names a way that can be refilled.    |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R22  | serious  | R5 is 100. The core presents a       | The core presents no register      | +test=recovery (an update    |
+|      |          | checkpoint in cycle 10,              | update from the cycle in which it  | ready while the checkpoint   |
+|      |          | core_req_ready is low until cycle    | presents a checkpoint until        | waits, with and without a    |
+|      |          | 12, and the update of R5 to 108 of   | rty_ckpt_done (specification       | later retry, r5 restored).   |
+|      |          | the next instruction is accepted in  | section 5.2, interface). The block | The bench's core driver      |
+|      |          | cycle 11. The block counts it as     | cannot tell an update's age while  | asserts the rule.            |
+|      |          | older than the checkpoint, so a      | the checkpoint waits, so the rule  |                              |
+|      |          | retry restores 108 and the repeated  | is the core's. An update at the    |                              |
+|      |          | add gives 116.                       | checkpoint's own edge stays held   |                              |
+|      |          |                                      | as in M4.                          |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R23  | serious  | Cores A and B store to line X. A     | An XI to a line just filled is     | +test=xi (XI_INV behind      |
+|      |          | gets FILL_EX, and the L2 sends       | held before its lookup until the   | every fill, plain and with a |
+|      |          | XI_INV of X to A behind the last     | request behind the fill has hit on | same-bank load stream).      |
+|      |          | beat for B's FETCH_EX. If A's store  | its replay, or until the head      | Model rule M10 in            |
+|      |          | is not granted in the one idle cycle | store that fetched the line has    | murphi/l2_messages.m.        |
+|      |          | after the fill, for example because  | been granted its read, or until a  |                              |
+|      |          | a load owns its bank, the XI is      | retry discards the request.        |                              |
+|      |          | answered first, and A fetches again. |                                    |                              |
+|      |          | B then loses X to A in the same way, |                                    |                              |
+|      |          | and neither store lands.             |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R24  | serious  | The chip's AXI clock rises at core   | The specification, the interface   | Every bench run drives its   |
+|      |          | edges 0, 2 and 4, and clk_axi_en is  | and the integration notes give the | AXI master from a separate   |
+|      |          | driven high in the cycles that end   | phase: clk_axi_en is 1 in the core | chip-side AXI clock with     |
+|      |          | at those edges. The block then       | cycle that ends one edge before    | this phase, and counts       |
+|      |          | clocks its AXI registers at edges 1, | each rising edge of the chip's AXI | handshakes on both clocks.   |
+|      |          | 3 and 5, so a master sees awready    | clock. The block is unchanged.     | +test=axi. The bench fault   |
+|      |          | one cycle late and the block takes   |                                    | axi_enable_late (the usual   |
+|      |          | one write twice. Static timing       |                                    | phase) fails.                |
+|      |          | against axi_clk does not show it.    |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R25  | serious  | Core 0 stores flag F in bank 0 and   | A store or fill access refused for | +test=stores (a checkpoint   |
+|      |          | then polls G, also in bank 0, with   | load priority in 8 consecutive     | behind a store under a same- |
+|      |          | one load hit per cycle. A load owns  | cycles (LOAD_YIELD) takes          | bank load stream,            |
+|      |          | its bank in AC, so the store is      | core_req_ready low for one cycle,  | established within 100       |
+|      |          | refused its read and its write in    | so that the next AC cycle holds no | cycles, at most one lost     |
+|      |          | every cycle, F never lands, and a    | load. A full-rate load stream      | cycle in nine). Failed on    |
+|      |          | checkpoint behind it never           | loses at most one cycle in nine.   | the RTL before the fix (307  |
+|      |          | completes. A fill under the same     |                                    | cycles).                     |
+|      |          | load stream is refused in the same   |                                    |                              |
+|      |          | way.                                 |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R26  | serious  | A clean line holds two flipped bits  | A load's uncorrectable error in a  | +test=errors (injected       |
+|      |          | in one doubleword, and the L2 holds  | valid, unchanged line records the  | error, retry, refetch, and a |
+|      |          | a good copy. A load returns          | line, and the next retry           | changed line kept).          |
+|      |          | core_rsp_err, and the core retries.  | invalidates it before rty_done     | +test=array (two bits        |
+|      |          | Nothing rewrites the line, so the    | unless it was refilled,            | flipped in the data macro).  |
+|      |          | repeated load fails again after      | invalidated or stored to since.    | Both failed on the RTL       |
+|      |          | every retry.                         | The repeated load then fetches a   | before the fix.              |
+|      |          |                                      | good copy. A changed line keeps    |                              |
+|      |          |                                      | returning the error.               |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R27  | minor    | An XI to a pinned line X is held,    | Open. Found by reasoning on the    | No bench case yet.           |
+|      |          | and the checkpoint that rty_ckpt_req | RTL, not yet shown by a test. A    |                              |
+|      |          | asks for releases it. A store to X   | fix would keep the hold count      |                              |
+|      |          | granted in the cycle before the XI   | across releases, or refuse same-   |                              |
+|      |          | starts its wait pins X again, so the | line store grants once a held XI   |                              |
+|      |          | XI is held again and its hold        | has been released.                 |                              |
+|      |          | counter starts from zero. A core     |                                    |                              |
+|      |          | that keeps storing to X, with a      |                                    |                              |
+|      |          | checkpoint between stores, can hold  |                                    |                              |
+|      |          | the XI without end.                  |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
 
 Later changes to the architecture are reviewed in the same way, and their findings are added to this table
 as new rows. Rows R12 to R20 come from the review of the changes made since then, which are the store drain
 schedule, the RO-to-EX upgrade, the model rules M1 to M8, the victim order and the retry's treatment of a
-miss. Their fixes are proposed and are not yet in the plan, and the runs named for them are those that
-should cover them.
+miss. Their fixes are now in the specification and the RTL, and the runs named for them pass.
+
+Rows R21 to R27 come from a second reading of the plan against the requirements, in which nothing was run.
+Each case was then given the bench case or model named in the table and run on the design as it stood. R21
+passed there, so the design was left as it was and only the specification was made explicit. R22 and R24
+are rules for the core and the chip. R23, R25 and R26 failed and were fixed in the RTL, and their cases
+pass since. R27 is a weakness found while fixing them and is still open.
 
 ===================
 2 Items found sound
@@ -257,7 +337,7 @@ protocol models, and no model or bench case was run for it. It found the followi
 * M4, also with a retry before or after rty_ckpt_done, because the held update is younger than the
   checkpoint that the retry restores.
 * M5 to M7 for XI_INV. The window of M6, from the read in t to the write in t+3, is the same under the new
-  drain schedule.
+  drain schedule. M6 and M7 have since been replaced by M9, which states the rule as the RTL implements it.
 * M8 for instructions of one request, where it ends the repeated rollback of its counterexample.
 * The victim order for misses found in CMP. A way emptied by an XI under a buffered store stays excluded,
   and no fill lands under a store that still names it. The retry's rule for a miss at its start edge holds

@@ -64,7 +64,12 @@ reset, so axi_clk keeps running while rst_n is asserted. Only this sequence is t
 
 The AXI ports are timed against axi_clk. The AXI manager of the chip must therefore launch and capture on
 the same core_clk edges as axi_clk. The simplest way is to clock it from a gate of the same kind, enabled
-by the same registered clk_axi_en. The two domains are synchronous and no synchronizer is needed at the
+by the same registered clk_axi_en. Where the chip already has an AXI clock that rises at every second core
+edge, clk_axi_en must be 1 in the core cycle that ends one edge before each of its rising edges (edges -1,
+1 and 3 for AXI edges at 0, 2 and 4). The usual phase, 1 in the cycle that ends at the AXI edge, puts
+axi_clk one core cycle late, and the manager then sees each handshake of the block one cycle late, so that
+a write can be taken twice. Static timing against axi_clk does not show this, so the phase must be checked
+at the chip's clock generator. The two domains are synchronous and no synchronizer is needed at the
 port.
 
 ========

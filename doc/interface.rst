@@ -180,6 +180,12 @@ AXI clock rises at edge *k* + 1 exactly when ``clk_axi_en`` was 1 at edge *k*. T
 domains are synchronous and are timed at one core clock period. The register that samples ``clk_axi_en`` has no reset,
 so the AXI clock keeps running through a core reset.
 
+The AXI master must run on a clock that rises together with the AXI clock. ``clk_axi_en`` is therefore 1 in the core
+cycle that ends one core edge before each rising edge of the chip's AXI clock: for chip AXI edges at core edges 0, 2
+and 4 it is 1 in the cycles that end at edges -1, 1 and 3. Driven in the opposite phase, high in the cycle that ends at
+the chip's AXI edge, it makes the block's AXI registers run one core cycle after the master's, and the master can then
+see a handshake twice.
+
 Each port group has the timing budget given below, as a delay outside the block from the clock's mean arrival at the
 block's registers. The AXI ports refer to axi_clk and every other port to core_clk.
 
@@ -211,12 +217,16 @@ load could overflow them, so the core may hold ``core_rsp_ready`` low for any nu
 high the block accepts one load in every cycle, 16 bytes a cycle or 14.4 GB/s at 900 MHz.
 
 ``core_req_ready`` may also be low for a cycle or a few when the block needs the pipeline for its own work (an XI
-lookup, a castout read, a fill's tag write). A load that misses stops the request port. The block fetches the line, then replays the missing load and every younger
+lookup, a castout read, a fill's tag write). It is also low for one cycle after a store or fill access has waited
+eight consecutive cycles behind loads to its bank, so that a stream of loads cannot hold off an older store or
+a fill. A load that misses stops the request port. The block fetches the line, then replays the missing load and every younger
 request that was in flight, in order. Its response then comes later than five cycles, still in order.
 
 A single-bit error in either doubleword is corrected, and ``rty_err_ce`` pulses. A double-bit error sets
 ``core_rsp_err`` with that response, whose data are then undefined, and pulses ``rty_err_ue``. The core decides
-whether to retry.
+whether to retry. When the line is unchanged, the next retry invalidates it, unless it has been refilled or
+invalidated in the meantime, so that the load repeated after ``rty_done`` misses and returns a good copy from the L2.
+A double-bit error in a changed line is returned with ``core_rsp_err`` on every load of that doubleword.
 
 Stores
 ------
@@ -241,7 +251,9 @@ Checkpoints
 
 A checkpoint request travels on ``core_req`` in program order with loads and stores. The core presents it only after
 every older register update has been accepted on ``core_upd``, and only after ``rty_ckpt_done`` of the previous
-checkpoint, so at most one checkpoint is pending (review R15). The checkpoint is established once every store accepted
+checkpoint, so at most one checkpoint is pending (review R15). From the cycle in which the core presents a checkpoint,
+accepted or not, until ``rty_ckpt_done``, it presents no younger register update: an update accepted while the
+checkpoint waits for ``core_req_ready`` would be written as older than the checkpoint. The checkpoint is established once every store accepted
 before it has landed and every register update accepted before it has been written. The block then empties the undo log
 and pulses ``rty_ckpt_done``. Between the acceptance and ``rty_ckpt_done`` loads and stores are still accepted, but no
 younger store lands.
@@ -345,19 +357,28 @@ Store and XI_INV, same line                The XI is answered from the line as i
                                            lands. Loads after the store still see the store's bytes.
 Store and XI_RO, same line                 As for XI_INV, except that the line stays present read-only.
 XI between a store's read and its write    The XI waits until the store has landed and is then held, since the line has
-                                           a log entry. A store never issues in the cycle in which an XI of its line is
-                                           answered, and a store entering the buffer in that cycle loses its EX mark
-                                           (model rules M5 to M7).
+                                           a log entry. No store read is granted from the start of the XI's lookup until
+                                           its answer, and a store entering the buffer in the cycle of the answer loses
+                                           its EX mark (model rules M5 and M9).
 XI to a line changed since the checkpoint  Held until the next checkpoint or retry, then answered.
 XI and the block's own FETCH, same line    The XI is answered with XI_MISS: a missing line is absent, and for an
                                            upgrade the read-only copy is given up when FETCH_EX is sent. The fill
                                            that follows installs the line.
 XI and a CASTOUT of the same line          The XI is answered with XI_MISS; the line's data reach the L2 in the CASTOUT.
-Fill and XI                                A fill is never split by an XI; an XI after a fill of the same line sees the
-                                           filled line.
+Fill and XI                                A fill is never split by an XI, and an XI of the line is held from the first
+                                           fill beat until the line is installed. It is then held until the
+                                           request that caused the fill has hit on its replay, or, for a store that
+                                           fetched from the head of the buffer, until its read is granted, or until a
+                                           retry discards the request. It then sees the line with that request's
+                                           effect.
+Store behind a stream of loads, same bank  The store or fill access waits at most eight cycles; core_req_ready is then
+                                           low for one cycle and the access is granted.
 Miss and a victim with a buffered store    That way is never chosen; if every way is excluded the block rolls back.
-Checkpoint and register update             Updates accepted before the checkpoint belong to it. An update accepted at
-                                           the checkpoint's own edge is younger: it is held, without a log or backup
+Checkpoint and register update             Updates accepted before the checkpoint belong to it. The core presents no
+                                           update from the cycle in which it presents the checkpoint until
+                                           rty_ckpt_done, because the block would take one accepted while the
+                                           checkpoint waits for core_req_ready as older. Should an update still be
+                                           accepted at the checkpoint's own edge, it is held, without a log or backup
                                            register write, until rty_ckpt_done. core_upd_ready is low from the next
                                            cycle until rty_ckpt_done (review R4, R5, model rule M4).
 Checkpoint and a younger store             The store is accepted but does not land before rty_ckpt_done, so the
@@ -376,6 +397,8 @@ Retry and a pending checkpoint             The checkpoint is discarded; the retr
 Retry and a miss                           A FETCH whose victim was chosen by the start edge is still sent, and its
                                            fill installs the line, possibly after rty_done. A miss found after the
                                            start edge sends nothing. The requests to be replayed are dropped.
+Retry after a load's uncorrectable error   The line is invalidated before rty_done if it is still unchanged and has not
+                                           been refilled or invalidated since the error.
 Retry and an XI                            An XI whose lookup began before the start edge is answered during the
                                            retry, before the replay. An XI that arrives or is held during the retry
                                            is answered after it.

@@ -12,7 +12,7 @@ Flounder-L1D protocol models
 
 Two Murphi models check the protocols of the block at the smallest size at which requests collide.
 ``murphi/l2_messages.m`` holds the L2 messages of two caches that share one line. ``murphi/store_pipeline.m``
-holds the store pipeline of one cache cycle by cycle, with the undo log, a checkpoint and a retry. Both were
+holds the store pipeline of one cache cycle by cycle, with the undo log, a checkpoint, a retry and XIs. Both were
 checked before the recovery and L2 units were written. The rules that they produced (section 5) bind the RTL,
 the testbench and the testbench's L2 and core models.
 
@@ -24,16 +24,37 @@ stuttering mode, in which a state whose only transitions lead back to itself cou
 field is undefined, so that states that differ only in dead values merge. The checkers and their logs are
 written to ``build/murphi/``, and ``make model`` takes no part in CI.
 
-The last run on two threads, with rumur 2025.02.02, gave the figures below. The counts are the same on every
-run, and the times vary by a few seconds. The whole target, with translation and compilation, took 100 s.
+The last run on two threads, with rumur 2025.02.02, gave the figures below. The counts are the same on every run,
+and the times vary with the load of the machine. The whole target, with translation and compilation, took 123 s.
+The store-pipeline checker spent 22 s of its 103 s on the search and the rest on the final liveness check, which
+rumur runs on one thread.
 
 +----------------------+------------+--------------+--------+
 | Model                | States     | Rules fired  | Time   |
 +======================+============+==============+========+
-| l2_messages.m        | 90,501     | 406,041      | 4 s    |
+| l2_messages.m        | 207,519    | 999,090      | 7 s    |
 +----------------------+------------+--------------+--------+
-| store_pipeline.m     | 606,199    | 1,880,074    | 82 s   |
+| store_pipeline.m     | 1,073,719  | 3,247,175    | 103 s  |
 +----------------------+------------+--------------+--------+
+
+Each model has a constant that selects the rule of its latest counterexample. In the pipeline model, XI_STORE_RULE
+is DRAIN_FIRST, which is rule M9 as the RTL implements it. PIN_AT_GRANT selects an earlier form of M9, in which
+the grant of a store read sets the pinned bit and grants are refused only while the XI is in AC or CMP. PIN_AT_LOG
+selects the rule of the plan, which gives counterexample M9. In the message model FILL_GUARD is true (M10). ``make
+model-counterexamples`` writes a copy of each model to ``build/murphi/`` with XI_STORE_RULE set to PIN_AT_LOG or
+FILL_GUARD set to false, checks it on one thread and passes only when the checker reports the property that the
+counterexample violates. A copy that passes, fails on another property, runs out of time or lacks the constant
+fails the target. On one thread the search order is fixed, so the trace is the shortest one and the same on every
+run. The traces are kept in ``build/murphi/M9.log`` and ``M10.log``. The last run took 16 s and gave the results
+below.
+
++------+-------------------+------------------------------------------------+----------+--------+
+| ID   | Model             | Property reported                              | States   | Steps  |
++======+===================+================================================+==========+========+
+| M9   | store_pipeline.m  | granted store keeps its line EX                | 63,271   | 16     |
++------+-------------------+------------------------------------------------+----------+--------+
+| M10  | l2_messages.m     | no request needs more fetches than the limit   | 45,402   | 24     |
++------+-------------------+------------------------------------------------+----------+--------+
 
 ==================
 2 L2 message model
@@ -42,20 +63,27 @@ run, and the times vary by a few seconds. The whole target, with translation and
 2.1 Contents
 ------------
 
-Two caches share one line, and the cache index is a scalarset, so that the checker folds symmetric states.
-Each cache holds the line as I, RO or EX with a changed bit. It has one store buffer entry for the line with its
-EX mark, a pinned bit with the old value from the log, one outstanding miss and one received XI. Its l2_tx and
-l2_rx channels each carry one message at a time. The L2 side is a directory that serves one request of the line
-at a time. It answers FETCH_EX with FILL_EX, and FETCH_RO with FILL_RO, or with FILL_EX when no other cache holds
-the line. It sends XI_INV or XI_RO to a cache whose copy the request cannot share, and it can replace the line on
-its own with XI_INV. Eight-beat messages are cut to two beats, the first standing for quadwords 0 to 6, so that a
-reset can fall inside one.
+Two caches share one line, and the cache index is a scalarset, so that the checker folds symmetric states. Each
+cache holds the line as I, RO or EX with a changed bit. It has one store buffer entry for the line with its EX
+mark, a pinned bit with the old value from the log, one outstanding miss, the request that waits to replay after
+it, and one received XI. Its l2_tx and l2_rx channels each carry one message at a time. The L2 side is a directory
+that serves one request of the line at a time. It answers FETCH_EX with FILL_EX, and FETCH_RO with FILL_RO, or with
+FILL_EX when no other cache holds the line. It sends XI_INV or XI_RO to a cache whose copy the request cannot
+share, and it can replace the line on its own with XI_INV. Eight-beat messages are cut to two beats, the first
+standing for quadwords 0 to 6, so that a reset can fall inside one.
 
 Every step of either side is one rule, and any enabled rule can fire next. An XI can therefore cross a FETCH, a
 CASTOUT or an RO-to-EX upgrade. A store can land, a checkpoint can unpin the line and a rollback can restore it at
 any point. rst_n of a cache, seen by the L2 as l2_tx_reset, can fall while an XI is open, during a castout or with
 a fill in flight. A cache holds an XI to a pinned line until a checkpoint or a rollback unpins it. Data is a
 counter modulo 3 that every landed store advances.
+
+A load or a store that misses waits for its fill and then replays. The replay hits if the line is still
+present, and a replayed store then enters the store buffer. If an XI has taken the line in between, the replay
+misses and fetches again. The fill guard holds an XI to the line after a fill until the request behind the fill
+has made progress: the replay has hit, the head store that sent FETCH_EX has landed, or a rollback has
+discarded the request. The model has no cycle timing, so a store lands in the step in which its read is
+granted. Each cache counts the fetches of its waiting request and of its head store.
 
 2.2 Properties
 --------------
@@ -78,6 +106,10 @@ The model checks the properties below.
 +------------------------------------------------+----------------------------------------------------------------+
 | pinned line is EX                              | A pinned line never leaves its cache.                          |
 +------------------------------------------------+----------------------------------------------------------------+
+| no request needs more fetches than the limit   | No load or store is fetched more than FETCH_LIMIT (2) times. A |
+|                                                | store needs the second fetch from the buffer head when an XI   |
+|                                                | takes its line after it has entered the buffer.                |
++------------------------------------------------+----------------------------------------------------------------+
 | unexpected messages (assertions)               | A fill without a miss, FILL_RO for FETCH_EX, a second XI or a  |
 |                                                | second FETCH while one is open, an XI answer with no open XI,  |
 |                                                | CASTOUT or XI_DATA from a cache without EX, a store landing in |
@@ -86,8 +118,18 @@ The model checks the properties below.
 | misses and XIs complete (liveness)             | From every state, a state with no miss and no XI outstanding   |
 |                                                | can be reached.                                                |
 +------------------------------------------------+----------------------------------------------------------------+
+| stores land (liveness)                         | From every state, a state with no store in the buffer and none |
+|                                                | waiting to replay can be reached.                              |
++------------------------------------------------+----------------------------------------------------------------+
 | deadlock                                       | No reachable state is without a way forward.                   |
 +------------------------------------------------+----------------------------------------------------------------+
+
+rumur checks a liveness property as reachability: from every reachable state, some state that satisfies the
+property must be reachable. Two caches that take the line from each other without end pass such a check,
+because from every state of the loop the checker also finds the path on which a store lands before the XI is
+answered. Without the fill guard and the fetch limit, the model passes both liveness properties (1,029,636
+states in 35 s). The fetch limit is therefore checked as an invariant. Together with the liveness property
+that every miss can complete, it bounds the fills that a store needs before it lands.
 
 2.3 Left out
 ------------
@@ -95,7 +137,8 @@ The model checks the properties below.
 The model has one line. It holds no choice between ways, no LRU and no fill of another line while an XI is
 open, and a miss to another line of the set appears only as the line being replaced. It holds one store buffer
 entry per cache and no load forwarding. It has no cycle timing, no beats 1 to 6, no error injection and no AXI
-port. A core reset happens at most once in a run (section 4).
+port. The fill guard holds the answer of an XI, where the block holds the XI ahead of its wait and lookup (section 4). A
+core reset happens at most once in a run (section 4).
 
 ======================
 3 Store pipeline model
@@ -105,11 +148,11 @@ port. A core reset happens at most once in a run (section 4).
 ------------
 
 The model follows one cache cycle by cycle. The set has one way, which holds line A, line B or nothing. Stores
-go to A and loads to B, so that a load of B finds A as its only victim. Line A is one quadword of two
-doublewords in one bank, and each doubleword is a one-bit value. One rule is one core_clk cycle. Its inputs are
-the request on core_req (none, LOAD_B, a store of doubleword 0, a quadword store, or CHECKPOINT), an update of
-register 0 or 1 on core_upd, and at most one event: rty_req, an XI_INV of A, the fill of the outstanding miss, or
-the expiry of the XI hold limit. The units of the model are listed below.
+go to A and loads to B, so that a load of B finds A as its only victim. Line A is RO or EX and is one quadword
+of two doublewords in one bank, and each doubleword is a one-bit value. One rule is one core_clk cycle. Its
+inputs are the request on core_req (none, LOAD_B, a store of doubleword 0, a quadword store, or CHECKPOINT), an
+update of register 0 or 1 on core_upd, and at most one event: rty_req, an XI_INV or XI_RO of A, the fill of the
+outstanding miss, or the expiry of the XI hold limit. The units of the model are listed below.
 
 +--------------------+--------------------------------------------------------------------------------------------+
 | Unit               | Contents                                                                                   |
@@ -119,14 +162,24 @@ the expiry of the XI hold limit. The units of the model are listed below.
 |                    | or when buffered and in-flight stores reach SB_DEPTH.                                      |
 +--------------------+--------------------------------------------------------------------------------------------+
 | Store buffer       | SB_DEPTH of 2 entries in order, each with its doubleword mask, EX mark and drain phase. An |
-|                    | entry without its EX mark sends FETCH_EX from the head.                                    |
+|                    | entry without its EX mark sends FETCH_EX from the head, which gives up an RO copy of A.    |
 +--------------------+--------------------------------------------------------------------------------------------+
 | Drain              | Read at t with bypass from the store ahead, merge and log entry of doubleword 0 at t+1,    |
 |                    | log entry of doubleword 1 at t+2, write at t+3. One store issues every two cycles, and a   |
-|                    | fill or a load in AC owns the bank.                                                        |
+|                    | fill or a load in AC owns the bank. The first log entry sets the pinned bit at the end of  |
+|                    | t+1. The store-issue decision grants no read from the start of an XI's wait until its      |
+|                    | answer.                                                                                    |
 +--------------------+--------------------------------------------------------------------------------------------+
 | Undo log           | A store share of 3 entries and a register share of 2. An entry is written before its store |
-|                    | lands and pins the line.                                                                   |
+|                    | lands.                                                                                     |
++--------------------+--------------------------------------------------------------------------------------------+
+| Cross-interrogate  | An XI taken from l2_rx waits until no store is between its read and its write. It is then  |
+|                    | looked up in AC and decided in CMP on the pinned bit of that cycle. A line that is not     |
+|                    | pinned is answered at the end of CMP. XI_INV invalidates it, XI_RO leaves it RO and        |
+|                    | unchanged, and both clear the EX marks of the buffered stores. A pinned line holds the XI  |
+|                    | until the checkpoint clear or the replay unpins it, and the XI then waits and is looked up |
+|                    | again. An XI taken during a retry starts its wait after rty_done, and a retry replays the  |
+|                    | log only once an XI that has started its wait is answered or held.                         |
 +--------------------+--------------------------------------------------------------------------------------------+
 | Registers          | Two registers in the BRF with the written mask and the logged bits. One update at a time   |
 |                    | waits for a free log cycle when it needs an entry.                                         |
@@ -176,8 +229,12 @@ The model checks the properties below.
 | memory differs, register differs from the      | At rty_done, line A and the BRF equal their values at the last |
 | checkpoint after retry                         | established checkpoint.                                        |
 +------------------------------------------------+----------------------------------------------------------------+
-| pinned line stays in the cache, pinned line    | A line with a log entry stays in its way until the replay has  |
-| chosen as victim, replay target left the cache | written it.                                                    |
+| pinned line stays in the cache, pinned line    | A line with a log entry stays in its way as EX until the       |
+| chosen as victim, replay target left the cache | replay has written it.                                         |
++------------------------------------------------+----------------------------------------------------------------+
+| granted store keeps its line EX, store lands   | From the grant of its read until it lands, the line of a store |
+| in a line that left the cache, store lands in  | stays in its way as EX, so every granted store lands in a      |
+| a line that is not EX                          | valid EX line.                                                 |
 +------------------------------------------------+----------------------------------------------------------------+
 | a checkpoint can always be established         | From every state a checkpoint can be established. A rollback   |
 | (liveness)                                     | that repeats without end fails it (finding R1).                |
@@ -195,10 +252,20 @@ inverse of the old doubleword.
 3.3 Left out
 ------------
 
-At most two requests between checkpoints keep the model within the time limit. A run with three requests
-explored about 6 million states and did not finish within 290 s. With two requests no more stores than SB_DEPTH are
-ever in flight, so the SB_DEPTH count of finding R8 is not exercised and is left to the testbench. The model also
-leaves out more than one way and LRU, RO lines and XI_RO, the L2 protocol (a fill arrives whole in one cycle and a
+At most two requests between checkpoints keep the model within the time limit. With three requests, and a core
+trace of six entries to hold them in forward mode, the search reached about 5.3 million states in 110 s, and the
+liveness check did not finish within 300 s. With two requests no more stores than SB_DEPTH are ever in flight, so
+the SB_DEPTH count of finding R8 is not exercised and is left to the testbench.
+
+An XI of an absent line changes nothing, and the L2 sends no fill of A while an XI of A is open (rule M3), so an
+XI comes only while A is present. XI_RO comes only while A is EX, because the L2 sends it only to a cache that its
+directory shows as EX, and such a cache holds the line EX or not at all. An XI takes no pipeline slot from the
+requests, so the cycles in which the RTL waits for an AC slot after the wait are left out, and its XI_DATA read
+and the l2_tx channel are not modelled. The model answers at the end of CMP. The RTL changes the line state and
+the EX marks in CMP as well, and refuses store reads until the answer has been sent, while no store to the line
+holds its EX mark. The fill guard of rule M10 is not in this model (section 4).
+
+The model also leaves out more than one way and LRU, the L2 protocol (a fill arrives whole in one cycle and a
 castout is immediate), check bits and ECC, error injection, load data, forwarding and the response queue,
 CKPT_THRESH and rty_ckpt_req, core_rest_ready low, back-to-back updates, and rst_n other than after rty_fatal.
 
@@ -206,8 +273,8 @@ CKPT_THRESH and rty_ckpt_req, core_rest_ready low, back-to-back updates, and rst
 4 Modelling decisions
 =====================
 
-The models rest on the decisions below. Only the decision on outstanding checkpoints also binds the core, and the
-others shape the models alone.
+The models rest on the decisions below. The decisions on outstanding checkpoints and on the place of the fill
+guard also bind the design, and the others shape the models alone.
 
 +--------------------------------+--------------------------------------------------------------------------------+
 | Subject                        | Decision                                                                       |
@@ -220,12 +287,23 @@ others shape the models alone.
 |                                | The ghost value then takes the L2 copy, so the loss is not reported.           |
 +--------------------------------+--------------------------------------------------------------------------------+
 | XI lookup                      | The message model looks the line up when it sends the answer. The pipeline     |
-|                                | model looks it up one cycle after arrival, beside the request pipeline, and    |
-|                                | repeats the lookup in every cycle of a hold.                                   |
+|                                | model starts an XI in the cycle after it is taken from l2_rx. The XI waits     |
+|                                | while a store is between its read and its write, is looked up in AC in the     |
+|                                | next cycle and is decided in CMP on the pinned bit of that cycle. A held XI    |
+|                                | waits until its line is unpinned and then passes the wait, AC and CMP again.   |
 +--------------------------------+--------------------------------------------------------------------------------+
-| Hold limit and rty_req         | The hold limit can expire in any cycle of a hold while rty_busy is low, which  |
-|                                | covers every HOLD_LIMIT value. rty_req can come in any cycle while rty_busy is |
-|                                | low.                                                                           |
+| Fill guard                     | The message model holds the answer of a guarded XI. The pipeline model has no  |
+|                                | fill guard. An XI refuses store reads from the start of its wait (rule M9), so |
+|                                | a guarded XI that had started would stop the read grant that releases it. The  |
+|                                | block therefore holds a guarded XI before its wait and lookup.                 |
++--------------------------------+--------------------------------------------------------------------------------+
+| Guard of two fills             | When the head store's fill arrives while a replayed request still waits, the   |
+|                                | new guard replaces the guard of the first fill. The waiting request can then   |
+|                                | lose its line once more, which the fetch limit still covers.                   |
++--------------------------------+--------------------------------------------------------------------------------+
+| Hold limit and rty_req         | The hold limit can expire in any cycle of a hold while rty_busy is low and the |
+|                                | line is still pinned, which covers every HOLD_LIMIT value. rty_req can come in |
+|                                | any cycle while rty_busy is low.                                               |
 +--------------------------------+--------------------------------------------------------------------------------+
 | Execution after a retry        | The core presents the same requests in the same order without gaps. A core     |
 |                                | free to choose other requests or to wait would hide a livelock from the        |
@@ -256,7 +334,8 @@ others shape the models alone.
 ===========================
 
 Each counterexample below was found against the plan as first modelled. The rule next to it fixes it, is in the
-model now, and binds the RTL, the testbench and its L2 and core models.
+model now, and binds the RTL, the testbench and its L2 and core models. Rule M9 replaces rules M6 and M7, which
+were found while the model decided an XI in the cycle after its arrival.
 
 +-----+----------------+----------------------------------------------+---------------------------------------------+
 | ID  | Model          | Counterexample                               | Rule                                        |
@@ -295,15 +374,15 @@ model now, and binds the RTL, the testbench and its L2 and core models.
 |     |                | edge with its mark set, and later drains     |                                             |
 |     |                | into an absent line.                         |                                             |
 +-----+----------------+----------------------------------------------+---------------------------------------------+
-| M6  | store_pipeline | A store reads A at t, and an XI_INV of A is  | An XI lookup holds the XI while its line    |
-|     |                | looked up at t or t+1, before the log entry  | has an issued store that has not landed     |
-|     |                | sets the pinned bit. The XI is answered, and | (from the read at t to the write at t+3),   |
-|     |                | the store writes at t+3 into a line that has | as for a pinned line.                       |
+| M6  | store_pipeline | A store reads A at t, and an XI_INV of A is  | Replaced by M9. An XI lookup held the XI    |
+|     |                | looked up at t or t+1, before the log entry  | while its line had an issued store that had |
+|     |                | sets the pinned bit. The XI is answered, and | not landed.                                 |
+|     |                | the store writes at t+3 into a line that has |                                             |
 |     |                | left.                                        |                                             |
 +-----+----------------+----------------------------------------------+---------------------------------------------+
-| M7  | store_pipeline | With M6 in place, the store-issue decision   | The store-issue decision issues no store in |
-|     |                | and an XI lookup of the same line still fall | a cycle in which an XI lookup of its line   |
-|     |                | in one cycle, both made from registered      | is answered.                                |
+| M7  | store_pipeline | With M6 in place, the store-issue decision   | Replaced by M9. The store-issue decision    |
+|     |                | and an XI lookup of the same line still fall | issued no store in a cycle in which an XI   |
+|     |                | in one cycle, both made from registered      | lookup of its line was answered.            |
 |     |                | state. The XI is answered and the store      |                                             |
 |     |                | issues at the same edge.                     |                                             |
 +-----+----------------+----------------------------------------------+---------------------------------------------+
@@ -313,6 +392,34 @@ model now, and binds the RTL, the testbench and its L2 and core models.
 |     |                | so LD B still finds A holding a buffered     | it.                                         |
 |     |                | store, and the block rolls back again        |                                             |
 |     |                | without end.                                 |                                             |
++-----+----------------+----------------------------------------------+---------------------------------------------+
+| M9  | store_pipeline | The line is pinned by the first log entry,   | An XI taken from l2_rx waits until the      |
+|     |                | and an XI in its lookup does not stop a read | store pipeline is idle, with no store       |
+|     |                | grant. A store to A enters the buffer while  | between the grant of its read at t and its  |
+|     |                | an XI_INV of A is in AC. In the next cycle t | write at t+3. From the start of the wait    |
+|     |                | the store is granted its read while the XI   | until the XI has been answered, the         |
+|     |                | is in CMP. The XI finds no pin and is        | store-issue decision grants no store read.  |
+|     |                | answered at the end of t with XI_CLEAN,      | The pinned bit is set by the first log      |
+|     |                | which invalidates A and clears the EX mark,  | entry at t+1, as before. A store granted    |
+|     |                | and the store would write at t+3 into a line | before the wait therefore lands with its    |
+|     |                | that has left. With the grant refused only   | log entries before the lookup, and the XI   |
+|     |                | in the answer cycle (M7), the XI is in AC at | finds the line pinned and is held as for    |
+|     |                | t and answered at the end of t+1, when the   | any pinned line.                            |
+|     |                | pinned bit is only being set. XI_RO leaves   |                                             |
+|     |                | the store to land in an RO line.             |                                             |
++-----+----------------+----------------------------------------------+---------------------------------------------+
+| M10 | l2_messages    | Caches A and B each have a store to X that   | After a fill, an XI to the line is held     |
+|     |                | missed. A receives FILL_EX X, and the L2,    | until the request behind the fill has made  |
+|     |                | which already holds B's FETCH_EX, sends      | progress: the replayed load or store has    |
+|     |                | XI_INV X. A answers it before its store      | hit, the head store that sent FETCH_EX has  |
+|     |                | replays, the replay misses and A sends       | been granted its read, or a retry has       |
+|     |                | FETCH_EX again. B then receives X and loses  | discarded the request. The XI is then       |
+|     |                | it to A's request in the same way, and       | handled as any other, and held again if the |
+|     |                | neither store lands. A load loses its line   | line is pinned. An XI guarded after a fill  |
+|     |                | to an L2 replacement in the same way, which  | is held before its wait and lookup, so it   |
+|     |                | is the shortest trace. Both liveness         | refuses no store read.                      |
+|     |                | properties pass, and the fetch limit fails   |                                             |
+|     |                | at the third fetch.                          |                                             |
 +-----+----------------+----------------------------------------------+---------------------------------------------+
 
 =============
@@ -359,14 +466,15 @@ after rst_n, the writes of all 64 registers and an established checkpoint.
 |            |           |                                                                                           |
 |            |           | Expected: core_rest returns r5 = A.                                                       |
 +------------+-----------+-------------------------------------------------------------------------------------------+
-| M5, M6, M7 | xi        | 1. Line X is EX and clean.                                                                |
+| M5, M9     | xi        | 1. Line X is EX and clean.                                                                |
 |            |           | 2. A STORE to X is taken in cycle n.                                                      |
-|            |           | 3. XI_INV X is presented on l2_rx in cycle n+k, one run for each k from 0 to 8.           |
+|            |           | 3. XI_INV X is presented on l2_rx in cycle n+k, one run for each k from 0 to 8, and a     |
+|            |           |    second set of runs with XI_RO X.                                                       |
 |            |           |                                                                                           |
-|            |           | Expected in every run: either the XI is answered with the old data before the store       |
-|            |           | issues, and the store then sends FETCH_EX and lands after FILL_EX, or the XI is held      |
-|            |           | (rty_ckpt_req and STATUS.XI_HELD) until the next checkpoint and answered with XI_DATA     |
-|            |           | that holds the stored bytes. In a second set of runs rty_req comes before that            |
+|            |           | Expected in every run: either the XI is answered with the old data before the store's     |
+|            |           | read is granted, and the store then sends FETCH_EX and lands after FILL_EX, or the XI is  |
+|            |           | held (rty_ckpt_req and STATUS.XI_HELD) until the next checkpoint and answered with        |
+|            |           | XI_DATA that holds the stored bytes. In a further set of runs rty_req comes before that   |
 |            |           | checkpoint, and the retry restores the old data.                                          |
 +------------+-----------+-------------------------------------------------------------------------------------------+
 | M8         | rollback  | 1. Stores to 0x0000, 0x2000, 0x4000 and 0x6000 and a LOAD of 0x8000.                      |
@@ -377,59 +485,117 @@ after rst_n, the writes of all 64 registers and an established checkpoint.
 |            |           |                                                                                           |
 |            |           | Expected: no second rollback, and the load of 0x8000 returns its data.                    |
 +------------+-----------+-------------------------------------------------------------------------------------------+
+| M10        | xi        | 1. A STORE to X misses, and the block sends FETCH_EX X.                                   |
+|            |           | 2. The bench L2 answers with FILL_EX X and presents XI_INV X on l2_rx in the cycle after  |
+|            |           |    the last fill beat.                                                                    |
+|            |           | 3. A second run does the same for a LOAD of X with FILL_RO X, and a third for a STORE to  |
+|            |           |    X that entered the buffer on an RO copy and sent FETCH_EX from the head.               |
+|            |           |                                                                                           |
+|            |           | Expected: the load returns the fill data before the XI is answered, after one FETCH_RO.   |
+|            |           | Each store lands after at most two FETCH_EX, the second one sent from the head after the  |
+|            |           | XI has been answered. A fill for the head store keeps the XI until the store's read is    |
+|            |           | granted, so the XI then finds the line pinned, is held until the next checkpoint and is   |
+|            |           | answered with XI_DATA that holds the stored bytes.                                        |
++------------+-----------+-------------------------------------------------------------------------------------------+
 
 ======================
 7 Checks of the models
 ======================
 
 Each rule of section 5 was taken out of the final model again, and other deliberate faults were put in, to see
-that ``make model`` fails. Each variant was written to ``build/murphi/`` only and run with
-``make model MODELS=...``. The results are listed below. A run with ``MODEL_TIMEOUT=5`` failed with a time-out,
-and a missing model file failed in rumur.
+that the checks fail. Each variant was written to ``build/murphi/`` only and run on two threads as in ``make
+model``. The results are listed below. The states are those explored when the error was reported, which on two
+threads varies a little from run to run. A run with ``MODEL_TIMEOUT=5`` failed with a time-out, and a missing
+model file failed in rumur. ``make model-counterexamples`` failed, as it must, on a property name that the
+checker does not report, on a constant that the model lacks and on a copy that passes.
 
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| Model          | Change                               | Result                                       | States   |
-+================+======================================+==============================================+==========+
-| l2_messages    | M1 removed                           | assertion "second fetch while one is         | 108      |
-|                |                                      | outstanding"                                 |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| l2_messages    | M2 removed                           | assertion "XI_MISS without an open XI"       | 2,947    |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| l2_messages    | M3 removed                           | invariant "directory covers every copy"      | 22,346   |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| l2_messages    | XI does not clear the EX mark        | assertion "store lands in a line that is not | 935      |
-|                |                                      | EX"                                          |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| l2_messages    | XI to a pinned line not held         | invariant "pinned line is EX"                | 2,339    |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| l2_messages    | L2 sends no fill                     | deadlock                                     | 130      |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | M4 removed                           | assertion "checkpoint clear removes a        | 92       |
-|                |                                      | younger update entry"                        |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | M5 removed                           | read of an undefined data value at the store | 2,964    |
-|                |                                      | read                                         |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | M6 removed                           | invariant "pinned line stays in the cache"   | 68,759   |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | M7 removed                           | invariant "pinned line stays in the cache"   | 86,246   |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | M8 removed                           | liveness "a checkpoint can always be         | 597,762  |
-|                |                                      | established"                                 |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | no immediate rollback and no         | liveness "a checkpoint can always be         | 506,768  |
-|                | rty_fwd, as before finding R1        | established"                                 |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | no bypass from the store ahead       | assertion "store merged a stale doubleword"  | 7,021    |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | log replayed oldest first            | assertion "memory differs from the           | 220,949  |
-|                |                                      | checkpoint after retry"                      |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | younger store issues during a        | assertion "store issued across the           | 131,137  |
-|                | pending checkpoint                   | checkpoint"                                  |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | every update writes a log entry      | assertion "register share overflow"          | 538      |
-+----------------+--------------------------------------+----------------------------------------------+----------+
-| store_pipeline | fills never arrive                   | liveness "a checkpoint can always be         | 48,189   |
-|                |                                      | established"                                 |          |
-+----------------+--------------------------------------+----------------------------------------------+----------+
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| Model          | Change                               | Result                                       | States    |
++================+======================================+==============================================+===========+
+| l2_messages    | M1 removed                           | assertion "second fetch while one is         |       224 |
+|                |                                      | outstanding"                                 |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | M2 removed                           | assertion "fill without a miss"              |       361 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | M3 removed                           | invariant "directory covers every copy"      |    28,809 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | XI does not clear the EX mark        | assertion "store lands in a line that is not |     3,721 |
+|                |                                      | EX"                                          |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | XI to a pinned line not held         | invariant "pinned line is EX"                |     1,826 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | L2 sends no fill                     | deadlock                                     |       125 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | M10 removed (FILL_GUARD false)       | invariant "no request needs more fetches     |    27,179 |
+|                |                                      | than the limit"                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | no guard after the head store's fill | invariant "no request needs more fetches     |    46,628 |
+|                |                                      | than the limit"                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | no guard after the fill of a         | invariant "no request needs more fetches     |    21,743 |
+|                | replayed request                     | than the limit"                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | FETCH_LIMIT of 1                     | invariant "no request needs more fetches     |     4,350 |
+|                |                                      | than the limit"                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| l2_messages    | M10 and the fetch limit removed      | no error, the livelock passes both liveness  | 1,029,636 |
+|                |                                      | properties                                   |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M4 removed                           | assertion "checkpoint clear removes a        |        64 |
+|                |                                      | younger update entry"                        |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M5 removed                           | read of an undefined data value at the store |    64,161 |
+|                |                                      | read                                         |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M8 removed                           | liveness "a checkpoint can always be         | 1,064,718 |
+|                |                                      | established"                                 |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 replaced by the rule of the plan  | invariant "granted store keeps its line EX"  |    64,003 |
+|                | (XI_STORE_RULE = PIN_AT_LOG)         |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 replaced by the pin at the grant  | no error                                     | 1,216,599 |
+|                | (XI_STORE_RULE = PIN_AT_GRANT)       |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 without the refusal of store      | invariant "granted store keeps its line EX"  |    59,496 |
+|                | reads                                |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 with store reads refused only     | invariant "granted store keeps its line EX"  |    33,840 |
+|                | during the wait                      |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 with store reads refused only in  | invariant "pinned line stays in the cache"   |     3,596 |
+|                | CMP                                  |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 with store reads refused only in  | no error                                     | 1,174,563 |
+|                | AC and CMP                           |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | M9 without the wait                  | no error                                     | 1,183,398 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | XI to a pinned line not held         | invariant "pinned line stays in the cache"   |    83,692 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | retry replays the log while an XI is | no error                                     | 1,157,895 |
+|                | in its wait, AC or CMP               |                                              |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | no immediate rollback and no         | liveness "a checkpoint can always be         |   919,173 |
+|                | rty_fwd, as before finding R1        | established"                                 |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | no bypass from the store ahead       | assertion "store merged a stale doubleword"  |   284,128 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | log replayed oldest first            | assertion "memory differs from the           |   653,685 |
+|                |                                      | checkpoint after retry"                      |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | younger store issues during a        | assertion "store issued across the           |   252,191 |
+|                | pending checkpoint                   | checkpoint"                                  |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | every update writes a log entry      | assertion "register share overflow"          |        64 |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+| store_pipeline | fills never arrive                   | liveness "a checkpoint can always be         |    25,986 |
+|                |                                      | established"                                 |           |
++----------------+--------------------------------------+----------------------------------------------+-----------+
+
+Four reduced forms of M9 pass. With PIN_AT_GRANT, the pin set by the grant and the refusal of store reads through
+AC and CMP close the window together. Under DRAIN_FIRST the model also passes without the wait, with no refusal
+during the wait, and with a retry that replays the log while an XI is in its wait, AC or CMP. A store read granted
+two or more cycles before the XI decision in CMP has written its first log entry by then, so the line is already
+pinned, and only a grant in the AC or CMP cycle of the XI can reach a line that is not pinned. The refusal in AC
+and CMP is therefore the part of the rule that the model cannot do without. The wait is safe but not needed for
+the properties of the model, and the rule keeps it because the RTL implements it.

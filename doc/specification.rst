@@ -250,7 +250,17 @@ A store that touches one doubleword writes one log entry. When a store reads a q
 that an older store has not yet written, it takes the pending value by bypass. Each macro access of a
 store, read or write, is granted by the store-issue decision. It weighs log space, bank conflicts, load
 priority and row hazards, is made in one cycle from registered state, and drives the macro enables
-directly. A load owns its bank in AC, and a store access to that bank waits one cycle.
+directly. A load owns its bank in AC, and a store access to that bank waits one cycle. Loads cannot hold
+off a store or a fill for long. When a store access (read or write) or a fill access (beat or check row)
+has been refused for load priority in LOAD_YIELD consecutive cycles (8), core_req_ready is low for one
+cycle, so that the next AC cycle holds no load and the access is granted. A core that loads at the full
+rate then loses at most one cycle in nine while a store or a fill waits behind its loads.
+
+An XI is looked up only once no store is between its read and its write, and no store read is granted
+from then until the XI has been answered. A store that has been granted its read therefore lands, with
+its log entries written, before an XI of its line can see the line, and that XI then finds the line
+pinned and is held. The store lands in a valid EX line, and its log entries name a way that cannot be
+refilled before the next checkpoint or retry.
 
 A stream of quadword stores keeps the log write port continuously busy. Stores have priority on that port,
 and a register update waits for a free log cycle, which a single-doubleword store or a gap in the stream
@@ -318,6 +328,17 @@ and the ordering against fetches and castouts, are given in interface.rst.
 |       | Buffered stores to the line lose their EX mark.                                |
 +-------+--------------------------------------------------------------------------------+
 
+An XI to the line of a fill in progress is held from the first fill beat until the line is installed, so
+that it never misses a line whose last beat is still on its way to a data macro. A line that has just been
+filled is then protected until the request that caused the fill has made progress. An XI to that line is
+held, before its lookup, until the load or store that missed in CMP has hit on its replay, until the
+store at the head of the buffer that sent FETCH_EX has been granted its read, or until a retry has
+discarded the request. Fills are still taken meanwhile. Once released, the XI is handled as above. Without
+this rule two caches that store to one line could take it from each other forever, each losing the line to
+an XI that the L2 sends directly behind the last fill beat. A store that loses its EX mark after it has
+entered the buffer fetches again from the head, and that second fill is protected until its read is
+granted, so every store lands.
+
 ==========
 5 Recovery
 ==========
@@ -359,7 +380,9 @@ checkpoint.
 --------------
 
 The core requests a checkpoint with op 2 on core_req, in program order with the stores, and only after all
-older register updates have been accepted on core_upd. The checkpoint is established when all older stores
+older register updates have been accepted on core_upd. From the cycle in which it presents the checkpoint
+until rty_ckpt_done, the core presents no younger register update. The block cannot tell an update's age
+while the checkpoint waits for core_req_ready, so an update accepted then would belong to the checkpoint. The checkpoint is established when all older stores
 have landed and all older updates have been written. The block then clears the log, the pinned bits and
 the logged-register bits, and pulses rty_ckpt_done for one cycle. From the acceptance of the request until
 rty_ckpt_done, no younger store drains and core_upd_ready is low. The clear then cannot remove a younger
@@ -451,6 +474,13 @@ parity. Errors are handled as shown in the table below.
 | valid way            |                            |                                          |
 +----------------------+----------------------------+------------------------------------------+
 
+An uncorrectable error found by a load in a line that is valid and unchanged can be repaired by fetching
+the line again. The block records such a line (way and set), and the next retry invalidates it before
+rty_done if it is still valid and unchanged and has not been refilled or invalidated since. The load that
+the core repeats after the retry then misses and gets a good copy from the L2. An uncorrectable error in a
+changed line cannot be repaired in the block, and every load of that doubleword keeps returning
+core_rsp_err.
+
 Errors can be injected on the read path through ERR_INJECT in the control space. The arrays themselves are
 not changed.
 
@@ -464,7 +494,11 @@ not changed.
 core_clk enters on port clk and drives one clock tree. A register without reset samples clk_axi_en on
 core_clk and drives the enable of an integrated clock gate (u_axi_clock.u_gate.u_icg, an
 ICGx1_ASAP7_75t_L), whose output is axi_clk. axi_clk rises at a core_clk edge when clk_axi_en was 1 at the
-edge before. The core drives clk_axi_en with the sequence 1, 0, 1, 0, which gives axi_clk at 450 MHz. The
+edge before. The core drives clk_axi_en with the sequence 1, 0, 1, 0, which gives axi_clk at 450 MHz. To
+make axi_clk rise with the chip's AXI clock, clk_axi_en must be 1 in the core cycle that ends one core edge
+before each rising edge of the chip's AXI clock. For a chip AXI clock that rises at core edges 0, 2 and 4,
+clk_axi_en is 1 in the cycles that end at edges -1, 1 and 3. With the opposite phase the block's AXI
+registers run one core cycle after the master's, and a master then sees each handshake one cycle late. The
 two domains are synchronous. Paths between them are timed at one core_clk period, and no synchronizer is
 used.
 
@@ -555,8 +589,8 @@ Cell area (um2)  Core area (um2)  Core width x height (um)  Cells in the free ar
 ===============  ===============  ========================  ======================
 
 The outline is fixed at RTL freeze from the cell area of the frozen netlist. The data row with the log
-macros is 8 x 16.72 + 3 x 8.36 = 159 um of macros plus four channels of about 10 um, about 213 um with the
-halos. It fits within the narrowest core of 227 um.
+macros is 8 x 16.72 + 3 x 8.36 = 159 um of macros plus four pair channels of 10.8 um and three log
+channels of 6.48 um, 222 um in all. It fits within the narrowest core of 227 um.
 
 7.2 Floorplan
 -------------
@@ -590,7 +624,8 @@ The eight data macros stand in one row along the north edge, 84 um tall, as four
 each pair the bank 0 macro is mirrored, so that the pin edges of both macros face one channel of about
 10 um between them. The bank select sits at the south mouth of the channel. Placement blockages keep cells
 out of the channels, so that the wiring to the pins has room. The three log macros stand at the west end
-of the row, beside way 0 and close to the store pipeline. The tag macro and the backup register file sit
+of the row, beside way 0 and close to the store pipeline, with pin channels of 6.48 um that leave one strip
+of rows for the clock buffer of each log macro. The tag macro and the backup register file sit
 on the west edge next to the core ports. The two check macros sit south of the way select. The store
 buffer and the pipeline registers lie between the west edge and the way select, and the L2 interface lies
 at the east edge.

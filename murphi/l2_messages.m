@@ -9,9 +9,18 @@
 const
   VALUES : 3;
 
+  -- false gives the earlier rule, which finds counterexample M10: an
+  -- XI answered between a fill and the progress of its request.
+  FILL_GUARD : true;
+
+  -- A request needs one fetch, and a store a second one from the
+  -- buffer head when an XI takes its line after it has entered.
+  FETCH_LIMIT : 2;
+
 type
   Cache     : scalarset(2);
   Value     : 0..VALUES-1;
+  Fetches   : 0..FETCH_LIMIT+1;
   LineState : enum { I, RO, EX };
   TxCmd     : enum { FETCH_RO, FETCH_EX, CASTOUT, XI_DATA, XI_CLEAN, XI_MISS };
   RxCmd     : enum { FILL_RO, FILL_EX, XI_INV, XI_RO };
@@ -36,18 +45,26 @@ type
   end;
 
   CacheState : record
-    state    : LineState;
-    changed  : boolean;
-    data     : Value;
-    pinned   : boolean;
-    old      : Value;
-    buffered : boolean;
-    ex_mark  : boolean;
-    waiting  : boolean;
-    miss     : boolean;
-    miss_ex  : boolean;
-    xi       : boolean;
-    xi_cmd   : RxCmd;
+    state          : LineState;
+    changed        : boolean;
+    data           : Value;
+    pinned         : boolean;
+    old            : Value;
+    buffered       : boolean;
+    ex_mark        : boolean;
+    waiting        : boolean;
+    replay_store   : boolean;
+    miss           : boolean;
+    miss_ex        : boolean;
+    miss_head      : boolean;
+    xi             : boolean;
+    xi_cmd         : RxCmd;
+
+    -- Fill guard and fetch counts
+    replay_guard   : boolean;
+    head_guard     : boolean;
+    replay_fetches : Fetches;
+    head_fetches   : Fetches;
   end;
 
 -- ------------------------------------------------------------------
@@ -86,6 +103,14 @@ var
 function next_value(v : Value) : Value;
 begin
   return (v + 1) % VALUES;
+end;
+
+function more(n : Fetches) : Fetches;
+begin
+  if n = FETCH_LIMIT + 1 then
+    return n;
+  endif;
+  return n + 1;
 end;
 
 function carries_data(c : Cache) : boolean;
@@ -145,10 +170,16 @@ begin
   cache[c].buffered := false;
   undefine cache[c].ex_mark;
   cache[c].waiting := false;
+  undefine cache[c].replay_store;
   cache[c].miss := false;
   undefine cache[c].miss_ex;
+  undefine cache[c].miss_head;
   cache[c].xi := false;
   undefine cache[c].xi_cmd;
+  cache[c].replay_guard := false;
+  cache[c].head_guard := false;
+  undefine cache[c].replay_fetches;
+  undefine cache[c].head_fetches;
   undefine undo[c];
 end;
 
@@ -213,7 +244,10 @@ ruleset c : Cache do
     send(c, FETCH_RO, 0);
     cache[c].miss := true;
     cache[c].miss_ex := false;
+    cache[c].miss_head := false;
     cache[c].waiting := true;
+    cache[c].replay_store := false;
+    cache[c].replay_fetches := 1;
   end;
 
   rule "store enters buffer"
@@ -222,6 +256,7 @@ ruleset c : Cache do
   begin
     cache[c].buffered := true;
     cache[c].ex_mark := cache[c].state = EX;
+    cache[c].head_fetches := 0;
   end;
 
   rule "store miss"
@@ -232,7 +267,41 @@ ruleset c : Cache do
     send(c, FETCH_EX, 0);
     cache[c].miss := true;
     cache[c].miss_ex := true;
+    cache[c].miss_head := false;
     cache[c].waiting := true;
+    cache[c].replay_store := true;
+    cache[c].replay_fetches := 1;
+  end;
+
+  -- Replay after the fill
+  rule "replay hits"
+    !reset[c] & cache[c].waiting & !cache[c].miss & cache[c].state != I
+  ==>
+  begin
+    if cache[c].replay_store then
+      cache[c].buffered := true;
+      cache[c].ex_mark := cache[c].state = EX;
+      cache[c].head_fetches := cache[c].replay_fetches;
+    endif;
+    cache[c].waiting := false;
+    undefine cache[c].replay_store;
+    undefine cache[c].replay_fetches;
+    cache[c].replay_guard := false;
+  end;
+
+  rule "replay misses again"
+    !reset[c] & cache[c].waiting & !cache[c].miss & cache[c].state = I & !tx[c].valid
+  ==>
+  begin
+    if cache[c].replay_store then
+      send(c, FETCH_EX, 0);
+    else
+      send(c, FETCH_RO, 0);
+    endif;
+    cache[c].miss := true;
+    cache[c].miss_ex := cache[c].replay_store;
+    cache[c].miss_head := false;
+    cache[c].replay_fetches := more(cache[c].replay_fetches);
   end;
 
   -- Store buffer head
@@ -251,6 +320,8 @@ ruleset c : Cache do
     cache[c].changed := true;
     cache[c].buffered := false;
     undefine cache[c].ex_mark;
+    undefine cache[c].head_fetches;
+    cache[c].head_guard := false;
   end;
 
   rule "head sends FETCH_EX"
@@ -260,6 +331,8 @@ ruleset c : Cache do
     send(c, FETCH_EX, 0);
     cache[c].miss := true;
     cache[c].miss_ex := true;
+    cache[c].miss_head := true;
+    cache[c].head_fetches := more(cache[c].head_fetches);
   end;
 
   -- Victim for a miss to another line of the set
@@ -302,12 +375,19 @@ ruleset c : Cache do
     endif;
     cache[c].buffered := false;
     undefine cache[c].ex_mark;
+    undefine cache[c].head_fetches;
     cache[c].waiting := false;
+    undefine cache[c].replay_store;
+    undefine cache[c].replay_fetches;
+    cache[c].replay_guard := false;
+    cache[c].head_guard := false;
   end;
 
-  -- Cross-interrogate answer, held while the line is pinned
+  -- Cross-interrogate answer, held while the line is pinned or a
+  -- fill still waits for its request to make progress
   rule "XI answered"
     !reset[c] & cache[c].xi & !cache[c].pinned & !tx[c].valid
+    & !cache[c].replay_guard & !cache[c].head_guard
   ==>
   begin
     if cache[c].state = I then
@@ -361,9 +441,13 @@ ruleset c : Cache do
         if cache[c].buffered then
           cache[c].ex_mark := rx[c].cmd = FILL_EX;
         endif;
+        if FILL_GUARD then
+          cache[c].head_guard := cache[c].miss_head & cache[c].buffered;
+          cache[c].replay_guard := !cache[c].miss_head & cache[c].waiting;
+        endif;
         cache[c].miss := false;
         undefine cache[c].miss_ex;
-        cache[c].waiting := false;
+        undefine cache[c].miss_head;
         clear_rx(c);
       endif;
     endswitch;
@@ -565,7 +649,18 @@ invariant "pinned line is EX"
     cache[c].pinned -> cache[c].state = EX
   end;
 
+invariant "no request needs more fetches than the limit"
+  forall c : Cache do
+    (cache[c].waiting -> cache[c].replay_fetches <= FETCH_LIMIT)
+    & (cache[c].buffered -> cache[c].head_fetches <= FETCH_LIMIT)
+  end;
+
 liveness "misses and XIs complete"
   forall c : Cache do
     !cache[c].miss & !cache[c].xi & !xi_open[c]
+  end;
+
+liveness "stores land"
+  forall c : Cache do
+    !cache[c].buffered & !(cache[c].waiting & cache[c].replay_store)
   end;

@@ -13,11 +13,23 @@ const
   TRACE       : 4;
   REPLAY      : 4;
 
+  -- Rules for an XI that meets a store read
+  DRAIN_FIRST  : 0;
+  PIN_AT_GRANT : 1;
+  PIN_AT_LOG   : 2;
+
+  -- DRAIN_FIRST is rule M9 of the block. PIN_AT_GRANT pins the line at
+  -- the grant and refuses grants only through AC and CMP. PIN_AT_LOG is
+  -- the first plan, which finds counterexample M9.
+  XI_STORE_RULE : DRAIN_FIRST;
+
 type
   Request   : enum { IDLE, LOAD_B, STORE_DW0, STORE_QW, CHECKPOINT };
   Line      : enum { EMPTY, LINE_A, LINE_B };
-  Event     : enum { QUIET, RETRY_REQUEST, XI_ARRIVES, FILL_ARRIVES, HOLD_EXPIRES };
-  XiState   : enum { XI_NONE, XI_LOOKUP, XI_HELD };
+  Event     : enum { QUIET, RETRY_REQUEST, XI_INV_ARRIVES, XI_RO_ARRIVES, FILL_ARRIVES,
+                     HOLD_EXPIRES };
+  XiState   : enum { XI_NONE, XI_QUEUED, XI_WAIT, XI_AC, XI_CMP, XI_HELD };
+  XiCommand : enum { XI_INV, XI_RO };
   Phase     : enum { WAITING, MERGE, LOG_HIGH, WRITE };
   RetryStep : enum { FINISH, MEMORY, REGISTER, STREAM, DONE };
 
@@ -96,12 +108,14 @@ var
 
   -- One way, line A or line B, and the L2 copy of line A
   way          : Line;
+  exclusive    : boolean;
   changed      : boolean;
   pinned       : boolean;
   data         : array [Doubleword] of Bit;
   l2           : array [Doubleword] of Bit;
   miss         : Line;
   xi           : XiState;
+  xi_cmd       : XiCommand;
 
   -- Undo log and backup registers
   store_log    : array [StoreIndex] of MemoryEntry;
@@ -289,10 +303,12 @@ begin
     clear_entry(sb[i]);
   end;
   way := EMPTY;
+  undefine exclusive;
   changed := false;
   undefine data;
   miss := EMPTY;
   xi := XI_NONE;
+  undefine xi_cmd;
   clear_log();
   clear_update();
   ckpt_pending := false;
@@ -435,14 +451,18 @@ end;
 -- One core_clk cycle
 -- ------------------------------------------------------------------
 
+-- An XI_INV of an absent line changes nothing, and the L2 sends XI_RO
+-- only to an EX copy, so both come only while line A is present. No
+-- fill of A arrives while an XI of A is open (rule M3).
 ruleset op : Request; update : UpdateInput; event : Event do
   rule "cycle"
-    may_present(op)
+    (event != RETRY_REQUEST | !busy)
+    & (event != XI_INV_ARRIVES | (xi = XI_NONE & way = LINE_A))
+    & (event != XI_RO_ARRIVES | (xi = XI_NONE & way = LINE_A & exclusive))
+    & (event != FILL_ARRIVES | miss = LINE_B | (miss = LINE_A & xi = XI_NONE))
+    & (event != HOLD_EXPIRES | (xi = XI_HELD & pinned & !busy))
     & (update = 0 | upd_ready())
-    & (event != RETRY_REQUEST | !busy)
-    & (event != XI_ARRIVES | xi = XI_NONE)
-    & (event != FILL_ARRIVES | miss != EMPTY)
-    & (event != HOLD_EXPIRES | (xi = XI_HELD & !busy))
+    & may_present(op)
   ==>
   var
     fill_now   : boolean;
@@ -457,9 +477,13 @@ ruleset op : Request; update : UpdateInput; event : Event do
     retry      : boolean;
     cmp_miss   : boolean;
     cmp_fetch  : Line;
+    cmp_ex     : boolean;
     establish  : boolean;
     xi_answer  : boolean;
     xi_hold    : boolean;
+    xi_release : boolean;
+    xi_block   : boolean;
+    pipe_idle  : boolean;
     needs_log  : boolean;
     upd_go     : boolean;
     accepted   : Slot;
@@ -506,27 +530,39 @@ ruleset op : Request; update : UpdateInput; event : Event do
                   sb[i].valid & (sb[i].phase = MERGE | (sb[i].phase = LOG_HIGH & sb[i].quad))
                 end;
 
-    -- XI lookup. An issued store pins its line from the read at t,
-    -- because its log entry and pinned bit are written only at t+1.
+    -- XI decision in CMP
+    pipe_idle := !draining();
     xi_answer := false;
     xi_hold := false;
-    if xi = XI_LOOKUP | xi = XI_HELD then
-      if way = LINE_A & (pinned | draining()) then
+    xi_release := (xi = XI_HELD & !pinned) | xi = XI_QUEUED;
+    if XI_STORE_RULE = DRAIN_FIRST & busy then
+      xi_release := false;
+    endif;
+    if xi = XI_CMP then
+      if way = LINE_A & pinned then
         xi_hold := true;
       else
         xi_answer := true;
       endif;
     endif;
 
-    -- Store-issue decision. It yields to an XI answered in the same
-    -- cycle, which would otherwise take the line under the read.
+    -- Store-issue decision. No read is granted from the start of the
+    -- XI wait to the answer at the end of CMP.
+    switch XI_STORE_RULE
+    case DRAIN_FIRST:
+      xi_block := xi = XI_WAIT | xi = XI_AC | xi = XI_CMP;
+    case PIN_AT_GRANT:
+      xi_block := xi = XI_AC | xi = XI_CMP;
+    else
+      xi_block := false;
+    endswitch;
     issue := false;
     head_fetch := false;
     if !busy & candidate < SB_DEPTH then
       if sb[candidate].ex then
         if !(sb[candidate].young & ckpt_pending)
            & !(exists i : SbIndex do sb[i].valid & sb[i].phase = MERGE end)
-           & !bank_busy & writer = SB_DEPTH & !xi_answer then
+           & !bank_busy & writer = SB_DEPTH & !xi_block then
           if store_count + entries_of(sb[candidate].quad) <= STORE_SHARE then
             issue := true;
           else
@@ -557,6 +593,7 @@ ruleset op : Request; update : UpdateInput; event : Event do
         cmp_fetch := LINE_A;
       endif;
     endif;
+    cmp_ex := way = LINE_A & exclusive;
     if cmp_fetch != EMPTY then
       head_fetch := false;
     endif;
@@ -608,7 +645,9 @@ ruleset op : Request; update : UpdateInput; event : Event do
           store_log[sb[i].index].dw := 0;
           store_log[sb[i].index].old := sb[i].read[0];
           store_log[sb[i].index].young := sb[i].young;
-          pinned := true;
+          if XI_STORE_RULE != PIN_AT_GRANT then
+            pinned := true;
+          endif;
           sb[i].phase := LOG_HIGH;
         case LOG_HIGH:
           if sb[i].quad then
@@ -628,6 +667,7 @@ ruleset op : Request; update : UpdateInput; event : Event do
       head := sb[writer];
       assert writer = 0 "stores land out of order";
       assert way = LINE_A "store lands in a line that left the cache";
+      assert exclusive "store lands in a line that is not EX";
       assert !(head.young & ckpt_pending) "younger store lands before the checkpoint";
       for d : Doubleword do
         assert head.read[d] = ghost_mem[d] "store merged a stale doubleword";
@@ -661,6 +701,9 @@ ruleset op : Request; update : UpdateInput; event : Event do
       sb[candidate].index := store_count;
       store_count := store_count + entries_of(sb[candidate].quad);
       sb[candidate].phase := MERGE;
+      if XI_STORE_RULE = PIN_AT_GRANT then
+        pinned := true;
+      endif;
     endif;
 
     if landed then
@@ -672,15 +715,35 @@ ruleset op : Request; update : UpdateInput; event : Event do
     -- XI answer, fill and miss
     -- ================================================================
 
-    if xi_hold then
+    -- XI wait, lookup in AC and decision in CMP. A held XI starts
+    -- again once the checkpoint clear or the replay has unpinned its
+    -- line.
+    if xi = XI_AC then
+      xi := XI_CMP;
+    elsif xi = XI_WAIT then
+      if pipe_idle then
+        xi := XI_AC;
+      endif;
+    elsif xi_release then
+      if XI_STORE_RULE = DRAIN_FIRST then
+        xi := XI_WAIT;
+      else
+        xi := XI_AC;
+      endif;
+    elsif xi_hold then
       xi := XI_HELD;
     elsif xi_answer then
       if way = LINE_A then
         if changed then
           l2 := data;
         endif;
-        way := EMPTY;
-        undefine data;
+        if xi_cmd = XI_INV then
+          way := EMPTY;
+          undefine exclusive;
+          undefine data;
+        else
+          exclusive := false;
+        endif;
         changed := false;
         for i : SbIndex do
           if sb[i].valid then
@@ -689,9 +752,21 @@ ruleset op : Request; update : UpdateInput; event : Event do
         end;
       endif;
       xi := XI_NONE;
+      undefine xi_cmd;
     endif;
-    if event = XI_ARRIVES then
-      xi := XI_LOOKUP;
+    if event = XI_INV_ARRIVES | event = XI_RO_ARRIVES then
+      if XI_STORE_RULE != DRAIN_FIRST then
+        xi := XI_AC;
+      elsif busy then
+        xi := XI_QUEUED;
+      else
+        xi := XI_WAIT;
+      endif;
+      if event = XI_INV_ARRIVES then
+        xi_cmd := XI_INV;
+      else
+        xi_cmd := XI_RO;
+      endif;
     endif;
 
     -- Fill, written in one cycle
@@ -699,6 +774,7 @@ ruleset op : Request; update : UpdateInput; event : Event do
       assert way = EMPTY "fill into an occupied way";
       way := miss;
       if miss = LINE_A then
+        exclusive := true;
         data := l2;
         changed := false;
         for i : SbIndex do
@@ -721,6 +797,7 @@ ruleset op : Request; update : UpdateInput; event : Event do
         changed := false;
       endif;
       way := EMPTY;
+      undefine exclusive;
       if head_fetch then
         miss := LINE_A;
       else
@@ -752,7 +829,7 @@ ruleset op : Request; update : UpdateInput; event : Event do
           assert free < SB_DEPTH "store buffer overflow";
           sb[free].valid := true;
           sb[free].quad := cmp.op = STORE_QW;
-          sb[free].ex := !xi_answer;
+          sb[free].ex := cmp_ex & !xi_answer;
           sb[free].young := cmp.young;
           sb[free].phase := WAITING;
         endif;
@@ -877,7 +954,9 @@ ruleset op : Request; update : UpdateInput; event : Event do
     if busy then
       switch step
       case FINISH:
-        if !draining() then
+        -- An XI that has left its queue is answered or held first
+        if !draining()
+           & !(XI_STORE_RULE = DRAIN_FIRST & (xi = XI_WAIT | xi = XI_AC | xi = XI_CMP)) then
           if ckpt_valid then
             step := MEMORY;
             reading := true;
@@ -973,7 +1052,12 @@ invariant "memory holds every landed store"
   !busy -> forall d : Doubleword do memory_value(d) = ghost_mem[d] end;
 
 invariant "pinned line stays in the cache"
-  pinned -> way = LINE_A;
+  pinned -> (way = LINE_A & exclusive);
+
+invariant "granted store keeps its line EX"
+  forall i : SbIndex do
+    (sb[i].valid & sb[i].phase != WAITING) -> (way = LINE_A & exclusive)
+  end;
 
 liveness "a checkpoint can always be established"
   ckpt_done;

@@ -19,6 +19,13 @@ BENCH_RUNS    := test=workload test=stores test=recovery test=rollback test=miss
                  test=resets test=axi test=random,seed=1 test=random,seed=2
 BENCH_PERIOD  := 1.111
 
+# The array bench wraps the bench and flips bits in the data macros, which no port can do. It reaches
+# inside the design, so it is built apart from the sign-off bench and runs on RTL only.
+ARRAY_DIR     := $(BENCH_DIR)/array
+ARRAY_TOP     := l1d_array_tb
+ARRAY_FILES   := $(BENCH_FILES) tb/l1d_array_tb.sv
+ARRAY_RUNS    := test=array
+
 # ------------------------------------------------------------------
 # Verilator bench
 # ------------------------------------------------------------------
@@ -34,28 +41,42 @@ $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS)
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
+ARRAY_BIN := $(ARRAY_DIR)/obj/bench
+
+$(ARRAY_BIN): $(ARRAY_FILES) $(BENCH_RTL) $(BENCH_MODELS)
+	@mkdir -p $(ARRAY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --top-module $(ARRAY_TOP) -j $(BENCH_JOBS) --Mdir $(ARRAY_DIR)/obj -o bench \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(ARRAY_FILES) > $(ARRAY_DIR)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(ARRAY_DIR)/build.log; exit 1; }
+
 .PHONY: bench bench-build
-bench-build: $(BENCH_BIN)
+bench-build: $(BENCH_BIN) $(ARRAY_BIN)
 
 # Every run from the repository root, one after the other; the verdict is the last line before $finish.
-bench: $(BENCH_BIN)
+# The array runs follow under their bench's name.
+bench: $(BENCH_BIN) $(ARRAY_BIN)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for entry in $(BENCH_RUNS) $(addprefix array/,$(ARRAY_RUNS)); do \
+	  run=$${entry#array/}; bin=$(BENCH_BIN); dir=$(BENCH_DIR); \
+	  if [ "$$run" != "$$entry" ]; then bin=$(ARRAY_BIN); dir=$(ARRAY_DIR); fi; \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  log=$(BENCH_DIR)/run.$$run.log; \
+	  log=$$dir/run.$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $$bin $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  code=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$(sed -n '/Verilog \$$finish\|S i m u l a t i o n/q;p' $$log | grep -v '^FIGURE\|^SIGNOFF\|^$$' | tail -1); \
 	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $$log; then \
-	    failed=$$((failed + 1)); printf '%-24s FAIL  %6d ms  %s\n' $$run $$ms "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    failed=$$((failed + 1)); printf '%-24s FAIL  %6d ms  %s\n' $$entry $$ms "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	  else \
-	    printf '%-24s PASS  %6d ms\n' $$run $$ms; \
+	    printf '%-24s PASS  %6d ms\n' $$entry $$ms; \
 	  fi; \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
-	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	echo "$$(( $(words $(BENCH_RUNS) $(ARRAY_RUNS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------
@@ -91,7 +112,8 @@ FAULT_RUNS := upgrade_xi_clean:xi:XI_MISS+to+an+XI+crossing+an+upgrade \
               fatal_without_ue:errors:with+no+rty_err_ue+pulse \
               ckpt_done_in_retry_dropped:recovery:checkpoint+established+at+the+retry \
               ckpt_valid_always:recovery:STATUS.CKPT_VALID+after+a+retry \
-              inject_mode_reads_zero:errors:ERR_INJECT.MODE+after+an+XI_DATA+read
+              inject_mode_reads_zero:errors:ERR_INJECT.MODE+after+an+XI_DATA+read \
+              axi_enable_late:axi:write+response+before+address+and+data
 
 $(FAULT_BIN): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) tests/cases/bench_faults.sv
 	@mkdir -p $(FAULT_DIR)

@@ -44,6 +44,19 @@ name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------
+# Array-error bench
+# ----------------------------------------------------------------
+
+# Errors planted in the data macros' arrays, which no port can reach,
+# so this bench reaches into the design and stands apart.
+[[extra_bench]]
+top       = "l1d_array_tb"
+files     = ["tb/l1d_tb_pkg.sv", "tb/l1d_core_driver.sv", "tb/l1d_l2_model.sv", "tb/l1d_axi_driver.sv",
+             "tb/l1d_ref_model.sv", "tb/flounder_l1d_tb.sv", "tb/l1d_array_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=array"]
+
+# ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
 

@@ -22,7 +22,10 @@ module flounder_l1d_tb;
 
   logic clk = 1'b0;
   logic clk_axi_en = 1'b1;
-  logic axi_edge_next = 1'b0;
+  logic chip_axi_phase = 1'b1;
+  logic chip_axi_edge_next = 1'b0;
+  logic block_axi_edge_next = 1'b0;
+  bit   axi_usual_phase = 1'b0;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic scan_en = 1'b0;
@@ -40,13 +43,18 @@ module flounder_l1d_tb;
     end
   end
 
+  // The chip's AXI clock rises at every second core edge. The master runs on it, and clk_axi_en is 1 in the
+  // core cycle that ends one edge before each of its rising edges, so that axi_clk rises with it. With
+  // +axi_phase=usual, clk_axi_en is 1 in the cycle that ends at the chip's edge instead, one cycle late.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    axi_edge_next <= clk_axi_en;
+    chip_axi_edge_next <= chip_axi_phase;
+    block_axi_edge_next <= clk_axi_en;
   end
 
   always @(negedge clk) begin
-    clk_axi_en <= !clk_axi_en;
+    chip_axi_phase <= !chip_axi_phase;
+    clk_axi_en <= axi_usual_phase ? chip_axi_phase : !chip_axi_phase;
   end
 
   // ----------------------------------------------------------------
@@ -216,7 +224,7 @@ module flounder_l1d_tb;
 
   l1d_axi_driver u_axi (
     .clk           (clk),
-    .axi_edge_next (axi_edge_next),
+    .axi_edge_next (chip_axi_edge_next),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -238,7 +246,7 @@ module flounder_l1d_tb;
 
   l1d_ref_model u_model (
     .clk             (clk),
-    .axi_edge_next   (axi_edge_next),
+    .axi_edge_next   (chip_axi_edge_next),
     .rst_n           (rst_n),
     .axi_rst_n       (axi_rst_n),
     .core_req_valid  (core_req_valid),
@@ -298,6 +306,41 @@ module flounder_l1d_tb;
     .axi_rresp       (axi_rresp),
     .axi_irq         (axi_irq)
   );
+
+  // ----------------------------------------------------------------
+  // AXI handshakes on both clocks
+  // ----------------------------------------------------------------
+
+  // Each channel is counted at the edges of axi_clk, as clk_axi_en places them, and at the edges of the
+  // chip's AXI clock, where the master sees it. A write taken twice by the block shows as a difference.
+  int    block_fires[5] = '{default: 0};
+  int    chip_fires[5] = '{default: 0};
+  bit    fires_reported[5] = '{default: 1'b0};
+  string channel_names[5] = '{"write address", "write data", "write response", "read address", "read data"};
+
+  always @(posedge clk) begin
+    bit fires[5];
+    fires[0] = axi_awvalid && axi_awready;
+    fires[1] = axi_wvalid && axi_wready;
+    fires[2] = axi_bvalid && axi_bready;
+    fires[3] = axi_arvalid && axi_arready;
+    fires[4] = axi_rvalid && axi_rready;
+    for (int i = 0; i < 5; i++) begin
+      if (block_axi_edge_next && fires[i]) begin
+        block_fires[i]++;
+      end
+      if (chip_axi_edge_next && fires[i]) begin
+        chip_fires[i]++;
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (block_fires[i] != chip_fires[i] && !fires_reported[i]) begin
+        fail("axi clock", $sformatf("%s handshakes: %0d on axi_clk, %0d on the chip's AXI clock", channel_names[i], block_fires[i],
+                                    chip_fires[i]));
+        fires_reported[i] = 1'b1;
+      end
+    end
+  end
 
   // ----------------------------------------------------------------
   // Verdict and watchdogs
@@ -459,6 +502,24 @@ module flounder_l1d_tb;
 
   task automatic step(int count = 1);
     repeat (count) @(negedge clk);
+  endtask
+
+  // A request pushed after this with no gap is presented at the next falling edge and, with core_req_ready
+  // high, accepted at the rising edge after it, whose cycle number is the value of cycle now.
+  task automatic after_edge();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_responses(int target, int limit, string what);
+    longint start;
+    start = cycle;
+    while (rsp_taken < target && cycle - start < limit) begin
+      step();
+    end
+    if (rsp_taken < target) begin
+      fail("bench", $sformatf("%s not answered within %0d cycles", what, limit));
+    end
   endtask
 
   task automatic begin_case(string name);
@@ -660,6 +721,15 @@ module flounder_l1d_tb;
   // ----------------------------------------------------------------
   // Last load response at the port
   // ----------------------------------------------------------------
+
+  // Registers as the last retry streamed them
+  logic [63:0] restored[REGISTERS] = '{default: '0};
+
+  always @(posedge clk) begin
+    if (rst_n && core_rest_valid && core_rest_ready) begin
+      restored[core_rest_data[69:64]] <= core_rest_data[63:0];
+    end
+  end
 
   // The scoreboard stops comparing data after rty_fatal, so cases that judge data beyond it read them here.
   qword_t last_rsp_data = '0;
@@ -1040,6 +1110,55 @@ module flounder_l1d_tb;
     drain();
     load_all_quadwords(ex_lines);
 
+    // A store to bank 0 with a checkpoint behind it, then one load hit per cycle to bank 0. The store must
+    // land, and the checkpoint be established, long before the stream ends, and the loads lose at most one
+    // cycle in nine. Rounds 1 and 3 poll the stored line itself.
+    begin_case("store_under_load_stream");
+    for (int round = 0; round < 4; round++) begin
+      line_t  target;
+      line_t  polled;
+      longint wait_start;
+      longint span;
+      int     done_before;
+      int     latency;
+      int     lost;
+      target = ex_lines[round];
+      polled = round % 2 == 0 ? ex_lines[4 + round] : target;
+      done_before = u_model.checkpoints_done;
+      u_core.clear_records();
+      u_core.push_store(line_address(target, 2 * round), round < 2 ? 16'hFFFF : 16'h00F0, rng.qword());
+      u_core.push_checkpoint();
+      for (int i = 0; i < 300; i++) begin
+        load_line(polled, 2 * ((i + round) % 4));
+      end
+      wait_start = cycle;
+      while (u_model.checkpoints_done == done_before && cycle - wait_start < 1000) begin
+        step();
+      end
+      latency = int'(u_model.last_ckpt_done_cycle - u_core.checkpoint_accept_cycle);
+      if (u_model.checkpoints_done == done_before) begin
+        fail("load priority", "checkpoint behind a store to bank 0 not established 1000 cycles into a stream of loads to bank 0");
+      end
+      else if (latency > 100) begin
+        fail("load priority", $sformatf("checkpoint behind a store to bank 0 established %0d cycles after its acceptance, under a stream of loads to bank 0", latency));
+      end
+      else begin
+        note($sformatf("store under a load stream landed, checkpoint established %0d cycles after its acceptance", latency));
+      end
+      wait_idle();
+      if (u_core.load_accept_cycles.size() != 300) begin
+        fail("load priority", $sformatf("%0d of 300 loads accepted", u_core.load_accept_cycles.size()));
+        continue;
+      end
+      span = u_core.load_accept_cycles[299] - u_core.load_accept_cycles[0];
+      lost = int'(span) - 299;
+      if (lost * 9 > int'(span)) begin
+        fail("load priority", $sformatf("300 loads to one bank behind a store took %0d cycles", span + 1));
+      end
+    end
+    checkpoint();
+    drain();
+
     begin_case("stores_flush");
     flush_and_check();
   endtask
@@ -1242,44 +1361,86 @@ module flounder_l1d_tb;
       wait_idle();
     end
 
-    begin_case("M4 update_with_checkpoint");
-    for (int i = 0; i < 3; i++) begin
+    // The core presents a checkpoint while core_req_ready is low, with an update of r5 queued behind it.
+    // It holds the update from the checkpoint's presentation until rty_ckpt_done, so the update is younger
+    // than the checkpoint, and a retry returns r5 to the value that the checkpoint holds. In round 0 the
+    // checkpoint waits behind a load miss, in round 1 behind a full store buffer whose head waits for its
+    // FETCH_EX.
+    begin_case("update_behind_waiting_checkpoint");
+    for (int round = 0; round < 2; round++) begin
+      logic [63:0] kept;
       logic [31:0] log_status;
-      u_core.push_update(5, rng.next64());
+      line_t       blocked;
+      int          updates_before;
+      int          checkpoints_before;
+      int          done_before;
+      blocked = line(6 + round, 58);
+      kept = rng.next64();
+      u_core.push_update(5, kept);
+      if (round == 1) begin
+        warm('{blocked}, 1'b0);
+      end
       wait_idle();
       step(8);
-      u_core.push_checkpoint();
-      u_core.push_update_with_checkpoint(5, rng.next64());
-      wait_for(WAIT_CHECKPOINT, u_model.checkpoints_done, 400);
+      updates_before = u_core.accepted_updates;
+      checkpoints_before = u_core.accepted_checkpoints;
+      done_before = u_model.checkpoints_done;
+      u_l2.hold_fills = 1'b1;
+      if (round == 0) begin
+        load_line(blocked, 1);
+      end
+      else begin
+        store_line(blocked, 1);
+        for (int i = 0; i < SB_DEPTH + 2; i++) begin
+          store_line(ex_lines[i % 12], 7);
+        end
+      end
+      u_core.push_checkpoint(12);
+      u_core.push_update(5, rng.next64());
+      step(40);
+      expect_value("checkpoints accepted while core_req_ready is held low", u_core.accepted_checkpoints, checkpoints_before);
+      expect_value("updates accepted behind the waiting checkpoint", u_core.accepted_updates, updates_before);
+      u_l2.hold_fills = 1'b0;
+      wait_for(WAIT_CHECKPOINT, done_before, 800);
       wait_idle();
       step(12);
       axi_read(REG_STATUS, log_status);
-      expect_value("STATUS.LOG_REG after an update taken with the checkpoint", log_status[22:16], 1);
+      expect_value("STATUS.LOG_REG after the update behind the checkpoint", log_status[22:16], 1);
       retry_now();
+      expect_value("r5 restored by the retry after the update behind the checkpoint", restored[5], kept);
+      load_line(blocked, 1);
+      wait_idle();
     end
-    // a fresh value of r5 in a new checkpoint, so that a fault above does not spread to later cases
     u_core.push_update(5, rng.next64());
     checkpoint();
     drain();
 
-    // The update taken with a checkpoint is held while the checkpoint waits for an older store. A retry
-    // then discards the checkpoint and drops the held update, and r5 returns to its value at the checkpoint
-    // before.
-    begin_case("M4 held_update_then_retry");
+    // The checkpoint is accepted and waits for an older store's fill, with an update of r5 held in the core
+    // behind it. A retry discards the checkpoint, the core drops the update, and r5 returns to its value at
+    // the checkpoint before.
+    begin_case("update_behind_pending_checkpoint_then_retry");
     ro_line = line(5, 59);
     warm('{ro_line}, 1'b0);
     for (int i = 0; i < 2; i++) begin
-      int done_before;
+      logic [63:0] kept;
+      int          done_before;
+      int          updates_before;
+      kept = rng.next64();
+      u_core.push_update(5, kept);
+      checkpoint();
+      drain();
       done_before = u_model.checkpoints_done;
       count_before = u_model.retries_seen;
       u_l2.hold_fills = 1'b1;
       store_line(ro_line, i);
       u_core.push_update(5, rng.next64());
       step(12);
+      updates_before = u_core.accepted_updates;
       u_core.push_checkpoint();
-      u_core.push_update_with_checkpoint(5, rng.next64());
+      u_core.push_update(5, rng.next64());
       step(30);
-      expect_value("updates waiting after the checkpoint and its paired update", u_core.pending(), 0);
+      expect_value("updates held in the core behind the pending checkpoint", u_core.pending(), 1);
+      expect_value("updates accepted behind the pending checkpoint", u_core.accepted_updates, updates_before);
       expect_value("rty_ckpt_done while the older store waits for its fill", u_model.checkpoints_done, done_before);
       u_core.request_retry();
       step(20);
@@ -1287,6 +1448,7 @@ module flounder_l1d_tb;
       wait_retry_end(count_before);
       core_flush();
       expect_value("rty_ckpt_done of a checkpoint discarded by a retry", u_model.checkpoints_done, done_before);
+      expect_value("r5 restored by the retry that discarded the checkpoint", restored[5], kept);
       load_line(ro_line, i);
       wait_idle();
       send_xi_and_wait(ro_line, RX_XI_RO);
@@ -2748,6 +2910,237 @@ module flounder_l1d_tb;
     end
     random_traffic(1200, 35, 25, 0, 1'b1);
 
+    // A competing core takes every fill of the line back with XI_INV directly behind its last beat. A store
+    // at the head upgrading a read-only copy lands after one fill, a store that misses after at most two, and
+    // a load that misses is answered after one.
+    begin_case("xi_behind_every_fill");
+    for (int variant = 0; variant < 4; variant++) begin
+      line_t  target;
+      longint wait_start;
+      int     done_before;
+      int     responses_before;
+      bit     completed;
+      string  what;
+      target = line(15, 30 + variant);
+      checkpoint();
+      drain();
+      send_xi_and_wait(target, RX_XI_INV);
+      if (variant == 0) begin
+        warm('{target}, 1'b0);
+      end
+      u_l2.fill_ex_pct = variant == 3 ? 100 : 0;
+      u_l2.compete_line = target;
+      u_l2.compete_fills = 0;
+      u_l2.compete_valid = 1'b1;
+      done_before = u_model.checkpoints_done;
+      responses_before = rsp_taken;
+      case (variant)
+        0: what = "store at the head upgrading a read-only line";
+        1: what = "store that misses";
+        2: what = "load that misses, with FILL_RO";
+        default: what = "load that misses, with FILL_EX";
+      endcase
+      if (variant < 2) begin
+        store_line(target, 3 + variant);
+        u_core.push_checkpoint();
+      end
+      else begin
+        load_line(target, variant);
+      end
+      wait_start = cycle;
+      completed = 1'b0;
+      while (!completed && cycle - wait_start < 400) begin
+        step();
+        completed = variant < 2 ? u_model.checkpoints_done > done_before : rsp_taken > responses_before;
+      end
+      if (!completed) begin
+        fail("competing XI", $sformatf("%s not complete 400 cycles later, after %0d fills each taken back by XI_INV", what, u_l2.compete_fills));
+      end
+      else if (variant == 1 ? u_l2.compete_fills > 2 : u_l2.compete_fills != 1) begin
+        fail("competing XI", $sformatf("%s completed after %0d fills", what, u_l2.compete_fills));
+      end
+      else begin
+        note($sformatf("%s completed after %0d fills each followed by XI_INV", what, u_l2.compete_fills));
+      end
+      u_l2.compete_valid = 1'b0;
+      u_l2.fill_ex_pct = 30;
+      wait_idle();
+      load_line(target, 3);
+      wait_idle();
+    end
+    checkpoint();
+    drain();
+
+    // A store at the head of the buffer to an exclusive, clean and unpinned line, and an XI of that line
+    // presented k cycles after the store's acceptance, for k from -6 to 12, so that the XI's lookup meets
+    // the store's read grant at every offset. The other three ways of the set hold clean lines, and a fifth
+    // line of the set misses after the XI, so a way that the XI empties is refilled at once. The XI answer,
+    // the loads and a checkpoint or retry must find the store kept or undone as a whole, and the refilled
+    // line untouched.
+    begin_case("store_head_xi_sweep");
+    cycle_limit = 120000;
+    begin
+      int round;
+      round = 0;
+      for (int ending = 0; ending < 2; ending++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          for (int k = -6; k <= 12; k++) begin
+            line_t  set_lines[$];
+            line_t  target;
+            line_t  newcomer;
+            int     set;
+            int     quadword;
+            int     responses_before;
+            longint accept_cycle;
+            int     offset;
+            set = (5 * round + 3) % 64;
+            round++;
+            set_lines.delete();
+            for (int t = 0; t < 5; t++) begin
+              set_lines.push_back(line(11 + t, set));
+            end
+            target = set_lines[3];
+            newcomer = set_lines[4];
+            quadword = (k + 8) % 8;
+            checkpoint();
+            drain();
+            foreach (set_lines[t]) begin
+              send_xi_and_wait(set_lines[t], RX_XI_INV);
+            end
+            warm(set_lines[0:3], 1'b1);
+            checkpoint();
+            drain();
+
+            u_core.clear_records();
+            offset = k;
+            start_cycle = cycle;
+            after_edge();
+            accept_cycle = cycle + 6;
+            u_core.push_store(line_address(target, quadword), quadword % 2 == 0 ? 16'hFFFF : 16'h0FF0, rng.qword(), 6);
+            u_l2.send_xi(target, kind == 0 ? RX_XI_INV : RX_XI_RO, 6 + k);
+            // core_req_ready may fall for the XI's lookup, which moves the store
+            step(8);
+            while (u_core.store_accept_cycles.size() == 0 && cycle - accept_cycle < 40) begin
+              step();
+            end
+            if (u_core.store_accept_cycles.size() == 0) begin
+              fail("bench", "store of the XI sweep not accepted");
+            end
+            else begin
+              offset = int'(accept_cycle + k - u_core.store_accept_cycles[0]);
+            end
+            step(18);
+            responses_before = rsp_taken;
+            load_line(newcomer, quadword);
+            wait_responses(responses_before + 1, 400, "load of the fifth line of the set");
+            if (ending == 0) begin
+              retry_now();
+            end
+            else begin
+              int done_before;
+              done_before = u_model.checkpoints_done;
+              u_core.push_checkpoint();
+              wait_for(WAIT_CHECKPOINT, done_before, 800);
+            end
+            wait_for(WAIT_XI, 0, 800);
+            load_all_quadwords('{target, newcomer});
+            note($sformatf("%s %0d cycles after the store, %s: answered %s, %0d FETCH_EX", kind == 0 ? "XI_INV" : "XI_RO", offset,
+                           ending == 0 ? "retry" : "checkpoint",
+                           u_l2.count_tx(TX_XI_DATA, target, start_cycle) > 0 ? "XI_DATA" :
+                           u_l2.count_tx(TX_XI_CLEAN, target, start_cycle) > 0 ? "XI_CLEAN" : "XI_MISS",
+                           u_l2.count_tx(TX_FETCH_EX, target, start_cycle)));
+          end
+        end
+      end
+    end
+    checkpoint();
+    drain();
+
+    // The competing core again, while the core keeps loading another line in the bank of the request that
+    // fetches, one load every gap + 1 cycles. At one per cycle a load owns that bank in AC in nearly every
+    // cycle. The slower streams let the fill through and meet the cycles just after it, when the head store
+    // first asks for its read. Each rate runs the two stores above and a load that misses with the stream
+    // queued behind it.
+    begin_case("xi_behind_every_fill_under_loads");
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        line_t  target;
+        line_t  polled;
+        int     bank;
+        int     quadword;
+        int     streamed;
+        int     done_before;
+        int     responses_before;
+        longint wait_start;
+        bit     completed;
+        string  what;
+        target = line(15, 48 + 3 * gap + kind);
+        polled = line(14, 16 + 3 * gap + kind);
+        bank = kind == 1 ? 1 : 0;
+        quadword = 2 + bank + 2 * kind;
+        checkpoint();
+        drain();
+        send_xi_and_wait(target, RX_XI_INV);
+        warm('{polled}, 1'b0);
+        if (kind == 0) begin
+          warm('{target}, 1'b0);
+        end
+        u_l2.fill_ex_pct = 0;
+        u_l2.compete_line = target;
+        u_l2.compete_fills = 0;
+        u_l2.compete_valid = 1'b1;
+        done_before = u_model.checkpoints_done;
+        responses_before = rsp_taken;
+        case (kind)
+          0: what = "store at the head upgrading a read-only line";
+          1: what = "store that misses";
+          default: what = "load that misses";
+        endcase
+        if (kind < 2) begin
+          store_line(target, quadword);
+          u_core.push_checkpoint();
+        end
+        else begin
+          load_line(target, quadword);
+        end
+
+        // loads topped up every cycle until the request completes
+        streamed = 0;
+        wait_start = cycle;
+        completed = 1'b0;
+        while (!completed && cycle - wait_start < 600) begin
+          while (u_core.pending() < 4) begin
+            load_line(polled, bank + 2 * (streamed % 4), gap);
+            streamed++;
+          end
+          step();
+          completed = kind < 2 ? u_model.checkpoints_done > done_before : rsp_taken > responses_before;
+        end
+        if (!completed) begin
+          fail("competing XI", $sformatf("%s not complete 600 cycles later under loads to its bank every %0d cycles, after %0d fills each taken back by XI_INV",
+                                         what, gap + 1, u_l2.compete_fills));
+        end
+        else if (kind == 1 ? u_l2.compete_fills > 2 : u_l2.compete_fills != 1) begin
+          fail("competing XI", $sformatf("%s completed under loads to its bank every %0d cycles after %0d fills", what, gap + 1,
+                                         u_l2.compete_fills));
+        end
+        else begin
+          note($sformatf("%s completed under loads to its bank every %0d cycles after %0d fills each followed by XI_INV, %0d cycles",
+                         what, gap + 1, u_l2.compete_fills, cycle - wait_start));
+        end
+
+        // The last fill may still be installing when the L2 falls idle, so the check load waits for quiet ports.
+        u_l2.compete_valid = 1'b0;
+        u_l2.fill_ex_pct = 30;
+        wait_idle();
+        drain();
+        load_line(target, quadword);
+        wait_idle();
+      end
+    end
+    checkpoint();
+    drain();
+
     begin_case("xi_flush");
     flush_and_check();
   endtask
@@ -3076,6 +3469,37 @@ module flounder_l1d_tb;
       drain();
       send_xi_and_wait(xi_lines[3], RX_XI_INV);
       expect_injection_used("XI_DATA read after loads and a store read, single bit");
+    end
+
+    // A load finds an uncorrectable error in an unchanged line, exclusive in round 0 and read-only in round 1.
+    // The next retry invalidates the line, so the repeated load fetches it again from the L2 and finds no
+    // error. In round 2 the line is changed, so it stays, and the repeated load hits.
+    begin_case("ue_load_line_refetched_after_retry");
+    for (int round = 0; round < 3; round++) begin
+      line_t  target;
+      longint start_cycle;
+      int     quadword;
+      target = line(9 + round, 36);
+      quadword = 2 * round + 1;
+      warm('{target}, round != 1);
+      if (round == 2) begin
+        make_changed('{target});
+      end
+      checkpoint();
+      drain();
+      inject(INJECT_LOAD, 2);
+      load_line(target, quadword);
+      wait_idle();
+      expect_injection_used("load before a retry, double bit");
+      expect_value("core_rsp_err of the load with a double-bit error", last_rsp_err, 1);
+      start_cycle = cycle;
+      retry_now();
+      load_line(target, quadword);
+      wait_idle();
+      step(2);
+      expect_value("core_rsp_err of the load repeated after the retry", last_rsp_err, 0);
+      expect_value(round == 2 ? "FETCH_RO of a changed line after the retry" : "FETCH_RO of the line after the retry",
+                   u_l2.count_tx(TX_FETCH_RO, target, start_cycle), round == 2 ? 0 : 1);
     end
 
     begin_case("errors_flush");
@@ -3432,7 +3856,185 @@ module flounder_l1d_tb;
     end
     axi_write(REG_CKPT_THRESH, 32'd96);
 
+    // The master runs on the chip's AXI clock. Each write must be taken once, which the handshake counts on
+    // both clocks check, and each read must return what was written. A CTRL.RETRY write taken twice would
+    // start a second retry.
+    begin_case("chip_clock_transfers");
+    u_axi.ready_delay_max = 2;
+    for (int i = 0; i < 16; i++) begin
+      axi_write(REG_CKPT_THRESH, 32'(40 + i), 4'hF, i % 3, (i / 3) % 3);
+      axi_read(REG_CKPT_THRESH, value);
+      expect_value("CKPT_THRESH read on the chip's AXI clock", value, 40 + i);
+    end
+    u_axi.ready_delay_max = 0;
+    axi_write(REG_CKPT_THRESH, 32'd96);
+    begin
+      int retries;
+      retries = u_model.retries_seen;
+      axi_write(REG_CTRL, 32'h1);
+      wait_retry_end(retries);
+      core_flush();
+      step(80);
+      expect_value("retries after one write of CTRL.RETRY on the chip's AXI clock", u_model.retries_seen, retries + 1);
+    end
+
     begin_case("axi_flush");
+    flush_and_check();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: planted array errors
+  // ----------------------------------------------------------------
+
+  // Flips bits of one doubleword of a line in the data or check macro. With way below 0 the way that holds
+  // the line's data as the model expects it is found, and the way flipped is returned, or -1.
+  task automatic array_flip(line_t target, int quadword, int doubleword, logic [71:0] flips, input int way, output int flipped);
+    if (way < 0 && u_model.line_presence(target) != 1) begin
+      fail("bench", $sformatf("bits planted in %s, which the model does not hold as present", hex_line(target)));
+    end
+    array_bank = quadword % 2;
+    array_row = set_of_line(target) * 4 + quadword / 2;
+    array_set = set_of_line(target);
+    array_slot = quadword / 2;
+    array_way = way;
+    array_match = u_model.expected_qword(target, quadword);
+    array_data_flip = 128'(flips[63:0]) << (64 * doubleword);
+    array_check_flip = 16'(flips[71:64]) << (8 * doubleword);
+    array_request = 1'b1;
+    wait (!array_request);
+    flipped = array_way;
+    if (flipped < 0) begin
+      fail("bench", $sformatf("%0d ways of the array hold %s quadword %0d", array_matches, hex_line(target), quadword));
+    end
+  endtask
+
+  task automatic wait_planted_pulses(int count, string what);
+    longint start;
+    start = cycle;
+    while (u_model.planted_pulses() < count && cycle - start < 50) begin
+      step();
+    end
+    step(4);
+    expect_value(what, u_model.planted_pulses(), count);
+  endtask
+
+  task automatic run_array();
+    line_t       lines_a[$];
+    line_t       target;
+    logic [31:0] value;
+    logic [71:0] flips;
+    longint      start_cycle;
+    int          way;
+    int          unused;
+
+    if (!array_present) begin
+      fail("bench", "the array run needs the array bench, l1d_array_tb");
+      return;
+    end
+    for (int t = 0; t < 4; t++) begin
+      lines_a.push_back(line(t, 24));
+    end
+    warm(lines_a, 1'b1);
+    checkpoint();
+    drain();
+
+    // Every data and check bit of both doublewords, one at a time
+    begin_case("single_bit_every_position");
+    axi_write(REG_CE_COUNT, 32'h0);
+    for (int d = 0; d < 2; d++) begin
+      for (int b = 0; b < 72; b++) begin
+        int quadword;
+        target = lines_a[b % 4];
+        quadword = (b / 4 + d) % 8;
+        flips = 72'(1) << b;
+        array_flip(target, quadword, d, flips, -1, way);
+        if (way < 0) begin
+          continue;
+        end
+        u_model.plant_error(target, quadword, 1'b0);
+        load_line(target, quadword);
+        wait_idle();
+        wait_planted_pulses(1, $sformatf("rty_err_ce pulses for flipped bit %0d of doubleword %0d", b, d));
+        array_flip(target, quadword, d, flips, way, unused);
+        u_model.remove_planted_error();
+      end
+    end
+    step(8);
+    axi_read(REG_CE_COUNT, value);
+    expect_value("CE_COUNT after a single-bit error at each of 144 positions", value, 144);
+
+    // Two flipped bits in an unchanged line: the retry invalidates the line, and the repeated load fetches
+    // it again and finds no error.
+    begin_case("double_bit_unchanged_line_retry");
+    for (int d = 0; d < 2; d++) begin
+      int quadword;
+      target = lines_a[d];
+      quadword = 3 + d;
+      // a hit confirms the line after the refill of another line of the set
+      load_line(target, quadword);
+      wait_idle();
+      flips = (72'(1) << (7 + 30 * d)) | (72'(1) << (64 + 2 * d));
+      array_flip(target, quadword, d, flips, -1, way);
+      if (way < 0) begin
+        continue;
+      end
+      u_model.plant_error(target, quadword, 1'b1);
+      load_line(target, quadword);
+      wait_idle();
+      step(2);
+      expect_value("core_rsp_err of a load with two flipped bits", last_rsp_err, 1);
+      wait_planted_pulses(1, "rty_err_ue pulses for two flipped bits");
+      start_cycle = cycle;
+      retry_now();
+      load_line(target, quadword);
+      wait_idle();
+      step(2);
+      expect_value("core_rsp_err of the load repeated after the retry", last_rsp_err, 0);
+      expect_value("FETCH_RO of the line after the retry", u_l2.count_tx(TX_FETCH_RO, target, start_cycle), 1);
+      u_model.remove_planted_error();
+    end
+
+    // Two flipped bits in a changed line cannot be repaired: the line stays through the retry, and every
+    // load of the doubleword returns core_rsp_err until the bits are flipped back.
+    begin_case("double_bit_changed_line");
+    begin
+      int quadword;
+      target = lines_a[2];
+      quadword = 6;
+      load_line(target, quadword);
+      wait_idle();
+      store_line(target, quadword);
+      wait_idle();
+      checkpoint();
+      drain();
+      flips = (72'(1) << 12) | (72'(1) << 13);
+      array_flip(target, quadword, 1, flips, -1, way);
+      if (way >= 0) begin
+        u_model.plant_error(target, quadword, 1'b1);
+        load_line(target, quadword);
+        wait_idle();
+        wait_planted_pulses(1, "rty_err_ue pulses for two flipped bits in a changed line");
+        start_cycle = cycle;
+        retry_now();
+        load_line(target, quadword);
+        wait_idle();
+        step(2);
+        expect_value("core_rsp_err of the load repeated after the retry", last_rsp_err, 1);
+        wait_planted_pulses(2, "rty_err_ue pulses for the two loads");
+        expect_value("FETCH_RO of the changed line after the retry", u_l2.count_tx(TX_FETCH_RO, target, start_cycle), 0);
+        array_flip(target, quadword, 1, flips, way, unused);
+        u_model.remove_planted_error();
+        load_line(target, quadword);
+        wait_idle();
+        step(2);
+        expect_value("core_rsp_err after the bits are flipped back", last_rsp_err, 0);
+      end
+    end
+    if (rty_fatal) begin
+      fail("error", "rty_fatal after errors found by loads");
+    end
+
+    begin_case("array_flush");
     flush_and_check();
   endtask
 
@@ -3529,9 +4131,21 @@ module flounder_l1d_tb;
   end
 
   initial begin
+    wait (run_started && test_code == 11);
+    run_array();
+    run_complete = 1'b1;
+  end
+
+  initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    begin
+      string phase;
+      if ($value$plusargs("axi_phase=%s", phase)) begin
+        axi_usual_phase = phase == "usual";
+      end
+    end
     rng = new(seed, 1);
     u_core.rng = new(seed, 11);
     u_l2.rng = new(seed, 21);
@@ -3561,6 +4175,7 @@ module flounder_l1d_tb;
       "resets":   test_code = 8;
       "axi":      test_code = 9;
       "random":   test_code = 10;
+      "array":    test_code = 11;
       default: begin
         fail("bench", $sformatf("unknown test %s", test_name));
         run_complete = 1'b1;

@@ -39,7 +39,6 @@ module l1d_core_driver
     logic [15:0] be;
     qword_t      data;
     bit          kill;
-    bit          with_checkpoint;
     bit          continues;
     int          gap;
     logic [5:0]  register;
@@ -110,17 +109,6 @@ module l1d_core_driver
     item.register = register[5:0];
     item.value = value;
     item.gap = gap;
-    push_item(item);
-  endfunction
-
-  // An update that is younger than the checkpoint before it, presented in the cycle the checkpoint is taken.
-  function automatic void push_update_with_checkpoint(int register, logic [63:0] value);
-    core_item_t item;
-    item = '{default: '0};
-    item.is_update = 1'b1;
-    item.with_checkpoint = 1'b1;
-    item.register = register[5:0];
-    item.value = value;
     push_item(item);
   endfunction
 
@@ -223,26 +211,6 @@ module l1d_core_driver
     return 1'b0;
   endfunction
 
-  // the paired update may go with its checkpoint only if that checkpoint is the one on core_req now
-  function automatic bit goes_with_presented_checkpoint(int index);
-    for (int i = 0; i < index; i++) begin
-      if (!items[i].is_update && items[i].op == OP_CKPT) begin
-        return items[index].with_checkpoint && core_req_valid && core_req_ready && req_tag == items[i].tag
-               && !older_checkpoint_after(i, index);
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic bit older_checkpoint_after(int first, int index);
-    for (int i = first + 1; i < index; i++) begin
-      if (!items[i].is_update && items[i].op == OP_CKPT) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // ----------------------------------------------------------------
   // Checkpoints outstanding
   // ----------------------------------------------------------------
@@ -259,6 +227,12 @@ module l1d_core_driver
   always @(posedge clk) begin
     req_taken <= 1'b0;
     upd_taken <= 1'b0;
+
+    // interface rule: no update from the presentation of a checkpoint until its rty_ckpt_done
+    if (core_upd_valid && core_upd_ready && rst_n
+        && ((core_req_valid && core_req_op == OP_CKPT) || checkpoints_outstanding > 0)) begin
+      fail("core rule", "register update accepted between the presentation of a checkpoint and its rty_ckpt_done");
+    end
 
     // interface rule: payload held while waiting
     if (held_valid) begin
@@ -353,7 +327,7 @@ module l1d_core_driver
         fail("core driver", "accepted update not in the program");
       end
       else begin
-        if (older_checkpoint_waiting(index) && !items[index].with_checkpoint) begin
+        if (older_checkpoint_waiting(index)) begin
           fail("core rule", "register update accepted before an older checkpoint");
         end
         written_since_reset[items[index].register] = 1'b1;
@@ -483,7 +457,7 @@ module l1d_core_driver
         if (upd_gap_left > 0) begin
           upd_gap_left--;
         end
-        else if (older_checkpoint_waiting(index) && !goes_with_presented_checkpoint(index)) begin
+        else if (older_checkpoint_waiting(index) || checkpoints_outstanding > 0) begin
           core_upd_valid = 1'b0;
         end
         else begin

@@ -57,6 +57,11 @@ module l1d_l2_model
   int xi_timeout        = 4000;
   line_t xi_pool[$];
 
+  // A competing core: XI_INV of this line directly behind the last beat of every fill of it
+  bit    compete_valid    = 0;
+  line_t compete_line     = '0;
+  int    compete_fills    = 0;
+
   // ----------------------------------------------------------------
   // Memory image and the lines given to the cache
   // ----------------------------------------------------------------
@@ -263,6 +268,14 @@ module l1d_l2_model
         if (rx_beat == LINE_BEATS) begin
           holds[rx_line_q] = rx_cmd_q == RX_FILL_EX ? HOLD_EX : HOLD_RO;
           fetch_outstanding = 1'b0;
+          if (compete_valid && rx_line_q == compete_line) begin
+            rx_item_t item;
+            item.line = rx_line_q;
+            item.cmd = RX_XI_INV;
+            item.due = cycle;
+            xis.push_front(item);
+            compete_fills++;
+          end
         end
       end
     end

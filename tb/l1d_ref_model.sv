@@ -113,6 +113,7 @@ module l1d_ref_model
     bit          absent_certain;
     int          fills_seen;
     int          set_epoch;
+    bit          planted;
   } response_t;
 
   typedef struct {
@@ -310,6 +311,22 @@ module l1d_ref_model
   int           inject_mode = '0;
   int           load_ue_expected = '0;
 
+  // An error that the array bench has planted in one doubleword of the data array. Each load that reads
+  // the planted copy earns one pulse of rty_err_ce or rty_err_ue.
+  bit           plant_valid = '0;
+  line_t        plant_line = '0;
+  int           plant_quadword = '0;
+  bit           plant_double = '0;
+  int           plant_fills = '0;
+  int           plant_credit = '0;
+  int           plant_pulses = '0;
+
+  // A load's uncorrectable error in an unchanged line, which the next retry invalidates
+  bit           ue_line_valid = '0;
+  line_t        ue_line = '0;
+  int           ue_line_fills = '0;
+  bit           ue_line_uncertain = '0;
+
   bit           aw_seen = '0;
   logic [11:0]  aw_address = '0;
   bit           w_seen = '0;
@@ -501,6 +518,9 @@ module l1d_ref_model
     xi_open = 1'b0;
     ctrl_retry_expected = 1'b0;
     load_ue_expected = 0;
+    plant_valid = 1'b0;
+    plant_credit = 0;
+    ue_line_valid = 1'b0;
     disturb();
   endfunction
 
@@ -531,6 +551,11 @@ module l1d_ref_model
           entry.hit_candidate = record.presence == PRESENT && !line_in_transition(line);
           entry.fills_seen = record.fills;
           entry.set_epoch = set_epoch[set_of_line(line)];
+          entry.planted = plant_valid && plant_line == line && plant_quadword == quadword && record.fills == plant_fills
+                          && record.presence == PRESENT && !line_in_transition(line);
+          if (entry.planted) begin
+            plant_credit++;
+          end
           if (!entry.hit_candidate) begin
             disturb();
           end
@@ -651,6 +676,23 @@ module l1d_ref_model
     head_visible = 1'b0;
     pending_checkpoints.delete();
     ctrl_retry_expected = 1'b0;
+
+    // the line of a load's uncorrectable error leaves, if it is still the same unchanged copy
+    if (ue_line_valid) begin
+      line_record record;
+      record = get_line(ue_line);
+      if (record.fills == ue_line_fills && record.presence == PRESENT && !record.castout_active && record.changed != YES) begin
+        if (record.changed == NO && !ue_line_uncertain) begin
+          record.presence = ABSENT;
+          record.given_up_cycle = cycle;
+          set_hole[set_of_line(ue_line)] = 1'b1;
+        end
+        else begin
+          record.presence = MAYBE;
+        end
+      end
+      ue_line_valid = 1'b0;
+    end
 
     // memory and registers return to the established checkpoint
     if (!retry_fatal_expected) begin
@@ -1191,6 +1233,30 @@ module l1d_ref_model
     end
   endfunction
 
+  // The array bench has flipped bits of one doubleword of the line as the cache holds it now.
+  function automatic void plant_error(line_t line, int quadword, bit double);
+    plant_valid = 1'b1;
+    plant_line = line;
+    plant_quadword = quadword;
+    plant_double = double;
+    plant_fills = get_line(line).fills;
+    plant_credit = 0;
+    plant_pulses = 0;
+  endfunction
+
+  function automatic void remove_planted_error();
+    if (plant_credit > 0) begin
+      fail("error", $sformatf("%0d loads of %s quadword %0d with a planted %s error gave no %s pulse", plant_credit, hex_line(plant_line),
+                              plant_quadword, plant_double ? "double-bit" : "single-bit", plant_double ? "rty_err_ue" : "rty_err_ce"));
+    end
+    plant_valid = 1'b0;
+    plant_credit = 0;
+  endfunction
+
+  function automatic int planted_pulses();
+    return plant_pulses;
+  endfunction
+
   function automatic bit last_retry_was_rollback();
     return retry_cause == CAUSE_ROLLBACK;
   endfunction
@@ -1460,7 +1526,17 @@ module l1d_ref_model
               response_cycles.push_back(cycle);
             end
 
-            if (core_rsp_err) begin
+            if (entry.planted && plant_valid && lines[entry.line].fills == plant_fills && !model_fatal) begin
+              if (core_rsp_err != plant_double) begin
+                fail("core", $sformatf("load of %s quadword %0d with a planted %s error returned core_rsp_err %0b", hex_line(entry.line),
+                                       entry.quadword, plant_double ? "double-bit" : "single-bit", core_rsp_err));
+              end
+              else if (!plant_double && core_rsp_data != entry.expected) begin
+                fail("core", $sformatf("load of %s quadword %0d with a planted single-bit error returned %032h, expected %032h",
+                                       hex_line(entry.line), entry.quadword, core_rsp_data, entry.expected));
+              end
+            end
+            else if (core_rsp_err) begin
               if (load_ue_expected == 0 && !model_fatal) begin
                 fail("core", $sformatf("core_rsp_err on the load of %s quadword %0d with no error injected", hex_line(entry.line), entry.quadword));
               end
@@ -1491,6 +1567,14 @@ module l1d_ref_model
             if (lines[entry.line].presence == MAYBE && lines[entry.line].fills == entry.fills_seen
                 && set_epoch[set_of_line(entry.line)] == entry.set_epoch && !line_in_transition(entry.line)) begin
               lines[entry.line].presence = PRESENT;
+            end
+
+            if (core_rsp_err && lines[entry.line].presence == PRESENT && lines[entry.line].changed != YES
+                && !line_in_transition(entry.line)) begin
+              ue_line_valid = 1'b1;
+              ue_line = entry.line;
+              ue_line_fills = lines[entry.line].fills;
+              ue_line_uncertain = lines[entry.line].changed == MAYBE;
             end
 
             previous_take_cycle = cycle;
@@ -1578,7 +1662,14 @@ module l1d_ref_model
 
       // A fatal uncorrectable error pulses rty_err_ue and raises rty_fatal, in either order, and counts once.
       if (rty_err_ue) begin
-        if (inject_armed && inject_mode == 2 && inject_target == INJECT_LOAD) begin
+        if (plant_credit > 0 && plant_double) begin
+          plant_credit--;
+          plant_pulses++;
+          set_error_bit(ERR_UE);
+          count_event(1'b1);
+          ue_events++;
+        end
+        else if (inject_armed && inject_mode == 2 && inject_target == INJECT_LOAD) begin
           consume_injection();
           set_error_bit(ERR_UE);
           count_event(1'b1);
@@ -1632,7 +1723,11 @@ module l1d_ref_model
       end
 
       if (rty_err_ce) begin
-        if (inject_armed && inject_mode == 1 && inject_target <= INJECT_REPLAY) begin
+        if (plant_credit > 0 && !plant_double) begin
+          plant_credit--;
+          plant_pulses++;
+        end
+        else if (inject_armed && inject_mode == 1 && inject_target <= INJECT_REPLAY) begin
           consume_injection();
         end
         else begin

@@ -101,6 +101,24 @@ package l1d_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------
+  // Data array access, served only by the array bench
+  // ----------------------------------------------------------------
+
+  // A request names a quadword by bank, row, set and check slot (quadword bits 2:1). With array_way below 0
+  // the array bench finds the way that holds array_match, and it returns the way it flipped, or -1 for none.
+  bit           array_present    = 1'b0;
+  bit           array_request    = 1'b0;
+  int           array_bank       = 0;
+  int           array_row        = 0;
+  int           array_set        = 0;
+  int           array_slot       = 0;
+  int           array_way        = -1;
+  int           array_matches    = 0;
+  logic [127:0] array_match      = '0;
+  logic [127:0] array_data_flip  = '0;
+  logic [15:0]  array_check_flip = '0;
+
+  // ----------------------------------------------------------------
   // Addresses
   // ----------------------------------------------------------------
 

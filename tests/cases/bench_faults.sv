@@ -79,6 +79,7 @@ module flounder_l1d (
   bit ckpt_done_in_retry_dropped = 1'b0;
   bit ckpt_valid_always = 1'b0;
   bit inject_mode_reads_zero = 1'b0;
+  bit axi_enable_late = 1'b0;
 
   initial begin
     string fault;
@@ -89,15 +90,27 @@ module flounder_l1d (
     ckpt_done_in_retry_dropped = fault == "ckpt_done_in_retry_dropped";
     ckpt_valid_always = fault == "ckpt_valid_always";
     inject_mode_reads_zero = fault == "inject_mode_reads_zero";
+    axi_enable_late = fault == "axi_enable_late";
   end
 
   logic [2:0] inner_tx_cmd;
   logic       inner_err_ue;
   logic       inner_ckpt_done;
   logic [31:0] inner_rdata;
+  logic        inner_axi_en;
+  logic        late_axi_en = 1'b0;
+
+  // axi_enable_late: clk_axi_en reaches the design one core cycle late, high in the cycle that ends at the
+  // chip's AXI edge, so axi_clk rises one core cycle after the master's clock
+  always @(posedge clk) begin
+    late_axi_en <= clk_axi_en;
+  end
+
+  assign inner_axi_en = axi_enable_late ? late_axi_en : clk_axi_en;
 
   flounder_l1d_inner u_inner (
     .*,
+    .clk_axi_en    (inner_axi_en),
     .l2_tx_cmd     (inner_tx_cmd),
     .rty_err_ue    (inner_err_ue),
     .rty_ckpt_done (inner_ckpt_done),

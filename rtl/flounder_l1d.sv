@@ -123,6 +123,7 @@ module flounder_l1d #(
   logic           retry_done;
   logic           retry_forward;
   logic           retry_finish;
+  logic           retry_drained;
   logic           rollback_event;
   logic           fatal_no_ckpt;
   logic           fatal_log;
@@ -217,13 +218,14 @@ module flounder_l1d #(
   // store pipeline
   logic           store_issue;
   logic           store_log_full;
+  logic           load_refused;
   logic           s1_valid;
   logic           s2_valid;
   logic           s3_valid;
+  logic           s3_replay;
   logic           s3_writes_data;
   logic           s3_data_pending;
   logic           s3_writes_row;
-  logic           s3_wait;
   logic [1:0]     s3_way;
   logic [5:0]     s3_set;
   logic [2:0]     s3_qw;
@@ -454,7 +456,7 @@ module flounder_l1d #(
     .win_head_data       (win_head_data),
     .sb_occupied         (sb_occupied),
     .rsp_pop             (rsp_pop),
-    .s3_wait             (s3_wait),
+    .load_refused        (load_refused),
     .stalled             (stalled),
     .ckpt_accept         (ckpt_accept),
     .ckpt_inflight_next  (ckpt_inflight_next)
@@ -577,6 +579,8 @@ module flounder_l1d #(
     .pin_set          (pin_set),
     .pin_way          (pin_way),
     .pin_clear        (log_clear),
+    .load_ue          (load_double),
+    .retry_drained    (retry_drained),
     .inject_tag       (inject_tag),
     .inject_tag_taken (inject_tag_taken),
     .tag_ce           (tag_ce),
@@ -651,6 +655,7 @@ module flounder_l1d #(
     .s1_valid            (s1_valid),
     .s2_valid            (s2_valid),
     .s3_valid            (s3_valid),
+    .s3_replay           (s3_replay),
     .s3_writes_data      (s3_writes_data),
     .s3_data_pending     (s3_data_pending),
     .s3_writes_row       (s3_writes_row),
@@ -693,6 +698,7 @@ module flounder_l1d #(
     .store_enable        (~ckpt_store_block & ~xi_block & ~busy & ~flush),
     .store_issue         (store_issue),
     .store_log_full      (store_log_full),
+    .load_refused        (load_refused),
     .log_store_count     (log_store_count),
     .log_room_one        (log_room_one),
     .log_room_two        (log_room_two),
@@ -749,6 +755,7 @@ module flounder_l1d #(
     .s1_valid            (s1_valid),
     .s2_valid            (s2_valid),
     .s3_valid            (s3_valid),
+    .s3_replay           (s3_replay),
     .s3_writes_data      (s3_writes_data),
     .s3_data_pending     (s3_data_pending),
     .s3_way              (s3_way),
@@ -757,7 +764,6 @@ module flounder_l1d #(
     .s3_qw_data          (s3_qw_data),
     .s3_row              (s3_row),
     .s3_writes_row       (s3_writes_row),
-    .s3_wait             (s3_wait),
     .fill_row_done       (fill_row_done),
     .log_valid           (store_log_valid),
     .log_index           (store_log_index),
@@ -915,6 +921,7 @@ module flounder_l1d #(
     .stream_done           (stream_done),
     .retry_now             (retry_now),
     .flush                 (flush),
+    .drained               (retry_drained),
     .busy                  (busy),
     .done                  (retry_done),
     .forward               (retry_forward),
@@ -996,6 +1003,8 @@ module flounder_l1d #(
     .fill_row_check     (fill_row_check),
     .fill_row_issue     (fill_row_issue),
     .fill_row_done      (fill_row_done),
+    .window_pop         (win_pop),
+    .store_issue        (store_issue),
     .store_pipe_idle    (store_pipe_idle),
     .pins_cleared       (log_clear),
     .xi_block           (xi_block),

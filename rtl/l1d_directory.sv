@@ -51,6 +51,10 @@ module l1d_directory
   input  logic [1:0]     pin_way,
   input  logic           pin_clear,
 
+  // uncorrectable load error and its repair by a retry
+  input  logic           load_ue,
+  input  logic           retry_drained,
+
   // tag parity injection
   input  logic           inject_tag,
   output logic           inject_tag_taken,
@@ -228,6 +232,87 @@ module l1d_directory
   assign xi_change = |xi_way;
   assign install   = cmp_valid & (cmp_op == OP_FILL_WR);
 
+  // ----------------------------------------------------------------
+  // Line with an uncorrectable load error
+  // ----------------------------------------------------------------
+
+  // The line of each load travels beside CHK and COR. A line that was
+  // valid and unchanged at the compare, and that no store has changed
+  // since, is recorded when its load returns an uncorrectable error. The
+  // next retry drops it once the store pipeline has drained, so that the
+  // repeated load misses and fetches a good copy. A fill of the way or a
+  // store to the line cancels the record.
+  logic       cmp_clean;
+  logic [5:0] chk_line_set;
+  logic [1:0] chk_line_way;
+  logic       chk_line_clean;
+  logic [5:0] cor_line_set;
+  logic [1:0] cor_line_way;
+  logic       cor_line_clean;
+  logic       ue_valid;
+  logic [5:0] ue_set;
+  logic [1:0] ue_way;
+  logic       ue_record;
+  logic       ue_cancel;
+  logic       ue_drop;
+
+  assign cmp_clean = cmp_valid & (cmp_op == OP_LOAD) & hit & ~hit_changed
+                   & ~(changed_valid & (changed_set == cmp_set) & (changed_way == hit_way));
+
+  always_ff @(posedge clk) begin
+    chk_line_set <= cmp_set;
+    chk_line_way <= hit_way;
+    cor_line_set <= chk_line_set;
+    cor_line_way <= chk_line_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chk_line_clean <= 1'b0;
+      cor_line_clean <= 1'b0;
+    end
+    else begin
+      chk_line_clean <= cmp_clean;
+      cor_line_clean <= chk_line_clean
+                      & ~(changed_valid & (changed_set == chk_line_set) & (changed_way == chk_line_way));
+    end
+  end
+
+  assign ue_record = load_ue & cor_line_clean
+                   & ~(changed_valid & (changed_set == cor_line_set) & (changed_way == cor_line_way));
+  assign ue_cancel = (changed_valid & (changed_set == ue_set) & (changed_way == ue_way))
+                   | (install & (cmp_set == ue_set) & (cmp_way == ue_way));
+  assign ue_drop   = retry_drained & ue_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ue_valid <= 1'b0;
+    end
+    else if (ue_record) begin
+      ue_valid <= 1'b1;
+    end
+    else if (ue_cancel || retry_drained) begin
+      ue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ue_record) begin
+      ue_set <= cor_line_set;
+      ue_way <= cor_line_way;
+    end
+  end
+
+  // The drop shares the invalidation port of the L2 interface, which is
+  // idle whenever the retry has drained.
+  logic       drop_valid;
+  logic [5:0] drop_set;
+  logic [1:0] drop_way;
+
+  assign drop_valid = inval_valid | ue_drop;
+  assign drop_set   = ue_drop ? ue_set : inval_set;
+  assign drop_way   = ue_drop ? ue_way : inval_way;
+
   // AC: state row of the set
   // The row is read in AC with the updates of the same edge applied, and
   // the set is decoded there too, so that nothing in CMP selects by
@@ -271,7 +356,7 @@ module l1d_directory
           row_valid[w] = 1'b0;
         end
       end
-      if (inval_valid && inval_set == ac_set && inval_way == 2'(w)) begin
+      if (drop_valid && drop_set == ac_set && drop_way == 2'(w)) begin
         row_valid[w]   = 1'b0;
         row_changed[w] = 1'b0;
       end
@@ -323,7 +408,7 @@ module l1d_directory
               valid[s][w] <= 1'b0;
             end
           end
-          if (inval_valid && inval_set == 6'(s) && inval_way == 2'(w)) begin
+          if (drop_valid && drop_set == 6'(s) && drop_way == 2'(w)) begin
             valid[s][w]   <= 1'b0;
             changed[s][w] <= 1'b0;
           end
@@ -364,6 +449,14 @@ module l1d_directory
         tag_wdata[w*64 + 27] = 1'b0;
         tag_wdata[w*64 + 28] = ^tag_rdata[w*64 +: 27];
       end
+    end
+  end
+
+  // The L2 interface invalidates only in a miss job, and the retry drains
+  // only with the jobs idle.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(inval_valid && ue_drop));
     end
   end
 

@@ -17,6 +17,7 @@ module l1d_issue
   input  logic           s1_valid,
   input  logic           s2_valid,
   input  logic           s3_valid,
+  input  logic           s3_replay,
   input  logic           s3_writes_data,
   input  logic           s3_data_pending,
   input  logic           s3_writes_row,
@@ -67,6 +68,7 @@ module l1d_issue
   input  logic           store_enable,
   output logic           store_issue,
   output logic           store_log_full,
+  output logic           load_refused,
 
   // log space
   input  logic [7:0]     log_store_count,
@@ -164,6 +166,18 @@ module l1d_issue
   assign fill_row_issue = fill_row_valid & ~replay_valid & pipe_ready & bank_free[fill_row_bank];
   assign store_issue    = head_ready & log_room & pipe_ready & bank_free[head_qw[0]];
   assign store_log_full = head_ready & ~log_room;
+
+  // store and fill accesses refused for the read in AC
+  logic store_read_refused;
+  logic fill_beat_refused;
+  logic fill_row_refused;
+  logic write_refused;
+
+  assign store_read_refused = head_ready & log_room & pipe_ready & ac_bank_owned[head_qw[0]];
+  assign fill_beat_refused  = fill_valid & ac_bank_owned[fill_qw[0]];
+  assign fill_row_refused   = fill_row_valid & ~replay_valid & pipe_ready & ac_bank_owned[fill_row_bank];
+  assign write_refused      = s3_valid & ~s3_replay & ac_bank_owned[s3_qw[0]];
+  assign load_refused       = store_read_refused | fill_beat_refused | fill_row_refused | write_refused;
 
   assign log_reserve = store_issue ? (2'(needs_low) + 2'(needs_high)) : 2'd0;
 

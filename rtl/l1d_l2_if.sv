@@ -87,6 +87,10 @@ module l1d_l2_if
   input  logic           fill_row_issue,
   input  logic           fill_row_done,
 
+  // progress of the request behind a fill
+  input  logic           window_pop,
+  input  logic           store_issue,
+
   // store pipeline and recovery
   input  logic           store_pipe_idle,
   input  logic           pins_cleared,
@@ -352,6 +356,7 @@ module l1d_l2_if
   job_state_t  job;
   logic        front_pending;
   logic        miss_front;
+  logic        miss_head;
   logic [26:0] miss_tag;
   logic [5:0]  miss_set;
   logic        miss_want_ex;
@@ -487,11 +492,62 @@ module l1d_l2_if
   // behind an XI of the same line, and that XI is answered after the retry.
   assign idle               = job == JOB_IDLE;
 
+  // ----------------------------------------------------------------
+  // Fill guard
+  // ----------------------------------------------------------------
+
+  // An XI to a line just filled waits until the request behind the fill
+  // has made progress: the replayed front request has hit, or the head
+  // store has issued its read. Otherwise two caches storing to one line can
+  // take it from each other without end. The front miss address and the
+  // head store stay in place until then, so they name the guarded line.
+  // The guard keeps the XI in JOB_IDLE, short of JOB_XI_WAIT, because
+  // xi_block from JOB_XI_WAIT on would refuse the very read it waits for.
+  logic guard_front;
+  logic guard_head;
+  logic guard_start;
+  logic guard_hit;
+  logic fill_open;
+
+  assign guard_start = (job == JOB_FILL_WAIT) & fill_installed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      guard_front <= 1'b0;
+      guard_head  <= 1'b0;
+    end
+    else begin
+      if (guard_start && miss_front) begin
+        guard_front <= 1'b1;
+      end
+      else if (window_pop) begin
+        guard_front <= 1'b0;
+      end
+      if (guard_start && miss_head) begin
+        guard_head <= 1'b1;
+      end
+      else if (store_issue) begin
+        guard_head <= 1'b0;
+      end
+    end
+  end
+
+  // An XI can arrive behind the last beat while beats still wait for a
+  // data macro. The L2 counts that fill as delivered, so the XI also waits
+  // for the install. Before the first beat it must not wait, because the
+  // L2 holds the fill until the XI is answered.
+  assign fill_open = miss_outstanding & ((beat_count != 2'd0) | (beats_written != 3'd0));
+
+  assign guard_hit = (fill_open & (xi_addr == {miss_tag, miss_set}))
+                   | (guard_front & (xi_addr == {front_tag_q, front_set_q}))
+                   | (guard_head & (xi_addr == {head_tag, head_set}));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job              <= JOB_IDLE;
       front_pending    <= 1'b0;
       miss_front       <= 1'b0;
+      miss_head        <= 1'b0;
       miss_tag         <= 27'd0;
       miss_set         <= 6'd0;
       miss_want_ex     <= 1'b0;
@@ -514,6 +570,7 @@ module l1d_l2_if
       inval_valid <= 1'b0;
       if (flush) begin
         miss_front <= 1'b0;
+        miss_head  <= 1'b0;
       end
       if (front_miss) begin
         front_pending <= 1'b1;
@@ -537,13 +594,14 @@ module l1d_l2_if
           if (fill_complete) begin
             job <= JOB_FILL_ROW;
           end
-          else if (xi_pending && !xi_held_q && !busy) begin
+          else if (xi_pending && !xi_held_q && !busy && !guard_hit) begin
             job <= JOB_XI_WAIT;
           end
           else if (!miss_outstanding && front_pending) begin
             job           <= JOB_LOOK_ISSUE;
             front_pending <= 1'b0;
             miss_front    <= 1'b1;
+            miss_head     <= 1'b0;
             miss_tag      <= front_tag_q;
             miss_set      <= front_set_q;
             miss_want_ex  <= front_ex_q;
@@ -551,6 +609,7 @@ module l1d_l2_if
           else if (!miss_outstanding && upgrade_needed) begin
             job          <= JOB_LOOK_ISSUE;
             miss_front   <= 1'b0;
+            miss_head    <= 1'b1;
             miss_tag     <= head_tag;
             miss_set     <= head_set;
             miss_want_ex <= 1'b1;
@@ -570,6 +629,7 @@ module l1d_l2_if
             else if (hit && (hit_ex || !miss_want_ex)) begin
               job        <= JOB_IDLE;
               miss_front <= 1'b0;
+              miss_head  <= 1'b0;
             end
             else if (hit) begin
               // an RO copy is dropped before FETCH_EX, and the fill
@@ -583,6 +643,7 @@ module l1d_l2_if
             else if (!victim_valid) begin
               job        <= JOB_IDLE;
               miss_front <= 1'b0;
+              miss_head  <= 1'b0;
             end
             else begin
               miss_way      <= victim_way;
@@ -635,6 +696,7 @@ module l1d_l2_if
           if (fill_installed) begin
             miss_outstanding <= 1'b0;
             miss_front       <= 1'b0;
+            miss_head        <= 1'b0;
             job              <= JOB_IDLE;
           end
         end

@@ -62,7 +62,7 @@ module l1d_request
   // occupancy elsewhere
   input  logic [CW-1:0]  sb_occupied,
   input  logic           rsp_pop,
-  input  logic           s3_wait,
+  input  logic           load_refused,
 
   output logic           stalled,
   output logic           ckpt_accept,
@@ -359,6 +359,40 @@ module l1d_request
   assign ckpt_accept        = accept_ckpt;
 
   // ----------------------------------------------------------------
+  // Load yield
+  // ----------------------------------------------------------------
+
+  // LOAD_YIELD cycles in a row in which a store or fill access is refused
+  // for the read in AC take ready low for one cycle, so that the AC slot
+  // after it holds no load. Store and fill accesses share one count, so
+  // that yields are at least LOAD_YIELD cycles apart.
+  localparam int YW = $clog2(LOAD_YIELD);
+
+  logic [YW-1:0] refused_cycles;
+  logic          refused_last;
+  logic          load_yield;
+
+  assign refused_last = load_refused & (refused_cycles == YW'(LOAD_YIELD - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !load_refused || refused_last) begin
+      refused_cycles <= '0;
+    end
+    else begin
+      refused_cycles <= refused_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_yield <= 1'b0;
+    end
+    else begin
+      load_yield <= refused_last;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Ready
   // ----------------------------------------------------------------
 
@@ -383,7 +417,7 @@ module l1d_request
   assign load_room          = load_credits_ready < 3'd6;
 
   assign ready_next = ~retry_now & ~busy & ~flush & ~stall_q & (replay_ready == tail_next)
-                    & ~int_want & ~s3_wait & store_room & load_room & (count_ready <= 3'd3);
+                    & ~int_want & ~load_yield & store_room & load_room & (count_ready <= 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

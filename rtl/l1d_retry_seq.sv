@@ -55,6 +55,7 @@ module l1d_retry_seq
   // state
   output logic           retry_now,
   output logic           flush,
+  output logic           drained,
   output logic           busy,
   output logic           done,
   output logic           forward,
@@ -111,6 +112,9 @@ module l1d_retry_seq
   assign retry_now      = rst_n & ~busy_q & (rty_req | retry_start | rollback);
   assign rollback_event = retry_now & rollback;
   assign fatal_no_ckpt  = retry_now & ~ckpt_valid;
+
+  // work in flight finished
+  assign drained = (state == RTY_DRAIN) & ~flush_q & store_pipe_idle & update_idle & l2_idle;
 
   // ----------------------------------------------------------------
   // Replay of the log, newest entry first
@@ -182,7 +186,7 @@ module l1d_retry_seq
           end
         end
         RTY_DRAIN: begin
-          if (!flush_q && store_pipe_idle && update_idle && l2_idle) begin
+          if (drained) begin
             if (skip_q) begin
               state       <= RTY_DONE;
               done_q      <= 1'b1;

@@ -33,6 +33,7 @@ module l1d_store_pipe #(
   output logic           s1_valid,
   output logic           s2_valid,
   output logic           s3_valid,
+  output logic           s3_replay,
   output logic           s3_writes_data,
   output logic           s3_data_pending,
   output logic [1:0]     s3_way,
@@ -41,7 +42,6 @@ module l1d_store_pipe #(
   output logic [127:0]   s3_qw_data,
   output logic [255:0]   s3_row,
   output logic           s3_writes_row,
-  output logic           s3_wait,
   output logic           fill_row_done,
 
   // log entry of a store, doubleword 0 from S1 or doubleword 1 from S2
@@ -483,18 +483,8 @@ module l1d_store_pipe #(
     end
   end
 
-  // A write held back by loads stops new requests for a cycle, so the
-  // load stream leaves a free AC slot.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s3_wait <= 1'b0;
-    end
-    else begin
-      s3_wait <= s3_valid & ~s3_grant;
-    end
-  end
-
   assign fill_row_done = s3_valid & s3_grant & (s3_kind == KIND_FILL);
+  assign s3_replay     = s3_kind == KIND_REPLAY;
   assign s3_writes_row = ~s3_skip;
   assign land_valid    = s3_valid & s3_grant & (s3_kind == KIND_STORE) & ~s3_orphan;
   assign land_index    = s3_index;

@@ -101,8 +101,8 @@ puts [format "cts: %d nets in the ungated tree, %.1f ps a stage, registers at %.
 
 # Pins within 12 um of each other share one buffer: each way pair
 # across its channel, the check pair and the register file. The log
-# macros stand 12.7 um apart with no room for a cell between them, so
-# each gets its own chain.
+# macros stand 14.8 um apart, so each gets its own chain, whose last
+# buffer stands in the strip of rows beside its pin.
 set groups {}
 foreach entry $macro_clock_pins {
   lassign $entry inst pin

@@ -38,17 +38,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is 4:3 and the core sits one macro grid step inside it.
-# Solving (4k - 2m)(3k - 2m) = core area for k gives the die.
-set start_utilization 0.56
+# The outline was fixed at RTL freeze from the frozen netlist of commit
+# 57f0f2d, whose cells and macros take 23,775.9 um2 as read here. At 56%
+# that asks for a core of 42,457 um2. A 4:3 die with the core one macro
+# grid step inside it, solving (4k - 2m)(3k - 2m) = 42,457 for k, then
+# snapping the width to the site and the height to the macro grid,
+# gives the figures below (die 1.339:1, 56.25% at the floorplan).
 set margin            $macro_grid
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set k [expr {(14.0 * $margin + sqrt(196.0 * $margin * $margin - 48.0 * (4.0 * $margin * $margin - $core_target))) / 24.0}]
-
-set core_width  [snap [expr {4.0 * $k - 2.0 * $margin}] $site_width]
-set core_height [snap [expr {3.0 * $k - 2.0 * $margin}] $macro_grid]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+set core_width        238.626
+set core_height       177.120
+set die_width         [expr {$core_width + 2.0 * $margin}]
+set die_height        [expr {$core_height + 2.0 * $margin}]
 
 puts [format "Standard cells     %10.1f um2" $cell_area]
 puts [format "Macros             %10.1f um2" $macro_area]
@@ -119,7 +119,11 @@ if {$macro_count != 15} {
 
 # fakeram pins are on the west edge in R0. MY turns them east, so in
 # each way pair bank 0 (MY) and bank 1 (R0) face a shared channel.
-set log_channel  4.32
+# A log channel of 6.48 um leaves one 2.16 um strip of rows between
+# the keep-outs, where the clock buffer of each log macro stands next
+# to its pin. At 4.32 um the keep-outs met, and the nearest buffer sat
+# 44 um away, which gave the log clock pins 81 ps of slew.
+set log_channel  6.48
 set pair_channel 10.8
 set halo         2.16
 

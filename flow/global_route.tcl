@@ -23,8 +23,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # after three extra passes, and was still clearing after 33. The
 # horizontal layers M4 and M6 therefore keep almost all their tracks,
 # which left 39 after three passes. The vertical layers are half used
-# or less.
-set_global_routing_layer_adjustment M2 0.30
+# or less. M2 gives up 45% of its tracks, since the detailed router
+# needs them for pin access: the first detailed route had more than
+# half of its 27,805 first-pass violations there.
+set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25

@@ -43,6 +43,11 @@ if {[file extension $stage_input] eq ".v"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# One site of padding on each side of every cell. The first detailed
+# route stood at 27,805 violations after its first pass, more than half
+# on M2 pin access, where placement had filled 10 um bins to 80 to 99%.
+set_placement_padding -global -left 1 -right 1
+
 # The messages of the read are kept for the flow checks, where any of
 # them fails the run.
 tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]

@@ -14,7 +14,9 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density 0.60
+# The padding of the detailed placer is given to the global placer too,
+# so that legalization finds the room it asks for.
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_wns
 report_tns

@@ -38,8 +38,6 @@ if {$hold_slack < $::env(ROUTE_HOLD_FLOOR_PS)} {
 detailed_route \
   -output_drc         $reports/5_3_route_drc.rpt \
   -output_maze        $::env(FLOW_DIR)/5_3_route_maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer  M7 \
   -droute_end_iter    64 \
   -or_seed            42 \
   -verbose            1

@@ -10,10 +10,42 @@ SB_DEPTH      ?= 16
 # targets that need it, and made first when it is missing.
 FLOW_GOALS = synth floorplan pdn global place place-report place-picture ci-flow flow-checks \
              check-floorplan checks-catch-faults early \
-             cts global-route route final gds handoff signoff
+             cts global-route route eco final gds handoff signoff check-floorplan-final
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 include $(FLOW_MEMORIES)
 endif
+
+# ------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their
+# dates, so that a new checkout over a kept build folder redoes only
+# the stages whose scripts or sources differ. Each stamp holds the
+# checksums of one stage's files and settings, and is written only
+# when they change.
+STAMP_DIR = $(FLOW_DIR)/stamps
+
+STAMP_synth     = $(sort $(wildcard rtl/*.sv)) $(FLOW_RTL_FILES) flow/config.mk constraints/func.sdc \
+                  scripts/derive_memories.tcl
+STAMP_floorplan = flow/floorplan.tcl flow/load.tcl
+STAMP_pdn       = flow/pdn.tcl flow/load.tcl
+STAMP_global    = flow/place.tcl flow/scan.tcl flow/load.tcl
+STAMP_place     = flow/legalize.tcl flow/load.tcl
+STAMP_cts       = flow/cts.tcl flow/corners.tcl constraints/func.sdc
+STAMP_grt       = flow/global_route.tcl flow/corners.tcl
+STAMP_route     = flow/route.tcl flow/corners.tcl
+STAMP_eco       = flow/eco.tcl flow/corners.tcl constraints/func.sdc
+STAMP_final     = flow/finish.tcl flow/corners.tcl
+
+STAMP_SETTINGS_synth = SB_DEPTH=$(SB_DEPTH)
+STAMP_SETTINGS_route = ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS)
+
+.PHONY: FORCE
+$(STAMP_DIR)/%.md5: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ md5sum $(STAMP_$*); echo "$(STAMP_SETTINGS_$*) THREADS=$(THREADS) BACKEND_THREADS=$(BACKEND_THREADS)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -36,7 +68,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: $(wildcard rtl/*.sv) $(FLOW_RTL_FILES) flow/config.mk constraints/func.sdc $(FLOW_MEMORIES)
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 | $(FLOW_MEMORIES)
 	mkdir -p $(FLOW_DIR)
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -62,17 +94,17 @@ global:    $(FLOW_DIR)/4_1_global.odb
 place:     $(FLOW_DIR)/4_place.odb
 place-report: $(FLOW_DIR)/reports/4_place_timing.rpt
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/load.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/floorplan.md5
 	mkdir -p $(STAGE_LOG)
 	$(STAGE) $(FLOW_SCRIPTS)/floorplan.tcl 2>&1 | tee $(STAGE_LOG)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/load.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.md5
 	$(STAGE) $(FLOW_SCRIPTS)/pdn.tcl 2>&1 | tee $(STAGE_LOG)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/load.tcl
+$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb $(STAMP_DIR)/global.md5
 	$(STAGE) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(STAGE_LOG)/4_1_global.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global.odb flow/legalize.tcl flow/load.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global.odb $(STAMP_DIR)/place.md5
 	$(STAGE) $(FLOW_SCRIPTS)/legalize.tcl 2>&1 | tee $(STAGE_LOG)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/reports/4_place_timing.rpt: $(FLOW_DIR)/4_place.odb flow/report_place.tcl
@@ -149,7 +181,7 @@ BACKEND_STAGE = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$
 .PHONY: cts
 cts: $(FLOW_DIR)/5_1_cts.odb
 
-$(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
+$(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb $(STAMP_DIR)/cts.md5
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(STAGE_LOG)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # Detailed routing starts only from timing near closure at global
@@ -158,21 +190,27 @@ $(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl c
 ROUTE_SETUP_FLOOR_PS ?= -50
 ROUTE_HOLD_FLOOR_PS  ?= -10
 
-.PHONY: global-route route final
+.PHONY: global-route route eco final
 global-route: $(FLOW_DIR)/5_2_grt.odb
 route:        $(FLOW_DIR)/5_2_route.odb
+eco:          $(FLOW_DIR)/5_3_eco.odb
 final:        $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_summary.txt \
               $(FLOW_DIR)/reports/6_final_shift_summary.txt
 
-$(FLOW_DIR)/5_2_grt.odb: $(FLOW_DIR)/5_1_cts.odb flow/global_route.tcl flow/corners.tcl
+$(FLOW_DIR)/5_2_grt.odb: $(FLOW_DIR)/5_1_cts.odb $(STAMP_DIR)/grt.md5
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_grt.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb flow/route.tcl flow/corners.tcl
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
 	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) \
 	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
+# The last setup and hold misses are repaired on the routed database,
+# with extracted parasitics, by incremental routing.
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.md5
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
-    $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/corners.tcl
+    $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/final.md5
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/finish.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/reports/6_final_%_summary.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/report_final.tcl \
@@ -251,5 +289,26 @@ power-sources: $(FLOW_DIR)/3_pdn.odb flow/power_sources.tcl
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb
-	signoff run signoff/flounder_l1d.toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff/full
+# The command's verdict and the project's own scripts are all run,
+# and the target fails at the end if any of them failed. The command
+# records its figures in runs/signoff.csv with SIGNOFF_RECORD=1.
+SIGNOFF_RECORD ?= 0
+
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_summary.txt \
+    $(FLOW_DIR)/reports/6_final_shift_summary.txt
+	status=0; \
+	signoff run signoff/flounder_l1d.toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff/full \
+	  $(if $(filter 1,$(SIGNOFF_RECORD)),--record) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-256x256 || status=1; \
+	exit $$status
+
+# Outline, starting utilization, SLVT share, pins, layers and chains of
+# the final database.
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb
+	FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb PLACED_DB=$(FLOW_DIR)/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(STAGE_LOG)/check_floorplan_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0

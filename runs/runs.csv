@@ -16,3 +16,9 @@ cts-3,clock tree,2.6,0.0,-58.0,,,8889.2,63031
 cts-4,clock tree (stopped in hold repair),,,,,,,
 cts-5,clock tree,0.9,0.0,-9.7,,,8471.6,55121
 cts-6,clock tree,0.9,0.0,-11.3,,,8482.4,55169
+synth-5,synthesis,,,,,,6131.1,45566
+place-7,detailed placement,0.0,0.0,,,,7745.4,46519
+cts-7,clock tree,-1.8,-1.8,-19.0,,,8679.4,53978
+grt-1,global route,-17.3,-209.2,-9.9,0,,8710.4,54246
+route-1,detailed route (stopped in pass 2),,,,0,27805,,
+synth-6,synthesis,,,,,,6213.8,45979

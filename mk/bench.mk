@@ -23,7 +23,7 @@ BENCH_PERIOD  := 1.111
 # inside the design, so it is built apart from the sign-off bench and runs on RTL only.
 ARRAY_DIR     := $(BENCH_DIR)/array
 ARRAY_TOP     := l1d_array_tb
-ARRAY_FILES   := $(BENCH_FILES) tb/l1d_array_tb.sv
+ARRAY_FILES   := $(BENCH_FILES) tb/l1d_data_probe.sv tb/l1d_check_probe.sv tb/l1d_array_tb.sv
 ARRAY_RUNS    := test=array
 
 # ------------------------------------------------------------------

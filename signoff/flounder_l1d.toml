@@ -47,12 +47,14 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 # Array-error bench
 # ----------------------------------------------------------------
 
-# Errors planted in the data macros' arrays, which no port can reach,
-# so this bench reaches into the design and stands apart.
+# Errors planted in the data macros' arrays, which no port can reach.
+# Probes bound into the macro models plant them, so the bench builds on
+# the RTL and on flat netlists alike, and stands apart from the main one.
 [[extra_bench]]
 top       = "l1d_array_tb"
 files     = ["tb/l1d_tb_pkg.sv", "tb/l1d_core_driver.sv", "tb/l1d_l2_model.sv", "tb/l1d_axi_driver.sv",
-             "tb/l1d_ref_model.sv", "tb/flounder_l1d_tb.sv", "tb/l1d_array_tb.sv"]
+             "tb/l1d_ref_model.sv", "tb/flounder_l1d_tb.sv", "tb/l1d_data_probe.sv", "tb/l1d_check_probe.sv",
+             "tb/l1d_array_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=array"]
 

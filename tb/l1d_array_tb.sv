@@ -3,89 +3,47 @@
 // ------------------------------------------------------------------
 
 // Flips bits in the data and check macros for the array run, which plants errors that ERR_INJECT cannot
-// make. It reaches inside the design, so it stands apart from the main bench.
+// make. It reaches inside the macro models through bound probes, so it stands apart from the main bench.
 module l1d_array_tb;
   import l1d_tb_pkg::*;
 
   flounder_l1d_tb u_bench ();
 
-  // A flat netlist names each macro by its whole path, as one escaped
-  // identifier. Gate-level builds define FUNCTIONAL for the cell models.
-`ifdef FUNCTIONAL
-  function automatic logic [127:0] data_word(int way, int bank, int row);
-    case (way * 2 + bank)
-      0: return u_bench.dut.\u_data_w0_b0.u_macro .mem[row];
-      1: return u_bench.dut.\u_data_w0_b1.u_macro .mem[row];
-      2: return u_bench.dut.\u_data_w1_b0.u_macro .mem[row];
-      3: return u_bench.dut.\u_data_w1_b1.u_macro .mem[row];
-      4: return u_bench.dut.\u_data_w2_b0.u_macro .mem[row];
-      5: return u_bench.dut.\u_data_w2_b1.u_macro .mem[row];
-      6: return u_bench.dut.\u_data_w3_b0.u_macro .mem[row];
-      default: return u_bench.dut.\u_data_w3_b1.u_macro .mem[row];
-    endcase
-  endfunction
+  bind fakeram_256x128 l1d_data_probe u_probe ();
+  bind fakeram7_64x256 l1d_check_probe u_probe ();
 
-  function automatic void flip_data(int way, int bank, int row, logic [127:0] flip);
-    case (way * 2 + bank)
-      0: u_bench.dut.\u_data_w0_b0.u_macro .mem[row] ^= flip;
-      1: u_bench.dut.\u_data_w0_b1.u_macro .mem[row] ^= flip;
-      2: u_bench.dut.\u_data_w1_b0.u_macro .mem[row] ^= flip;
-      3: u_bench.dut.\u_data_w1_b1.u_macro .mem[row] ^= flip;
-      4: u_bench.dut.\u_data_w2_b0.u_macro .mem[row] ^= flip;
-      5: u_bench.dut.\u_data_w2_b1.u_macro .mem[row] ^= flip;
-      6: u_bench.dut.\u_data_w3_b0.u_macro .mem[row] ^= flip;
-      default: u_bench.dut.\u_data_w3_b1.u_macro .mem[row] ^= flip;
-    endcase
-  endfunction
+  // A probe that never answers means a wrong target name.
+  task automatic probe_word(string target, int row, logic [255:0] flip, output logic [255:0] value);
+    probe_target = target;
+    probe_row    = row;
+    probe_flip   = flip;
+    probe_request++;
+    fork
+      wait (probe_served == probe_request);
+      begin
+        #100;
+        $fatal(1, "array bench: no probe answers for %s", target);
+      end
+    join_any
+    disable fork;
+    value = probe_value;
+  endtask
 
-  function automatic void flip_check(int bank, int set, int position, logic [15:0] flip);
-    logic [255:0] mask;
-    mask = 256'(flip) << position;
-    if (bank == 0) begin
-      u_bench.dut.\u_check_b0.u_macro .mem[set] ^= mask;
-    end
-    else begin
-      u_bench.dut.\u_check_b1.u_macro .mem[set] ^= mask;
-    end
-  endfunction
-`else
-  function automatic logic [127:0] data_word(int way, int bank, int row);
-    case (way * 2 + bank)
-      0: return u_bench.dut.u_data_w0_b0.u_macro.mem[row];
-      1: return u_bench.dut.u_data_w0_b1.u_macro.mem[row];
-      2: return u_bench.dut.u_data_w1_b0.u_macro.mem[row];
-      3: return u_bench.dut.u_data_w1_b1.u_macro.mem[row];
-      4: return u_bench.dut.u_data_w2_b0.u_macro.mem[row];
-      5: return u_bench.dut.u_data_w2_b1.u_macro.mem[row];
-      6: return u_bench.dut.u_data_w3_b0.u_macro.mem[row];
-      default: return u_bench.dut.u_data_w3_b1.u_macro.mem[row];
-    endcase
-  endfunction
+  task automatic data_word(int way, int bank, int row, output logic [127:0] word);
+    logic [255:0] value;
+    probe_word($sformatf("u_data_w%0d_b%0d", way, bank), row, '0, value);
+    word = value[127:0];
+  endtask
 
-  function automatic void flip_data(int way, int bank, int row, logic [127:0] flip);
-    case (way * 2 + bank)
-      0: u_bench.dut.u_data_w0_b0.u_macro.mem[row] ^= flip;
-      1: u_bench.dut.u_data_w0_b1.u_macro.mem[row] ^= flip;
-      2: u_bench.dut.u_data_w1_b0.u_macro.mem[row] ^= flip;
-      3: u_bench.dut.u_data_w1_b1.u_macro.mem[row] ^= flip;
-      4: u_bench.dut.u_data_w2_b0.u_macro.mem[row] ^= flip;
-      5: u_bench.dut.u_data_w2_b1.u_macro.mem[row] ^= flip;
-      6: u_bench.dut.u_data_w3_b0.u_macro.mem[row] ^= flip;
-      default: u_bench.dut.u_data_w3_b1.u_macro.mem[row] ^= flip;
-    endcase
-  endfunction
+  task automatic flip_data(int way, int bank, int row, logic [127:0] flip);
+    logic [255:0] value;
+    probe_word($sformatf("u_data_w%0d_b%0d", way, bank), row, 256'(flip), value);
+  endtask
 
-  function automatic void flip_check(int bank, int set, int position, logic [15:0] flip);
-    logic [255:0] mask;
-    mask = 256'(flip) << position;
-    if (bank == 0) begin
-      u_bench.dut.u_check_b0.u_macro.mem[set] ^= mask;
-    end
-    else begin
-      u_bench.dut.u_check_b1.u_macro.mem[set] ^= mask;
-    end
-  endfunction
-`endif
+  task automatic flip_check(int bank, int set, int position, logic [15:0] flip);
+    logic [255:0] value;
+    probe_word($sformatf("u_check_b%0d", bank), set, 256'(flip) << position, value);
+  endtask
 
   initial begin
     array_present = 1'b1;
@@ -97,7 +55,9 @@ module l1d_array_tb;
       if (way < 0) begin
         array_matches = 0;
         for (int w = 0; w < 4; w++) begin
-          if (data_word(w, array_bank, array_row) == array_match) begin
+          logic [127:0] word;
+          data_word(w, array_bank, array_row, word);
+          if (word == array_match) begin
             way = w;
             array_matches++;
           end

@@ -118,6 +118,22 @@ package l1d_tb_pkg;
   logic [127:0] array_data_flip  = '0;
   logic [15:0]  array_check_flip = '0;
 
+  // One word of one macro model, read and flipped by the probe bound into
+  // it. The target is the wrapper's instance name, such as u_data_w2_b1.
+  string        probe_target     = "";
+  int           probe_row        = 0;
+  logic [255:0] probe_flip       = '0;
+  logic [255:0] probe_value      = '0;
+  int           probe_request    = 0;
+  int           probe_served     = 0;
+
+  function automatic bit path_ends_with(string path, string tail);
+    if (path.len() < tail.len()) begin
+      return 1'b0;
+    end
+    return path.substr(path.len() - tail.len(), path.len() - 1) == tail;
+  endfunction
+
   // ----------------------------------------------------------------
   // Addresses
   // ----------------------------------------------------------------

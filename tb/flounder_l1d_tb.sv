@@ -3141,6 +3141,148 @@ module flounder_l1d_tb;
     checkpoint();
     drain();
 
+    // The core stores to one line every few cycles and checkpoints whenever rty_ckpt_req is high, while the
+    // L2 sends one XI_INV of that line. Each checkpoint unpins the line, and a store granted its read before
+    // the XI's next lookup pins it again. A hold that no checkpoint ends rolls back after HOLD_LIMIT cycles,
+    // and the replay ends within RESTORE_LIMIT, so two hold limits and one restore bound the answer however
+    // the stream runs.
+    begin_case("R27 xi_under_store_stream");
+    cycle_limit = 160000;
+    begin
+      int    spacings[5];
+      int    reactions[3];
+      int    bound;
+      line_t target;
+      spacings = '{1, 2, 3, 5, 8};
+      reactions = '{0, 4, 16};
+      target = line(9, 61);
+      bound = 2 * int'(u_model.hold_limit) + RESTORE_LIMIT;
+      foreach (spacings[s]) begin
+        foreach (reactions[r]) begin
+          int     stores;
+          int     held_checkpoints;
+          int     done_seen;
+          int     sent_before;
+          int     retries_before;
+          bit     streaming;
+          bit     checkpoint_pending;
+          bit     over_bound;
+          longint stream_start;
+          longint next_store;
+          longint react_at;
+          longint last_done;
+          longint delivered;
+          longint answered;
+          string  setting;
+          setting = $sformatf("stores every %0d cycles, checkpoint %0d cycles after rty_ckpt_req", spacings[s], reactions[r]);
+
+          // line exclusive, unchanged and unpinned
+          send_xi_and_wait(target, RX_XI_INV);
+          u_l2.fill_ex_pct = 100;
+          load_line(target, 0);
+          wait_idle();
+          u_l2.fill_ex_pct = 30;
+          checkpoint();
+          drain();
+
+          // The XI follows the first store of the stream, which has pinned the line by then.
+          stores = 0;
+          held_checkpoints = 0;
+          done_seen = u_model.checkpoints_done;
+          sent_before = u_l2.xi_sent;
+          retries_before = u_model.retries_seen;
+          streaming = 1'b1;
+          checkpoint_pending = 1'b0;
+          over_bound = 1'b0;
+          stream_start = cycle;
+          next_store = cycle;
+          react_at = -1;
+          last_done = cycle;
+          delivered = -1;
+          answered = -1;
+          u_l2.send_xi(target, RX_XI_INV, 12);
+          while (answered < 0 && !finishing && !rty_busy && u_model.retries_seen == retries_before) begin
+            if (streaming && cycle >= next_store && u_core.pending() < 2) begin
+              store_line(target, stores % 8);
+              stores++;
+              next_store = cycle + spacings[s];
+            end
+
+            // rty_ckpt_req falls one cycle after rty_ckpt_done, so that cycle is not taken as a new request.
+            if (u_model.checkpoints_done != done_seen) begin
+              done_seen = u_model.checkpoints_done;
+              last_done = cycle;
+              checkpoint_pending = 1'b0;
+              if (delivered >= 0) begin
+                held_checkpoints++;
+              end
+            end
+            if (!checkpoint_pending && react_at < 0 && rty_ckpt_req && cycle - last_done > 1) begin
+              react_at = cycle + reactions[r];
+            end
+            if (react_at >= 0 && cycle >= react_at) begin
+              u_core.push_checkpoint();
+              checkpoint_pending = 1'b1;
+              react_at = -1;
+            end
+
+            if (delivered < 0 && u_l2.xi_sent > sent_before) begin
+              delivered = u_l2.xi_open_cycle;
+            end
+            if (delivered < 0 && cycle - stream_start > bound) begin
+              fail("R27", $sformatf("XI_INV of %s not taken from l2_rx %0d cycles after it was due", hex_line(target), bound));
+              break;
+            end
+            if (delivered >= 0 && !u_l2.xi_busy()) begin
+              answered = cycle;
+            end
+            else if (delivered >= 0 && cycle - delivered > bound && !over_bound) begin
+              fail("R27", $sformatf("XI_INV of %s not answered %0d cycles after delivery, with %s, %0d stores, held through %0d checkpoints",
+                                   hex_line(target), bound, setting, stores, held_checkpoints));
+              over_bound = 1'b1;
+              streaming = 1'b0;
+            end
+            else if (over_bound && cycle - delivered > 2 * bound) begin
+              fail("R27", $sformatf("XI_INV of %s still held %0d cycles after the stream stopped", hex_line(target), bound));
+              break;
+            end
+            step();
+          end
+
+          // A rollback is the other way out, and the XI is answered once the replay has unpinned the line.
+          if (rty_busy || u_model.retries_seen != retries_before) begin
+            longint rollback_cycle;
+            rollback_cycle = cycle;
+            core_flush();
+            wait_retry_end(retries_before);
+            core_flush();
+            while (u_l2.xi_busy() && cycle - delivered <= bound) begin
+              step();
+            end
+            if (u_l2.xi_busy()) begin
+              fail("R27", $sformatf("XI_INV of %s not answered %0d cycles after delivery, with %s and a rollback after %0d cycles",
+                                   hex_line(target), bound, setting, rollback_cycle - delivered));
+            end
+            else begin
+              note($sformatf("R27 %s: rollback %0d cycles after delivery, answered within %0d cycles", setting,
+                             rollback_cycle - delivered, cycle - delivered));
+            end
+          end
+          else if (answered >= 0 && !over_bound) begin
+            note($sformatf("R27 %s: answered %0d cycles after delivery, %0d stores, %0d checkpoints while held", setting,
+                           answered - delivered, stores, held_checkpoints));
+          end
+          wait_for(WAIT_XI, 0, 2 * bound);
+          wait_idle();
+          checkpoint();
+          drain();
+          load_all_quadwords('{target});
+        end
+      end
+    end
+    checkpoint();
+    drain();
+
     begin_case("xi_flush");
     flush_and_check();
   endtask

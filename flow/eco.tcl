@@ -95,7 +95,7 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 detailed_route \
   -output_drc         $reports/5_3_eco_drc.rpt \
   -output_maze        $::env(FLOW_DIR)/5_3_eco_maze.log \
-  -droute_end_iter    64 \
+  -droute_end_iter    $::env(ROUTE_ITERATIONS) \
   -or_seed            42 \
   -verbose            1
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"

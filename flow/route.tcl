@@ -38,7 +38,7 @@ if {$hold_slack < $::env(ROUTE_HOLD_FLOOR_PS)} {
 detailed_route \
   -output_drc         $reports/5_3_route_drc.rpt \
   -output_maze        $::env(FLOW_DIR)/5_3_route_maze.log \
-  -droute_end_iter    64 \
+  -droute_end_iter    $::env(ROUTE_ITERATIONS) \
   -or_seed            42 \
   -verbose            1
 set violations [drt::detailed_route_num_drvs]

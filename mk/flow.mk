@@ -39,7 +39,9 @@ STAMP_eco       = flow/eco.tcl flow/corners.tcl constraints/func.sdc
 STAMP_final     = flow/finish.tcl flow/corners.tcl
 
 STAMP_SETTINGS_synth = SB_DEPTH=$(SB_DEPTH)
-STAMP_SETTINGS_route = ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS)
+STAMP_SETTINGS_route = ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) \
+                       ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+STAMP_SETTINGS_eco   = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 .PHONY: FORCE
 $(STAMP_DIR)/%.md5: FORCE
@@ -170,9 +172,16 @@ ci-flow: flow-checks
 # Clock tree, routing and final database
 # ------------------------------------------------------------------
 
-# The routing stages run on exactly six threads, so that a rerun of
-# the router repeats its result.
+# The back-end stages run on exactly six threads, and the detailed
+# router on twelve, so that a rerun repeats its result. The detailed
+# router scaled to 5.8 times one thread on six (route-2), and its first
+# pass took half an hour there.
 BACKEND_THREADS ?= 6
+ROUTE_THREADS   ?= 12
+
+# Passes of the detailed router. A run may stop it earlier on the
+# command line to reach a layout, and its record says so.
+ROUTE_ITERATIONS ?= 64
 
 BACKEND_STAGE = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(BACKEND_THREADS) \
                 FLOW_SDC=constraints/func.sdc MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
@@ -201,13 +210,14 @@ $(FLOW_DIR)/5_2_grt.odb: $(FLOW_DIR)/5_1_cts.odb $(STAMP_DIR)/grt.md5
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
-	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) \
-	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # The last setup and hold misses are repaired on the routed database,
 # with extracted parasitics, by incremental routing.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.md5
-	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
     $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/final.md5

@@ -22,3 +22,6 @@ cts-7,clock tree,-1.8,-1.8,-19.0,,,8679.4,53978
 grt-1,global route,-17.3,-209.2,-9.9,0,,8710.4,54246
 route-1,detailed route (stopped in pass 2),,,,0,27805,,
 synth-6,synthesis,,,,,,6213.8,45979
+place-8,detailed placement,0.0,0.0,,,,7844.4,
+cts-8,clock tree,-0.4,-0.4,-12.3,,,8786.4,54507
+grt-2,global route,0.1,0.0,-5.9,0,,8883.4,55406

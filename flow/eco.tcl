@@ -99,11 +99,12 @@ detailed_route \
   -or_seed            42 \
   -verbose            1
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+write_db $::env(FLOW_DIR)/5_3_eco_drt.odb
 
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 puts "eco: [ant::antenna_violation_count] antenna violations"
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -44,6 +44,9 @@ detailed_route \
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
+# The routing is kept before anything else can fail.
+write_db $::env(FLOW_DIR)/5_2_drt.odb
+
 # The kit has no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports/5_3_route_antennas.rpt
 puts "route: [ant::antenna_violation_count] antenna violations"
@@ -52,9 +55,10 @@ puts "route: [ant::antenna_violation_count] antenna violations"
 # Fill
 # ==================================================================
 
-# Plain fillers only. Decap cells placed after routing can break the
-# spacing to wires already drawn beside them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, of both threshold flavours, since an SLVT cell
+# needs an SLVT neighbour (DPL-0050 with LVT fillers alone). Decap cells
+# placed after routing can break the spacing to wires already drawn.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

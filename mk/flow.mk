@@ -302,12 +302,13 @@ power-sources: $(FLOW_DIR)/3_pdn.odb flow/power_sources.tcl
 # The command's verdict and the project's own scripts are all run,
 # and the target fails at the end if any of them failed. The command
 # records its figures in runs/signoff.csv with SIGNOFF_RECORD=1.
-SIGNOFF_RECORD ?= 0
+SIGNOFF_RECORD  ?= 0
+SIGNOFF_THREADS ?= 12
 
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_summary.txt \
     $(FLOW_DIR)/reports/6_final_shift_summary.txt
 	status=0; \
-	signoff run signoff/flounder_l1d.toml -j $(BACKEND_THREADS) --out $(BUILD)/signoff/full \
+	signoff run signoff/flounder_l1d.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full \
 	  $(if $(filter 1,$(SIGNOFF_RECORD)),--record) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \

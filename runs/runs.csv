@@ -25,3 +25,4 @@ synth-6,synthesis,,,,,,6213.8,45979
 place-8,detailed placement,0.0,0.0,,,,7844.4,
 cts-8,clock tree,-0.4,-0.4,-12.3,,,8786.4,54507
 grt-2,global route,0.1,0.0,-5.9,0,,8883.4,55406
+route-2,detailed route (5 passes; database lost to DPL-0050 in fill),,,,0,229,,

@@ -11,25 +11,38 @@ the core return to its last checkpoint after an error. The block is implemented 
 as one flat level of about 48,000 standard cells and 15 SRAM macros. Its data arrays use eight 256x128 macros in place
 of the four withdrawn 256x256 macros of the original plan, at unchanged load latency.
 
-![Placed flounder_l1d](runs/place.png)
+![Placed and globally routed flounder_l1d](runs/layout.png)
 
-The picture shows the placed design of run place-6: the eight data macros as four way pairs along the north edge, the
-three log macros at their west end, the tag macro and the backup register file on the west edge, and the two check
-macros south of the way select.
+The picture shows run grt-2, the frozen RTL placed and globally routed: the eight data macros as four way pairs
+along the north edge with their pin channels (yellow), the three log macros at their west end, the tag macro and the
+backup register file on the west edge, and the two check macros on the south edge. Logic cells are blue, SLVT cells
+purple, flip-flops red and clock gates green.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement
-are in place at full size, and CI passes on them. The clock tree stage has run on the placed design (runs/cts_1.rst).
-Routing, GDS and a whole sign-off run have not been reached yet, so the timing, power, IR-drop, DRC and LVS targets are
-open; signoff/pending lists every open check with its
-reason. The design is one flat level, so flat timing across a hierarchy does not apply. RTL freeze has not been
-declared, and the outline will be fixed from the frozen netlist.
+The design is **not signed off**. The RTL, the testbench, the protocol models and the flow from synthesis to the final views are in place at full
+size, and CI passes on them. The frozen RTL has been placed, clock-tree synthesized and globally routed with no
+overflow and setup met on global-route wires (runs/route_2.rst). Detailed routing reached 229 violations after five
+passes, but that database was lost to a filler error before it was written, and the rerun with the fix had not
+reached the final views at this commit. No whole sign-off run has been made yet, so extracted timing, power, IR drop,
+DRC and LVS are open; signoff/pending lists every open check with its figure and reason.
 
-The table compares each target of the specification with the latest measured figure and the run that gave it. The bench
-figures come from the sign-off bench check at commit 54ad939 (the same figures at 05382e8, in a CI run on a clean clone),
-and the layout figures from runs place-6 and cts-5 (runs/place_5.rst, runs/cts_1.rst), built from the RTL of commit
-0bde157.
+Review row R27 (doc/design_review.rst), found after the freeze, has a bench case that fails on the frozen RTL: an XI
+to a line that the core keeps storing to, with a checkpoint between stores, is held again after every checkpoint.
+The xi run therefore fails, and coverage and mutants cannot be measured until the RTL is fixed. The fix changes the
+RTL and needs a new flow run, so it is left for the next RTL change; the three checks stand in signoff/pending.
+
+RTL freeze was declared at commit 57f0f2d, after the fixes for review rows R23, R25 and R26. The outline was then fixed
+from the frozen netlist (23,775.9 um2 of cells and macros at the floorplan): the die is 242.946 x 181.440 um
+(44,080.1 um2, 1.339:1), the core 238.626 x 177.120 um, at 56.25% starting utilization. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out
+between levels.
+
+The table compares each target of the specification with the latest measured figure and the run that gave it. The bench,
+coverage and mutant figures come from sign-off runs at commit 4f7041b, before the R27 case was added. The layout
+figures come from runs place-8, cts-8 and grt-2 of the frozen RTL, built from commit 5052825 (runs/route_2.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,37 +51,42 @@ and the layout figures from runs place-6 and cts-5 (runs/place_5.rst, runs/cts_1
 | Store retire rate | at most 2.0 cycles a store | 2.00 | bench `+test=stores` |
 | Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH | bench `+test=stores` |
 | Restore of a full log | at most 600 cycles | 521 cycles | bench `+test=recovery` |
-| Core clock 900 MHz, setup at SS with OCV | slack at least 0 | -8.4 ps at placement with ideal clocks; -310 ps on trial global-route wires | place-6 |
-| Hold at SS and FF | slack at least 0 | -9.7 ps after the clock tree, on placement estimates, 5,940 hold buffers | cts-5 |
-| Cells as placed | about 48,000 | 48,062 (SB_DEPTH 16) | place-6 |
-| Outline and starting utilization | 4:3, 56% | 242.62 x 181.44 um die, 238.30 x 177.12 um core, 56.16% | place-6 |
-| SLVT share | at most 32% of cells | 9.2% | place-6 |
-| Scan | 8 chains, clock gating | 8 chains of 1,223 flops, SCAN PASS | `make scan-sim` on place-6 |
+| Core clock 900 MHz, setup at SS with OCV | slack at least 0 | +0.1 ps on global-route wires, not yet extracted | grt-2 |
+| Hold at SS and FF | slack at least 0 | -5.9 ps at FF on global-route wires (scan_in to AXI registers) | grt-2 |
+| Clock slew at register pins | at most 60 ps at the typical corner | 57.0 ps worst, at the slow corner | cts-8 |
+| Cells as placed | about 48,000 | 55,406 after global route, 45,979 synthesized (SB_DEPTH 16) | grt-2, synth-6 |
+| Outline and starting utilization | 4:3, 56% | 242.946 x 181.440 um die (1.339:1), 56.25% | floorplan of route-2 |
+| SLVT share | at most 32% of cells | 8.1% | `make check-floorplan` on place-8 |
+| Scan | 8 chains, clock gating | 8 chains of 1,261 to 1,262 flops, SCAN PASS | `make scan-sim` on place-8 |
 | Static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS | no class beyond a stock block | not run | |
+| DRC, LVS | no class beyond a stock block | not run; 229 router violations in route-2 before its database was lost | route-2 |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
-| Coverage | 90% of lines and branches | 99.85% lines, 99.61% branches | sign-off `--only coverage`, commit 3a08573 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `--only mutants`, commit 54ad939 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches at 4f7041b; not measurable while R27 fails | sign-off `--only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 at 4f7041b; not measurable while R27 fails | sign-off `--only mutants` |
 
-The known weaknesses are these. Setup on global-route wires of place-6 missed by 310 ps on RTL paths that
-runs/place_5.rst names (data-array write select, log write data, set select of the load pipeline). Commit 54ad939 is a
-first step on those paths; the flow has not yet been rerun on it in build/flow, so no landed record gives its figures.
-The review of the architecture changes (doc/design_review.rst, R12 to R20) has a bench case for each finding, and all
-pass on commit 54ad939; R17 failed on the RTL before it. One mutant survives (a syndrome bit of doubleword 1 stuck at
-0 in the load pipeline) and needs a better test. The macros have only a typical-corner view, so every figure that
-rests on their timing is an estimate.
+The known weaknesses are these. R27 is open, as above. Detailed routing needs five passes and over an hour on
+twelve threads, and 177 of its last 229 markers are rect-only markers on M4 to M6, the layers of the memory pins and
+of the grid's connection to them; where they lie has not been studied yet. The ECO stage and the final-view stages have not run to the end on this design. The macros have only a
+typical-corner view, so every figure that rests on their timing is an estimate.
 
 ## Test command
 
     .ci/run
 
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
-lock,design,bench,mutants`, the four-state reset simulation, synthesis and the flow through detailed placement with its
-checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the project's
-own checks failing on planted faults. It took 21 minutes on 4 threads.
+lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
+with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
+project's own checks failing on planted faults. It passed on a clean clone at commit 4f7041b in about 28 minutes on 4 threads, beside other runs.
 
-Other targets: `make bench` runs the testbench locally, `make model` checks the protocol models (about two minutes, not
-in CI), `make place` builds the placed database, and `make scan-sim` flushes every scan chain of it (about two minutes).
+`make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml` with the
+project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the outline,
+utilization, SLVT share, pin and chain check of the final database, and the 256x256 check. It takes several hours and
+runs outside CI. `make handoff` writes the views for chip integration (GDS, LEF, Liberty of both corners, netlist, SPEF,
+SDC of both modes) into build/handoff.
+
+Other targets: `make bench` runs the testbench locally (12 runs, about three minutes with the builds), `make model`
+checks the protocol models (about two and a half minutes, not in CI) and `make model-counterexamples` reproduces their
+counterexamples, `make place` builds the placed database, and `make scan-sim` flushes every scan chain of it.
 
 ## Tools
 
@@ -82,10 +100,10 @@ KLayout's Python module ($PYTHON_EXE), Tcl and GNU make. `make model` needs rumu
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
 | sim/ | simulation models of the macros and the clock-gate cell |
-| tb/ | testbench and reference model |
+| tb/ | testbench, array bench and reference model |
 | murphi/ | protocol models |
 | constraints/ | SDC of the functional and scan shift modes |
-| flow/ | synthesis settings and the Tcl stages from floorplan onwards |
+| flow/ | synthesis settings and the Tcl stages from floorplan to the final views |
 | scripts/ | the project's own checks and generators |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, design review, model checking |

@@ -281,15 +281,15 @@ testbench runs are named by their plusargs, and the protocol models run with ``m
 |      |          |                                      | good copy. A changed line keeps    |                              |
 |      |          |                                      | returning the error.               |                              |
 +------+----------+--------------------------------------+------------------------------------+------------------------------+
-| R27  | serious  | An XI to a pinned line X is held,    | Open. Found by reasoning after the | +test=xi (stores to X every  |
-|      |          | and the checkpoint that rty_ckpt_req | freeze and then shown by a bench   | 1 to 8 cycles against one    |
-|      |          | asks for releases it. A store to X   | case. The fix, to grant no store   | XI_INV, answer bound 1,112   |
-|      |          | granted in the cycle before the XI   | read in the cycle in which a       | cycles). Fails at 12 of 15   |
-|      |          | starts its wait pins X again, so the | released XI starts its wait,       | spacings and is listed in    |
-|      |          | XI is held again and its hold        | changes the RTL and needs a new    | signoff/pending.             |
-|      |          | counter starts from zero. A core     | flow run, so it is left for the    |                              |
-|      |          | that keeps storing to X, with a      | next RTL change.                   |                              |
-|      |          | checkpoint between stores, holds the |                                    |                              |
+| R27  | serious  | An XI to a pinned line X is held,    | Found by reasoning after the       | +test=xi (stores to X every  |
+|      |          | and the checkpoint that rty_ckpt_req | freeze and shown by a bench case   | 1 to 8 cycles against one    |
+|      |          | asks for releases it. A store to X   | that failed at 12 of 15 store      | XI_INV, answer bound 1,112   |
+|      |          | granted in the cycle before the XI   | spacings. Store reads now stay off | cycles). Answered in 33 to   |
+|      |          | starts its wait pins X again, so the | from the release of a held XI      | 79 cycles since the fix.     |
+|      |          | XI is held again and its hold        | until it starts its wait, by one   |                              |
+|      |          | counter starts from zero. A core     | flop into the store-issue enable.  |                              |
+|      |          | that keeps storing to X, with a      | Changed after the freeze for this  |                              |
+|      |          | checkpoint between stores, holds the | failing test.                      |                              |
 |      |          | XI without end.                      |                                    |                              |
 +------+----------+--------------------------------------+------------------------------------+------------------------------+
 
@@ -302,8 +302,8 @@ Rows R21 to R27 come from a second reading of the plan against the requirements,
 Each case was then given the bench case or model named in the table and run on the design as it stood. R21
 passed there, so the design was left as it was and only the specification was made explicit. R22 and R24
 are rules for the core and the chip. R23, R25 and R26 failed and were fixed in the RTL, and their cases
-pass since. R27 is a weakness found while fixing them. Its bench case fails on the frozen RTL, and it is
-still open.
+pass since. R27 is a weakness found while fixing them. Its bench case failed on the frozen RTL, and the
+RTL was changed after the freeze to fix it.
 
 ===================
 2 Items found sound

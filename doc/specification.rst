@@ -260,7 +260,10 @@ An XI is looked up only once no store is between its read and its write, and no 
 from then until the XI has been answered. A store that has been granted its read therefore lands, with
 its log entries written, before an XI of its line can see the line, and that XI then finds the line
 pinned and is held. The store lands in a valid EX line, and its log entries name a way that cannot be
-refilled before the next checkpoint or retry.
+refilled before the next checkpoint or retry. When a checkpoint or a replay unpins the line of a held XI,
+store reads also stay off from that release until the XI starts its wait. Otherwise a store to the line
+granted in between would pin it again, and a core that keeps storing to the line could hold the XI without
+end.
 
 A stream of quadword stores keeps the log write port continuously busy. Stores have priority on that port,
 and a register update waits for a free log cycle, which a single-doubleword store or a gap in the stream

@@ -188,6 +188,8 @@ module l1d_l2_if
   logic [32:0] xi_addr;
   logic        xi_done;
   logic        xi_hold;
+  logic        xi_start;
+  logic        xi_released;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -481,7 +483,7 @@ module l1d_l2_if
   assign line_way      = fill_installed ? cmp_way : hit_way;
 
   assign xi_block           = (job == JOB_XI_WAIT) | (job == JOB_XI_LOOK) | (job == JOB_XI_RESULT)
-                            | (job == JOB_XI_DATA) | (job == JOB_XI_ANSWER);
+                            | (job == JOB_XI_DATA) | (job == JOB_XI_ANSWER) | xi_released;
   assign xi_hold            = (job == JOB_XI_RESULT) & xi_result & hit & hit_pinned;
   assign xi_done            = ((job == JOB_XI_ANSWER) & tx_push & ~line_push)
                             | ((job == JOB_XI_DATA) & (reads_pushed == 4'd8));
@@ -542,6 +544,26 @@ module l1d_l2_if
                    | (guard_front & (xi_addr == {front_tag_q, front_set_q}))
                    | (guard_head & (xi_addr == {head_tag, head_set}));
 
+  // ----------------------------------------------------------------
+  // XI release
+  // ----------------------------------------------------------------
+
+  // A store read granted in the cycle after the pins are cleared would pin
+  // the held line again before the XI looks it up, so store reads stay off
+  // from the release until the XI starts its wait. The block is dropped
+  // while the fill guard keeps the XI back, since the guard waits for a
+  // store read.
+  assign xi_start = (job == JOB_IDLE) & ~fill_complete & xi_pending & ~xi_held_q & ~busy & ~guard_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      xi_released <= 1'b0;
+    end
+    else begin
+      xi_released <= (xi_released | (pins_cleared & (xi_held_q | xi_hold))) & xi_pending & ~xi_start & ~guard_hit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job              <= JOB_IDLE;
@@ -594,7 +616,7 @@ module l1d_l2_if
           if (fill_complete) begin
             job <= JOB_FILL_ROW;
           end
-          else if (xi_pending && !xi_held_q && !busy && !guard_hit) begin
+          else if (xi_start) begin
             job <= JOB_XI_WAIT;
           end
           else if (!miss_outstanding && front_pending) begin

@@ -27,10 +27,10 @@ passes, but that database was lost to a filler error before it was written, and 
 reached the final views at this commit. No whole sign-off run has been made yet, so extracted timing, power, IR drop,
 DRC and LVS are open; signoff/pending lists every open check with its figure and reason.
 
-Review row R27 (doc/design_review.rst), found after the freeze, has a bench case that fails on the frozen RTL: an XI
-to a line that the core keeps storing to, with a checkpoint between stores, is held again after every checkpoint.
-The xi run therefore fails, and coverage and mutants cannot be measured until the RTL is fixed. The fix changes the
-RTL and needs a new flow run, so it is left for the next RTL change; the three checks stand in signoff/pending.
+Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an
+XI to a line that the core keeps storing to, with a checkpoint between stores, was held again after every checkpoint.
+The RTL was changed after the freeze for that failing test (commit fbec230, one flop in the L2 interface), and every
+bench run passes again. The layout runs so far are of the frozen RTL; the next flow run takes this change.
 
 RTL freeze was declared at commit 57f0f2d, after the fixes for review rows R23, R25 and R26. The outline was then fixed
 from the frozen netlist (23,775.9 um2 of cells and macros at the floorplan): the die is 242.946 x 181.440 um
@@ -41,7 +41,8 @@ The design is one flat level, so flat timing across a hierarchy does not apply, 
 between levels.
 
 The table compares each target of the specification with the latest measured figure and the run that gave it. The bench,
-coverage and mutant figures come from sign-off runs at commit 4f7041b, before the R27 case was added. The layout
+coverage and mutant figures come from sign-off runs of the RTL with the R27 fix (commit fbec230); the figures of the
+bench are the same at 4f7041b. The layout
 figures come from runs place-8, cts-8 and grt-2 of the frozen RTL, built from commit 5052825 (runs/route_2.rst).
 
 | Target | Limit | Measured | Run |
@@ -61,10 +62,12 @@ figures come from runs place-8, cts-8 and grt-2 of the frozen RTL, built from co
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC, LVS | no class beyond a stock block | not run; 229 router violations in route-2 before its database was lost | route-2 |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches at 4f7041b; not measurable while R27 fails | sign-off `--only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 at 4f7041b; not measurable while R27 fails | sign-off `--only mutants` |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off `--only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | sign-off `--only mutants` |
 
-The known weaknesses are these. R27 is open, as above. Detailed routing needs five passes and over an hour on
+The known weaknesses are these. The R27 fix holds store reads off for up to 23 cycles when the released XI waits for a
+miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle of
+the release) are reached by no bench run. Detailed routing needs five passes and over an hour on
 twelve threads, and 177 of its last 229 markers are rect-only markers on M4 to M6, the layers of the memory pins and
 of the grid's connection to them; where they lie has not been studied yet. The ECO stage and the final-view stages have not run to the end on this design. The macros have only a
 typical-corner view, so every figure that rests on their timing is an estimate.

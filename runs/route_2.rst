@@ -67,17 +67,33 @@ database::
 
 The filler list held only LVT fillers, and an SLVT cell needs an SLVT neighbour. The routing was lost. The
 stage now writes the router's result (5_2_drt.odb) before anything else, and fills with both flavours. The
-route was started again with these fixes.
+route was started again with these fixes and gave the same five passes and the same 229 violations, with
+check_antennas clean, 439,141 fillers placed and the database written (5_2_route.odb).
 
 4 ECO and final views
 =====================
 
-The ECO stage and the final views had not run when this record was written; the rerun of detailed routing with
-the fixes above was in its first pass.
+The ECO stage extracted the routed database in its own session and reported::
 
+    eco: routed   setup WNS     2.5 ps, TNS       0.0 ps, hold WNS slow   15.6 ps, fast  -17.7 ps
+
+Setup repair found nothing to do, and hold repair then stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 49 EST-0104
+
+The resizer does not accept the parasitics that extract_parasitics leaves in the session. A trial that wrote
+the extraction to SPEF and read it back for each corner stopped with the same error a few lines later, and it
+read the routed timing differently (setup -30.0 ps, TNS -257.3 ps, hold -8.7 ps at the fast corner), so the
+in-session figures above are not to be trusted either. The trial was not kept. No final views, GDS or sign-off
+run followed. The ECO stage needs the parasitics of its repair settled first, for example by repairing on
+global-route estimates with the extracted slack only as the judge.
+
+=============
 5 Not checked
 =============
 
-No extracted timing, GDS, DRC, LVS, IR drop or whole sign-off run came from route-2 at this point. The slack
-figures above rest on placement and global-route estimates and on the memories' typical-only view, so they are
-estimates.
+No trusted extracted timing, GDS, DRC, LVS, IR drop or whole sign-off run came from route-2. The slack figures
+above rest on placement, global-route and in-session extraction estimates and on the memories' typical-only view,
+so they are estimates. Where the last 229 router markers lie was not studied. route-2 is of the frozen RTL of
+57f0f2d, and the R27 fix of fbec230 came later, so the next run starts again from synthesis.

@@ -26,3 +26,5 @@ place-8,detailed placement,0.0,0.0,,,,7844.4,
 cts-8,clock tree,-0.4,-0.4,-12.3,,,8786.4,54507
 grt-2,global route,0.1,0.0,-5.9,0,,8883.4,55406
 route-2,detailed route (5 passes; database lost to DPL-0050 in fill),,,,0,229,,
+route-3,detailed route (rerun of route-2 with the fixes),,,,0,229,,
+eco-1,ECO (stopped: EST-0104 in hold repair),2.5,0.0,-17.7,,,,

@@ -21,11 +21,11 @@ purple, flip-flops red and clock gates green.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow from synthesis to the final views are in place at full
-size, and CI passes on them. The frozen RTL has been placed, clock-tree synthesized and globally routed with no
-overflow and setup met on global-route wires (runs/route_2.rst). Detailed routing reached 229 violations after five
-passes, but that database was lost to a filler error before it was written, and the rerun with the fix had not
-reached the final views at this commit. No whole sign-off run has been made yet, so extracted timing, power, IR drop,
-DRC and LVS are open; signoff/pending lists every open check with its figure and reason.
+size, and CI passes on them. The frozen RTL has been placed, clock-tree synthesized, globally routed with no overflow
+and setup met on global-route wires, and detail-routed to 229 router violations in five passes (runs/route_2.rst). The
+ECO stage then stopped in hold repair on the extracted database (EST-0104), so no final views, GDS or whole sign-off
+run exist yet, and extracted timing, power, IR drop, DRC and LVS are open. signoff/pending lists every open check with
+its figure and reason.
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an
 XI to a line that the core keeps storing to, with a checkpoint between stores, was held again after every checkpoint.
@@ -60,7 +60,8 @@ figures come from runs place-8, cts-8 and grt-2 of the frozen RTL, built from co
 | SLVT share | at most 32% of cells | 8.1% | `make check-floorplan` on place-8 |
 | Scan | 8 chains, clock gating | 8 chains of 1,261 to 1,262 flops, SCAN PASS | `make scan-sim` on place-8 |
 | Static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS | no class beyond a stock block | not run; 229 router violations in route-2 before its database was lost | route-2 |
+| Setup on the routed database | slack at least 0 | -30.0 ps, TNS -257.3 ps, from its SPEF read back per corner (not trusted, see run record) | route-2 |
+| DRC, LVS | no class beyond a stock block | not run; 229 router violations after five passes | route-2 |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off `--only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | sign-off `--only mutants` |
@@ -69,7 +70,7 @@ The known weaknesses are these. The R27 fix holds store reads off for up to 23 c
 miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle of
 the release) are reached by no bench run. Detailed routing needs five passes and over an hour on
 twelve threads, and 177 of its last 229 markers are rect-only markers on M4 to M6, the layers of the memory pins and
-of the grid's connection to them; where they lie has not been studied yet. The ECO stage and the final-view stages have not run to the end on this design. The macros have only a
+of the grid's connection to them; where they lie has not been studied yet. The ECO stage has not yet run past hold repair, and the final-view stages have run only on an unrouted trial copy. The macros have only a
 typical-corner view, so every figure that rests on their timing is an estimate.
 
 ## Test command

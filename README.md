@@ -20,12 +20,12 @@ purple, flip-flops red and clock gates green.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models and the flow from synthesis to the final views are in place at full
-size, and CI passes on them. The frozen RTL has been placed, clock-tree synthesized, globally routed with no overflow
-and setup met on global-route wires, and detail-routed to 229 router violations in five passes (runs/route_2.rst). The
-ECO stage then stopped in hold repair on the extracted database (EST-0104), so no final views, GDS or whole sign-off
-run exist yet, and extracted timing, power, IR drop, DRC and LVS are open. signoff/pending lists every open check with
-its figure and reason.
+The design is **not signed off**. The RTL, the testbench, the protocol models and the flow from synthesis to the
+final views are in place at full size, and CI passes on them. The frozen RTL has been placed, clock-tree
+synthesized, globally routed with no overflow and setup met on global-route wires, and detail-routed to 229 router
+violations in five passes (runs/route_2.rst). The ECO stage then stopped in hold repair on the extracted database
+(EST-0104), so no final views, GDS or whole sign-off run exist yet, and extracted timing, power, IR drop, DRC and
+LVS are open. signoff/pending lists every open check with its figure and reason.
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an
 XI to a line that the core keeps storing to, with a checkpoint between stores, was held again after every checkpoint.
@@ -40,10 +40,10 @@ from a report, a review or a failing test.
 The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out
 between levels.
 
-The table compares each target of the specification with the latest measured figure and the run that gave it. The bench,
-coverage and mutant figures come from sign-off runs of the RTL with the R27 fix (commit fbec230); the figures of the
-bench are the same at 4f7041b. The layout
-figures come from runs place-8, cts-8 and grt-2 of the frozen RTL, built from commit 5052825 (runs/route_2.rst).
+The table compares each target of the specification with the latest measured figure and the run that gave it. The
+bench, coverage and mutant figures come from sign-off runs of the RTL with the R27 fix (commit fbec230); the figures
+of the bench are the same at 4f7041b. The layout figures come from runs place-8, cts-8 and grt-2 of the frozen RTL,
+built from commit 5052825 (runs/route_2.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,12 +66,13 @@ figures come from runs place-8, cts-8 and grt-2 of the frozen RTL, built from co
 | Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off `--only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | sign-off `--only mutants` |
 
-The known weaknesses are these. The R27 fix holds store reads off for up to 23 cycles when the released XI waits for a
-miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle of
-the release) are reached by no bench run. Detailed routing needs five passes and over an hour on
-twelve threads, and 177 of its last 229 markers are rect-only markers on M4 to M6, the layers of the memory pins and
-of the grid's connection to them; where they lie has not been studied yet. The ECO stage has not yet run past hold repair, and the final-view stages have run only on an unrouted trial copy. The macros have only a
-typical-corner view, so every figure that rests on their timing is an estimate.
+The known weaknesses are these. The R27 fix holds store reads off for up to 23 cycles when the released XI waits for
+a miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle
+of the release) are reached by no bench run. Detailed routing needs five passes and over an hour on twelve threads,
+and 177 of its last 229 markers are rect-only markers on M4 to M6, the layers of the memory pins and of the grid's
+connection to them; where they lie has not been studied yet. The ECO stage has not yet run past hold repair, and the
+final-view stages have run only on an unrouted trial copy. The macros have only a typical-corner view, so every
+figure that rests on their timing is an estimate.
 
 ## Test command
 

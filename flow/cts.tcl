@@ -223,7 +223,9 @@ proc build_chain {index group choice} {
     lassign [legal_spot $spot_x $spot_y] spot_x spot_y
     set name "macro_clock_${index}_$step"
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # A net must not share its name with an instance: the SPEF reader
+    # then leaves it unannotated (route-2's 55 clock nets).
+    set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
@@ -242,7 +244,7 @@ proc remove_chain {index group} {
     $iterm disconnect
   }
   for {set step 1} {[set buffer [$block findInst "macro_clock_${index}_$step"]] ne "NULL"} {incr step} {
-    set net [$block findNet "macro_clock_${index}_$step"]
+    set net [$block findNet "macro_clock_${index}_${step}_net"]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
   }
@@ -366,7 +368,7 @@ proc split_leaf {net driver index} {
   set half [expr {[llength $sorted] / 2}]
 
   set clone [odb::dbInst_create $block [$driver getMaster] "clock_split_$index"]
-  set output [odb::dbNet_create $block "clock_split_$index"]
+  set output [odb::dbNet_create $block "clock_split_${index}_net"]
   $output setSigType CLOCK
   [$clone findITerm A] connect [[$driver findITerm A] getNet]
   [$clone findITerm Y] connect $output

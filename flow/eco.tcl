@@ -2,7 +2,13 @@
 # eco.tcl   Timing repair on the routed database
 # ------------------------------------------------------------------
 
-set stage_input $::env(FLOW_DIR)/5_2_route.odb
+# The router's result before fill (5_2_drt.odb) is repaired, with
+# the parasitics that extract.tcl wrote for it in a session of its
+# own, read for each corner. A database with fillers would have them
+# removed here, and the resizer then refuses to start (EST-0104,
+# inconsistent parasitics state), as it did in route-2.
+set stage_input $::env(FLOW_DIR)/5_2_drt.odb
+set stage_spef  $::env(FLOW_DIR)/5_3_eco_input.spef
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
 
@@ -10,26 +16,12 @@ set block   [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
-# ==================================================================
-# Extracted timing
-# ==================================================================
-
-# The same extraction as the final stage, so that the repair sees the
-# slack that sign-off will see. The SDC is read again afterwards, since
-# its arrival measure keeps the wire model it was read with.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 proc report_stage {label} {
-  puts [format "eco: %-8s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS slow %6.1f ps, fast %6.1f ps" $label \
+  puts [format "eco: %-9s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS slow %6.1f ps, fast %6.1f ps" $label \
     [corner_slack slow max] [corner_tns slow max] [corner_slack slow min] [corner_slack fast min]]
 }
-report_stage routed
+report_stage extracted
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
 
 # ==================================================================
 # Repair
@@ -42,12 +34,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -repair_tns 100 -verbose
+# Slew and load first: the extracted wires put some pins over the
+# 320 ps limit that global-route estimates kept under it. The resizer
+# times the nets that it makes or changes by wire-load model (EST-0027),
+# which the kit does not have, so without wires until the final stage
+# extracts them; the repairs keep margins for that.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_hold 8
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+report_stage repaired
 
 # Unchanged cells stay where they are while the new ones are legalized.
 set changed {}
@@ -112,10 +110,6 @@ global_connect
 # Result
 # ==================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_stage repaired
+# The repaired database is extracted and timed by the final stage.
 report_design_area
-
 write_db $::env(FLOW_DIR)/5_3_eco.odb

@@ -35,9 +35,12 @@ set_global_routing_layer_adjustment M7 0.10
 
 # The memory clock pins sit at the far end of their macros from the
 # logic, 25 to 45 um of wire from the nearest legal spot for their
-# buffer. Those wires are drawn at twice the width, and spaced twice as
-# far, to keep the pin slew under 60 ps.
-create_ndr -name macro_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+# buffer. Those wires are spaced twice as far as others, as the tree's
+# own nets are, to keep their slew and coupling down. They keep the
+# layers' least width: M4 to M7 allow only widths of their width table
+# (1, 5, 9 ... times the least), and the twice-width wires of route-2
+# left 177 rect-only markers at their vias, which no pass removed.
+create_ndr -name macro_clock -spacing {M4:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   if {[string match macro_clock_* [$net getName]]} {
     assign_ndr -ndr macro_clock -net [$net getName]
@@ -76,7 +79,11 @@ proc legalize_and_reroute {report} {
   estimate_parasitics -global_routing
 }
 
-repair_design -verbose
+# Slew and load are repaired with a margin, since the routed wires
+# come out longer than their global-route estimate: extracted, the
+# routed database of route-2 had 166 pins over the 320 ps slew limit
+# at the slow corner, worst 503 ps, where this stage had found none.
+repair_design -slew_margin 25 -cap_margin 15 -verbose
 legalize_and_reroute $reports/5_2_grt_congestion_design.rpt
 
 repair_timing -setup -repair_tns 100 -verbose

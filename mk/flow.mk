@@ -35,7 +35,7 @@ STAMP_place     = flow/legalize.tcl flow/load.tcl
 STAMP_cts       = flow/cts.tcl flow/corners.tcl constraints/func.sdc
 STAMP_grt       = flow/global_route.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
-STAMP_eco       = flow/eco.tcl flow/corners.tcl constraints/func.sdc
+STAMP_eco       = flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_final     = flow/finish.tcl flow/corners.tcl
 
 STAMP_SETTINGS_synth = SB_DEPTH=$(SB_DEPTH)
@@ -213,9 +213,12 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
 	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# The last setup and hold misses are repaired on the routed database,
-# with extracted parasitics, by incremental routing.
+# The last slew, setup and hold misses are repaired on the routed
+# database, with its parasitics extracted in a session before, by
+# incremental routing.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.md5
+	EXTRACT_DB=$(FLOW_DIR)/5_2_drt.odb EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco_input.spef \
+	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
 	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -6,10 +6,15 @@ include  = ["signoff/flounder_l1d.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
+# The flow's build folder. A trial database elsewhere is judged with
+# -D flow=FOLDER, in a run with an --out of its own.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ----------------------------------------------------------------
 # Modes

@@ -36,6 +36,28 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A register that the tree builder hung from a branch net, not from a
+# leaf, can sit tens of microns from its driver: in the run after
+# route-2, u_store_pipe.s2_data[0] was 33 um from the branch buffer of
+# its gated clock, at 85.7 ps of clock slew after the tree. Each flop
+# whose clock pin is over 60 ps at the slow corner on the extracted
+# wires gets a clock buffer of its own beside it.
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [get_property $pin slew_max] <= 60.0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "eco: clock buffer for %s, clock slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_pin_buffer_$count -net_name clock_pin_buffer_${count}_net
+  incr count
+}
+puts "eco: $count clock buffers beside flops"
+
 # Slew and load first: the extracted wires put some pins over the
 # 320 ps limit that global-route estimates kept under it. The resizer
 # times the nets that it makes or changes by wire-load model (EST-0027),

@@ -179,9 +179,13 @@ ci-flow: flow-checks
 BACKEND_THREADS ?= 6
 ROUTE_THREADS   ?= 12
 
-# Passes of the detailed router. A run may stop it earlier on the
-# command line to reach a layout, and its record says so.
-ROUTE_ITERATIONS ?= 64
+# Passes of the detailed router. Route-2 went from 22,659 violations
+# to 229 in five passes (67 minutes), the fifth taking 3 minutes; with
+# the 64 of the router's default, a count that stops falling would
+# keep it busy for hours. Ten passes bound the stage at about 90
+# minutes on twelve threads. A run may change it on the command line,
+# and its record says so.
+ROUTE_ITERATIONS ?= 10
 
 BACKEND_STAGE = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$(BACKEND_THREADS) \
                 FLOW_SDC=constraints/func.sdc MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \

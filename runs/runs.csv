@@ -28,3 +28,11 @@ grt-2,global route,0.1,0.0,-5.9,0,,8883.4,55406
 route-2,detailed route (5 passes; database lost to DPL-0050 in fill),,,,0,229,,
 route-3,detailed route (rerun of route-2 with the fixes),,,,0,229,,
 eco-1,ECO (stopped: EST-0104 in hold repair),2.5,0.0,-17.7,,,,
+trial-1,sign-off --only timing of route-3's database (final stage in a scratch folder),-30.0,-257.3,-8.7,,229,,
+trial-2,"sign-off --only logic,layout,decks,gatesim of route-3's database",,,,,229,,
+synth-7,synthesis,,,,,,,45962
+place-9,detailed placement,0.0,0.0,,,,7543.4,46539
+cts-9,clock tree (old net names; superseded by cts-10),,,,,,,
+cts-10,clock tree,1.9,0.0,-24.5,,,8476.6,54052
+grt-3,global route,-7.7,-7.7,-26.5,0,,8530.4,54475
+route-4,detailed route (7 passes),,,,0,0,,

@@ -86,91 +86,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every net on a changed cell, or on a cell that legalization moved,
-# is routed again from scratch, and so is every net of the cells
-# around it: route-4's first ECO stopped in detailed routing with
-# DRT-1231 (u_store_buffer.g_entry[1].data_q[98]/SE had no access
-# point), on a flop beside the new cells whose neighbours' old wires
-# were left in place.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
+# Every signal wire is taken up and routed again from the guides,
+# which incremental global routing brings up to date for the changed
+# nets. Route-4's ECO first rerouted only the nets of changed and moved
+# cells, then also those of every cell within 1 um of them; both times
+# the router stopped with DRT-1231 on a pin of an unchanged flop 14 um
+# from the nearest changed cell
+# (u_store_buffer.g_entry[1].data_q[98]/SE has no access point).
 set changed [lsort -unique $changed]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc destroy_wires {insts} {
-  set count 0
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
-    }
+puts "eco: [llength $changed] cells changed"
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  return $count
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
 }
-
-# Cells whose boxes come within the given distance of a changed cell.
-proc cells_near {changed distance} {
-  global block
-  set boxes {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
-                        [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
-  }
-  set near {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach b $boxes {
-      lassign $b x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        lappend near $inst
-        break
-      }
-    }
-  }
-  return $near
-}
-
-set neighbours [cells_near $changed [expr {round(1.0 * $dbu)}]]
-set rerouted [destroy_wires $changed]
-incr rerouted [destroy_wires $neighbours]
-puts "eco: [llength $changed] cells changed, [llength $neighbours] cells within 1 um, $rerouted nets to route again"
+puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-write_db $::env(FLOW_DIR)/5_3_eco_placed.odb
 
-proc route_eco {} {
-  global reports
-  detailed_route \
-    -output_drc         $reports/5_3_eco_drc.rpt \
-    -output_maze        $::env(FLOW_DIR)/5_3_eco_maze.log \
-    -droute_end_iter    $::env(ROUTE_ITERATIONS) \
-    -or_seed            42 \
-    -verbose            1
-}
-
-# Should a pin still find no access point, the wires within 5 um of the
-# changed cells are taken up too, and the router is run once more.
-if {[catch {route_eco} message]} {
-  puts "eco: detailed route stopped ($message); the wires within 5 um of the changed cells are routed again"
-  set wider [destroy_wires [cells_near $changed [expr {round(5.0 * $dbu)}]]]
-  puts "eco: $wider more nets to route again"
-  route_eco
-}
+detailed_route \
+  -output_drc         $reports/5_3_eco_drc.rpt \
+  -output_maze        $::env(FLOW_DIR)/5_3_eco_maze.log \
+  -droute_end_iter    $::env(ROUTE_ITERATIONS) \
+  -or_seed            42 \
+  -verbose            1
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
 write_db $::env(FLOW_DIR)/5_3_eco_drt.odb
 

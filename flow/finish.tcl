@@ -2,7 +2,7 @@
 # finish.tcl   Final database, DEF, netlist and parasitics
 # ------------------------------------------------------------------
 
-set stage_input $::env(FLOW_DIR)/5_3_eco.odb
+set stage_input $::env(FLOW_DIR)/5_4_vt.odb
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
 

@@ -55,3 +55,81 @@ Changes for route-4 (commits 961d263 and 976550c):
   as route-2's ECO did, leaves the resizer refusing to start (EST-0104).
 - The route floor leaves out hold between core_clk and axi_clk (see section 3).
 - The detailed router runs ten passes at most (ROUTE_ITERATIONS=10).
+
+3 Results up to global route
+============================
+
+Slack is setup at the slow corner and hold at the worse corner, from the two-corner session of each stage,
+on placement or global-route estimates. Areas are of the standard cells without taps and fillers.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      synth-7     place-9     cts-10      grt-3
+==========================  ==========  ==========  ==========  ==========
+Standard cells              45,962      46,539      54,052      54,475
+Standard cell area (um2)                7,543       8,477       8,530
+Setup WNS (ps)                          0.0         1.9         -7.7
+Setup TNS (ps)                          0.0         0.0         -7.7
+Hold WNS (ps)                                       -24.5       -26.5
+Global-route overflow                                           0
+==========================  ==========  ==========  ==========  ==========
+
+The scan chains hold 1,262 flops in six chains and 1,261 in two (10,094 flops swapped to SDFH). The clock
+tree put the registers' clock arrivals between 308.4 and 446.0 ps at the slow corner, around a mean of
+385.7 ps, and the memory groups within 18 ps of it. Its worst register clock pin had 85.7 ps of slew at the
+slow corner, where cts-8 had 57.0: u_store_pipe.s2_data[0] hangs from a branch net of its gated clock,
+33 um from the branch buffer, beside five leaf buffers. The leaf-splitting pass of cts.tcl looks only at nets
+with more than one register, so it did not see it. The ECO stage now gives such flops a buffer of their own
+(section 5); the tree itself is unchanged.
+
+Cell 'cts-9' was a first run of the clock tree with the old net names, stopped when the naming fault was
+found; its global route was not used.
+
+The hold figures at the clock tree and at global route are from paths between core_clk and axi_clk, which
+take the fast corner's latency wrong with both corners loaded: at global route the worst, scan_in[4] to the
+AXI reset register, had its axi_clk capture clock arriving with slow-corner delays at the fast corner. Without
+those paths global route read +7.4 ps, and the route floor, which now leaves them out, let detailed routing
+start. The setup miss of -7.7 ps is u_reset.rst_n_out to the clock-gate enable of u_l2_if.u_tx_out_gate.
+
+Global route needed nine extra iterations and ended with no overflow, at 24.5% of the derated resources.
+repair_design with its new margins inserted 107 buffers and resized 19 cells there.
+
+4 Detailed route
+================
+
+Seven passes on twelve threads reached no violation in 60 minutes, at 28.6 GB at most::
+
+    [INFO DRT-0199]   Number of violations = 21016.     15:04 elapsed
+    [INFO DRT-0199]   Number of violations = 3029.      20:07
+    [INFO DRT-0199]   Number of violations = 2222.      12:34
+    [INFO DRT-0199]   Number of violations = 56.        06:45
+    [INFO DRT-0199]   Number of violations = 5.         01:27
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.         00:09
+
+With the memory clock wires at the least width, the 177 rect-only markers of route-2 and route-3 did not
+appear. check_antennas found nothing, and 443,200 fillers were placed.
+
+5 ECO
+=====
+
+The ECO stage extracted the router's result in a session of its own and read it for each corner::
+
+    eco: extracted setup WNS   -54.3 ps, TNS   -1220.3 ps, hold WNS slow   11.3 ps, fast   -4.9 ps
+
+Setup on the routed wires was 47 ps worse than at global route, where the same paths had been estimated.
+Four flops had a clock pin over 60 ps of slew (worst u_store_pipe.s1_data[22], 113.2 ps, and
+u_store_pipe.s2_data[0], 84.5 ps) and got a BUFx12 each. repair_design then inserted 18 buffers for 20
+slew misses, setup repair resized 16 cells (8 up, 8 to SLVT) for 72 endpoints, and hold repair inserted 109
+buffers, leaving two endpoints under its 8 ps margin::
+
+    eco: repaired  setup WNS     5.8 ps, TNS       0.0 ps, hold WNS slow   19.0 ps, fast   -3.1 ps
+
+These figures time the new and changed nets without wires. 144 cells changed in all.
+
+The first two attempts at routing the change stopped in detailed routing, ten minutes in, with
+``[ERROR DRT-1231] Pin u_store_buffer.g_entry\[1\].data_q\[98\]$_DFF_P_/SE does not have access point``:
+once with only the nets of changed and moved cells taken up (170 nets), and once with the nets of every
+cell within 1 um of them as well (5,547 nets). The flop lies 14 um from the nearest changed cell, and its
+scan-enable net was untouched. The stage now takes up every signal wire and routes again from the guides
+that incremental global route updated: 56,911 nets, seven passes, 61 minutes on twelve threads, no
+violation at the end, no antenna violation, 442,734 fillers.

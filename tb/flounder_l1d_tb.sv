@@ -396,11 +396,16 @@ module flounder_l1d_tb;
         || core_rest_valid && core_rest_ready || l2_tx_valid && l2_tx_ready || l2_rx_valid && l2_rx_ready) begin
       last_activity_cycle = cycle;
     end
-    // scan chains are stitched after placement, so the RTL ties scan_out low
+    // scan chains are stitched after placement, so the RTL ties scan_out
+    // low. A netlist with the kit's cell models (FUNCTIONAL defined) has
+    // the chains, and its scan_out follows the last flop of each; the
+    // chains are flushed by the project's scan shift simulation instead.
+`ifndef FUNCTIONAL
     if (scan_out !== 8'h00 && !scan_reported && rst_n) begin
       fail("scan", $sformatf("scan_out is %b, the RTL ties it low", scan_out));
       scan_reported = 1'b1;
     end
+`endif
     if (!finishing && cycle > cycle_limit) begin
       fail("watchdog", $sformatf("run %s exceeded %0d cycles", test_name, cycle_limit));
       end_request = 1'b1;

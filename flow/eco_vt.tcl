@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# eco_vt.tcl   Setup repair by threshold swap on the routed database
+# ------------------------------------------------------------------
+
+# The ECO stage repairs setup with the wires of the old route, and
+# times the nets it makes without wires; routed again, route-4 came
+# out at -11.9 ps at the slow corner, on a few paths through a net of
+# 57 loads. Here only the threshold of cells changes, LVT to SLVT: the
+# two flavours share their layout but for the implant, so no cell
+# moves and no wire changes. An SLVT cell needs SLVT fillers beside it,
+# so the fillers that touch a swapped cell are swapped too.
+set stage_input $::env(FLOW_DIR)/5_3_eco.odb
+set stage_spef  $::env(FLOW_DIR)/5_4_vt_input.spef
+set clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/corners.tcl
+
+set block [ord::get_db_block]
+
+proc report_stage {label} {
+  puts [format "eco_vt: %-9s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS slow %6.1f ps, fast %6.1f ps" $label \
+    [corner_slack slow max] [corner_tns slow max] [corner_slack slow min] [corner_slack fast min]]
+}
+report_stage extracted
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# A swap marks the cell's nets for the global router, which crashes
+# (signal 11 in addDirtyNet) unless its incremental mode is started.
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100 -verbose
+
+# A flop that the ECO stage gave a clock buffer of its own is clocked
+# later by that buffer: in route-4, u_store_pipe.s2_data[0] missed hold
+# by 1.7 ps at the fast corner behind its buffer. Where such a flop
+# misses hold at either corner, its buffer is made SLVT.
+foreach buffer [get_cells clock_pin_buffer_*] {
+  set name [get_full_name $buffer]
+  set inst [$block findInst $name]
+  set flop [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0] instance]
+  set worst 1e9
+  foreach pin [get_pins -of_objects $flop -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < 0.0 && [[$inst getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+    puts [format "eco_vt: %s made SLVT, hold slack of %s %.1f ps" $name [get_full_name $flop] $worst]
+    $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  }
+}
+# A net over the slew limit gets an SLVT driver, whose output edge is
+# sharper. Route-4 had one such net, net7780, a BUFx5 with ten loads
+# spread over 91 um, at 352 ps against 320.
+set report [file join $::env(FLOW_DIR) reports 5_4_vt_slew.rpt]
+report_check_types -max_slew -violators > $report
+set drivers {}
+foreach line [split [exec cat $report] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      lappend drivers [get_full_name [$driver instance]]
+    }
+  }
+}
+foreach name [lsort -unique $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]]
+  if {[string match *_ASAP7_75t_L $master] && $faster ne "NULL"} {
+    puts "eco_vt: $name driver of a net over the slew limit, made SLVT"
+    $inst swapMaster $faster
+  }
+}
+report_check_types -max_slew -violators > $report
+puts "eco_vt: [regexp -all {VIOLATED} [exec cat $report]] slew violations left"
+
+report_stage swapped
+global_route -end_incremental
+
+# Every change must be a swap between flavours of one cell.
+set swapped 0
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  set after  [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $before {} ] ne [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
+      error "eco_vt: [$inst getName] went from $before to $after, not a threshold swap"
+    }
+    incr swapped
+  }
+}
+puts "eco_vt: $swapped cells swapped to another threshold"
+
+# The fillers that touch a swapped cell take its flavour, as filler
+# placement would have chosen. Removing and placing the fillers again
+# in this session placed none.
+set refilled 0
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  if {$before eq [[$inst getMaster] getName] || ![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isFiller]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox yMin] == [$box yMin] && ([$obox xMax] == [$box xMin] || [$obox xMin] == [$box xMax])} {
+      set flavour [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} [[$other getMaster] getName] {_ASAP7_75t_SL}]]
+      if {$flavour ne "NULL" && [[$other getMaster] getName] ne [$flavour getName]} {
+        $other swapMaster $flavour
+        incr refilled
+      }
+    }
+  }
+}
+puts "eco_vt: $refilled fillers beside swapped cells made SLVT"
+check_placement -verbose
+global_connect
+
+write_db $::env(FLOW_DIR)/5_4_vt.odb

@@ -9,6 +9,12 @@
 # two flavours share their layout but for the implant, so no cell
 # moves and no wire changes. An SLVT cell needs SLVT fillers beside it,
 # so the fillers that touch a swapped cell are swapped too.
+#
+# The resizer takes up the detailed wires of every net on a cell that
+# it swaps (ten nets in route-4, found by the check of
+# eco_vt_apply.tcl), so this session only chooses the swaps and writes
+# them to 5_4_vt_swaps.txt; eco_vt_apply.tcl makes them on the routed
+# database in a session of its own.
 set stage_input $::env(FLOW_DIR)/5_3_eco.odb
 set stage_spef  $::env(FLOW_DIR)/5_4_vt_input.spef
 set clock_tree_built 1
@@ -29,6 +35,10 @@ foreach inst [$block getInsts] {
 
 # A swap marks the cell's nets for the global router, which crashes
 # (signal 11 in addDirtyNet) unless its incremental mode is started.
+# The mode is never ended: ending it routes the marked nets again and
+# takes up their detailed wires, which left the clock branch of
+# u_store_pipe.s2_data[0] without wires in the first run of this stage
+# (hold -14.5 ps at the fast corner on the extracted result).
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100 -verbose
 
@@ -78,9 +88,9 @@ report_check_types -max_slew -violators > $report
 puts "eco_vt: [regexp -all {VIOLATED} [exec cat $report]] slew violations left"
 
 report_stage swapped
-global_route -end_incremental
 
 # Every change must be a swap between flavours of one cell.
+set swaps [open $::env(FLOW_DIR)/5_4_vt_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
@@ -89,37 +99,9 @@ foreach inst [$block getInsts] {
     if {[regsub {_ASAP7_75t_[A-Z]+$} $before {} ] ne [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
       error "eco_vt: [$inst getName] went from $before to $after, not a threshold swap"
     }
+    puts $swaps [list [$inst getName] $after]
     incr swapped
   }
 }
-puts "eco_vt: $swapped cells swapped to another threshold"
-
-# The fillers that touch a swapped cell take its flavour, as filler
-# placement would have chosen. Removing and placing the fillers again
-# in this session placed none.
-set refilled 0
-foreach inst [$block getInsts] {
-  set before [dict get $masters [$inst getName]]
-  if {$before eq [[$inst getMaster] getName] || ![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    if {![[$other getMaster] isFiller]} {
-      continue
-    }
-    set obox [$other getBBox]
-    if {[$obox yMin] == [$box yMin] && ([$obox xMax] == [$box xMin] || [$obox xMin] == [$box xMax])} {
-      set flavour [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} [[$other getMaster] getName] {_ASAP7_75t_SL}]]
-      if {$flavour ne "NULL" && [[$other getMaster] getName] ne [$flavour getName]} {
-        $other swapMaster $flavour
-        incr refilled
-      }
-    }
-  }
-}
-puts "eco_vt: $refilled fillers beside swapped cells made SLVT"
-check_placement -verbose
-global_connect
-
-write_db $::env(FLOW_DIR)/5_4_vt.odb
+close $swaps
+puts "eco_vt: $swapped cells to swap to another threshold"

@@ -36,7 +36,7 @@ STAMP_cts       = flow/cts.tcl flow/corners.tcl constraints/func.sdc
 STAMP_grt       = flow/global_route.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
 STAMP_eco       = flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
-STAMP_eco_vt    = flow/eco_vt.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
+STAMP_eco_vt    = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_final     = flow/finish.tcl flow/corners.tcl
 
 STAMP_SETTINGS_synth = SB_DEPTH=$(SB_DEPTH)
@@ -234,6 +234,7 @@ $(FLOW_DIR)/5_4_vt.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/eco_vt.md5
 	EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_vt_input.spef \
 	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_4_vt_extract.log; test $${PIPESTATUS[0]} -eq 0
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco_vt.tcl 2>&1 | tee $(STAGE_LOG)/5_4_vt.log; test $${PIPESTATUS[0]} -eq 0
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco_vt_apply.tcl 2>&1 | tee $(STAGE_LOG)/5_4_vt_apply.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
     $(FLOW_DIR)/5_4_vt.odb $(STAMP_DIR)/final.md5

@@ -72,3 +72,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after global placement; the RTL holds the scan ports, with scan_out tied low"
+
+# ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[28]",
+          "axi_rdata[29]", "axi_rdata[31]"]
+reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of a response is 0; read data bits 23 to 25, 28, 29 and 31 are 0 in every register, the identification value 4C314431 included (rtl/l1d_axi_regs.sv)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the control registers are at most 16 bits wide, so a write uses axi_wdata[15:0] and axi_wstrb[1:0] only (rtl/l1d_axi_regs.sv)"

@@ -133,3 +133,78 @@ cell within 1 um of them as well (5,547 nets). The flop lies 14 um from the near
 scan-enable net was untouched. The stage now takes up every signal wire and routes again from the guides
 that incremental global route updated: 56,911 nets, seven passes, 61 minutes on twelve threads, no
 violation at the end, no antenna violation, 442,734 fillers.
+
+The final stage, extracting the result in a session of its own, read it in its two-corner session as::
+
+    setup WNS slow -11.9 ps, TNS -27.6 ps; hold WNS fast -4.0 ps
+
+and the first whole sign-off run (section 7) agreed: setup -11.894 ps at the slow corner on four endpoints,
+u_directory.set_valid[0] through a BUFx6f with 57 loads to u_load_pipe.chk_data[79], and hold -1.687 ps at
+the fast corner on u_store_pipe.s1_data[0] to s2_data[0], the flop behind the ECO's clock buffer, which put
+54.6 ps between the branch net and the flop's clock pin. The ECO's repair, made on the wires of the old route
+with no wires on the nets it touched, did not hold once everything was routed again.
+
+6 Threshold swaps
+=================
+
+A last stage (eco_vt.tcl, eco_vt_apply.tcl) changes only the threshold of cells, LVT to SLVT, which share
+their layout but for the implant, so that no cell moves and no wire changes. On the extracted ECO result,
+setup repair with the single move vt_swap chose four cells (_42627_, place6880, place9839, place6983) and
+read +5.1 ps. The stage also made SLVT the clock buffer of s2_data[0] and place7782, the BUFx5 driver of
+net7780, whose ten loads spread over 91 um and were 352 ps of slew against 320; SLVT took it only to 344 ps.
+Eleven fillers beside the swapped cells took the SLVT flavour.
+
+Its first run made the swaps through the resizer. The final stage then read hold -14.5 ps at the fast
+corner: the resizer had taken up the detailed wires of the nets of each cell that it swapped, and ending the
+global router's incremental mode took up those of the two manual swaps as well. A check now counts the signal
+nets without wires; on that database it found 14, among them clknet_2_0_0_u_store_pipe.s2_clk and net7780.
+The swaps are now chosen in one session and made by swapMaster on the routed database in another, with
+the router's incremental mode started and never ended; the check found no net without wires there. The
+final stage then read, in its two-corner session::
+
+    setup WNS slow +5.1 ps, TNS 0.0 ps; hold WNS slow +17.9 ps, fast -4.0 ps (one endpoint)
+
+7 Sign-off
+==========
+
+Two whole runs of ``signoff run signoff/flounder_l1d.toml -j 12 --record`` were made, each by ``make
+signoff SIGNOFF_RECORD=1``.
+
+The first judged the ECO's result before the threshold-swap stage existed. It was stopped after 35
+minutes, in the rtl check, once every other check but goals, faults and record had reported; its figures
+are not in runs/signoff.csv. What it found decided the rest of the run:
+
+- slack: setup -11.894 ps and hold -1.687 ps (section 5), which the threshold-swap stage then mended.
+- gatesim, power and ir: the bench failed at cycle 10 on the final netlist, as it checked that scan_out is
+  tied low, which holds on the RTL only; the check now runs only without the cell models' FUNCTIONAL.
+- structure: eight constant outputs and 18 unread inputs of the AXI registers, now listed under
+  [[allow]] with their reasons.
+- clocks and electrical: the misses that are still open (section 8).
+- placement, macros, grid, antenna, routing, equiv, crossings, parasitics, corners, lvs, drc, sdc,
+  constrained and exceptions had nothing failing under their pending rows, which were removed.
+
+The second judged the final database of commit ab415a6. Slack, worst path of each mode and corner, from
+its reports:
+
+=======  ========  ========  ========
+Mode     Corner    Setup     Hold
+=======  ========  ========  ========
+func     SS        +5.1 ps   +18.3 ps
+func     TT        +154.3    +13.4
+func     FF        +232.1    +1.3
+shift    SS        +4183     +18.0
+shift    TT        +4416     +11.8
+shift    FF        +4544     +1.3
+=======  ========  ========  ========
+
+It passed lock, size, structure, crossings, design, placement, equiv, bench, coverage, grid, lvs,
+parasitics, corners, slack, power, macros, gatesim, routing, exceptions, constrained, sdc, drc (on 95 of
+the die's 475 windows, as the command samples them) and mutants; antenna had nothing to judge, as the
+kit has no antenna rules. It failed:
+
+- ir: drop 9.7359% on VDD (68.2 mV) and 4.3953% on VSS (30.8 mV) at u_brf.u_macro (6.34, 16.08), against
+  3%, with VDD at the 12 points of power.sources and VSS at the 20.
+- clocks: port_skew at SS, 79.2 ps against 55.6 (u_resp_queue.core_rsp_data[111] at 286.5 ps against a
+  mean of 365.7 ps; 125 of 1,637 port registers over), and at TT, 56.9 ps (3 over); clock-pin slew at TT,
+  62.966 ps at u_undo_log.write_data_q[21] (1 of 10,094 pins).
+- electrical: 9 pins of net7780 at up to 343.6 ps of slew at SS against 320.

@@ -36,3 +36,6 @@ cts-9,clock tree (old net names; superseded by cts-10),,,,,,,
 cts-10,clock tree,1.9,0.0,-24.5,,,8476.6,54052
 grt-3,global route,-7.7,-7.7,-26.5,0,,8530.4,54475
 route-4,detailed route (7 passes),,,,0,0,,
+eco-2,ECO (two incremental routes stopped with DRT-1231; every wire routed again),-11.9,-27.6,-4.0,,0,8544.3,54606
+vt-1,threshold swaps through the resizer (14 nets lost their wires; not used),,,-14.5,,,,
+vt-2,threshold swaps made by swapMaster on the routed database (6 cells),5.1,0.0,-4.0,,0,8544.3,54606

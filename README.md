@@ -11,26 +11,36 @@ the core return to its last checkpoint after an error. The block is implemented 
 as one flat level of about 48,000 standard cells and 15 SRAM macros. Its data arrays use eight 256x128 macros in place
 of the four withdrawn 256x256 macros of the original plan, at unchanged load latency.
 
-![Placed and globally routed flounder_l1d](runs/layout.png)
+![Routed flounder_l1d](runs/layout.png)
 
-The picture shows run grt-2, the frozen RTL placed and globally routed: the eight data macros as four way pairs
+The picture shows run route-4 after its ECO, routed and before fill: the eight data macros as four way pairs
 along the north edge with their pin channels (yellow), the three log macros at their west end, the tag macro and the
 backup register file on the west edge, and the two check macros on the south edge. Logic cells are blue, SLVT cells
-purple, flip-flops red and clock gates green.
+purple, flip-flops red and clock gates green. It is drawn from the instance boxes by flow/picture.tcl and
+flow/picture.py; wires are not drawn.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models and the flow from synthesis to the
-final views are in place at full size, and CI passes on them. The frozen RTL has been placed, clock-tree
-synthesized, globally routed with no overflow and setup met on global-route wires, and detail-routed to 229 router
-violations in five passes (runs/route_2.rst). The ECO stage then stopped in hold repair on the extracted database
-(EST-0104), so no final views, GDS or whole sign-off run exist yet, and extracted timing, power, IR drop, DRC and
-LVS are open. signoff/pending lists every open check with its figure and reason.
+The design is **not signed off**. Run route-4 took the RTL of commit fbec230 from synthesis to a routed GDS with no
+router violation, and the whole sign-off command ran on it in both modes, func and shift, at the slow, typical and
+fast corners with extracted parasitics (commit ab415a6, recorded in runs/signoff.csv). Setup and hold are met at
+every corner in both modes, and DRC, LVS, routing, gate-level simulation, equivalence, power and the rest pass.
+Three checks miss, and signoff/pending lists each with its figure:
+
+- ir: the static drop is 9.74% on VDD and 4.40% on VSS against 3%, both at the backup register file in the
+  south-west corner, with VDD fed at 12 bump points and VSS at 20 on the 50 um bump grid.
+- clocks: 125 of the 1,637 registers on port paths are more than 55.6 ps (5% of the period) from the mean clock
+  arrival at the slow corner, worst 79.2 ps early; and one register clock pin has 63.0 ps of slew at the typical
+  corner against 60.
+- electrical: one net, net7780 (a BUFx5 with ten loads over 91 um), has 344 ps of slew against 320 at its loads.
+
+Each needs a new placement or grid and a new route, which did not fit in this run; runs/route_4.rst gives the
+causes found. RESULT_RTL
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an
 XI to a line that the core keeps storing to, with a checkpoint between stores, was held again after every checkpoint.
 The RTL was changed after the freeze for that failing test (commit fbec230, one flop in the L2 interface), and every
-bench run passes again. The layout runs so far are of the frozen RTL; the next flow run takes this change.
+bench run passes again. Route-4 is of that RTL.
 
 RTL freeze was declared at commit 57f0f2d, after the fixes for review rows R23, R25 and R26. The outline was then fixed
 from the frozen netlist (23,775.9 um2 of cells and macros at the floorplan): the die is 242.946 x 181.440 um
@@ -41,9 +51,8 @@ The design is one flat level, so flat timing across a hierarchy does not apply, 
 between levels.
 
 The table compares each target of the specification with the latest measured figure and the run that gave it. The
-bench, coverage and mutant figures come from sign-off runs of the RTL with the R27 fix (commit fbec230); the figures
-of the bench are the same at 4f7041b. The layout figures come from runs place-8, cts-8 and grt-2 of the frozen RTL,
-built from commit 5052825 (runs/route_2.rst).
+bench, coverage and mutant figures and every layout figure marked route-4 come from the whole sign-off run of
+route-4 at commit ab415a6 (build of the RTL of fbec230), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,27 +61,31 @@ built from commit 5052825 (runs/route_2.rst).
 | Store retire rate | at most 2.0 cycles a store | 2.00 | bench `+test=stores` |
 | Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH | bench `+test=stores` |
 | Restore of a full log | at most 600 cycles | 521 cycles | bench `+test=recovery` |
-| Core clock 900 MHz, setup at SS with OCV | slack at least 0 | +0.1 ps on global-route wires, not yet extracted | grt-2 |
-| Hold at SS and FF | slack at least 0 | -5.9 ps at FF on global-route wires (scan_in to AXI registers) | grt-2 |
-| Clock slew at register pins | at most 60 ps at the typical corner | 57.0 ps worst, at the slow corner | cts-8 |
-| Cells as placed | about 48,000 | 55,406 after global route, 45,979 synthesized (SB_DEPTH 16) | grt-2, synth-6 |
-| Outline and starting utilization | 4:3, 56% | 242.946 x 181.440 um die (1.339:1), 56.25% | floorplan of route-2 |
-| SLVT share | at most 32% of cells | 8.1% | `make check-floorplan` on place-8 |
-| Scan | 8 chains, clock gating | 8 chains of 1,261 to 1,262 flops, SCAN PASS | `make scan-sim` on place-8 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Setup on the routed database | slack at least 0 | -30.0 ps, TNS -257.3 ps, from its SPEF read back per corner (not trusted, see run record) | route-2 |
-| DRC, LVS | no class beyond a stock block | not run; 229 router violations after five passes | route-2 |
+| Core clock 900 MHz, setup at SS with OCV | slack at least 0 | +5.1 ps (func, SS), extracted; estimate, as the macros have typical views only | sign-off, route-4 |
+| Hold at SS and FF | slack at least 0 | +1.3 ps at FF (func and shift), +18.0 ps at SS | sign-off, route-4 |
+| Clock slew at register pins | at most 60 ps at the typical corner | 63.0 ps at one pin (u_undo_log.write_data_q[21]); **open** | sign-off, route-4 |
+| Port registers' clock arrival | within 5% of the period of the mean | 79.2 ps early at SS, 125 of 1,637 over; **open** | sign-off, route-4 |
+| Slew on signal nets | Liberty's 320 ps | 344 ps on 9 pins of one net; **open** | sign-off, route-4 |
+| Cells as placed | about 48,000 | 54,606 standard cells routed, 45,962 synthesized (SB_DEPTH 16) | route-4, synth-7 |
+| Outline and starting utilization | 4:3, 56% | 242.946 x 181.440 um die (1.339:1), 56.25% | floorplan of route-4 |
+| SLVT share | at most 32% of cells | 7.1% | route-4 (runs/runs.csv) |
+| Scan | 8 chains, clock gating | 8 chains of 1,261 to 1,262 flops | SCAN_RESULT |
+| Static IR drop | at most 3% per rail | 9.74% VDD, 4.40% VSS; **open** | sign-off, route-4 |
+| Routing | no violation | 0 after 7 passes, and after the ECO's route | route-4 |
+| DRC, LVS | no class beyond a stock block | pass (DRC on 95 of 475 windows, as the command samples them) | sign-off, route-4 |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off `--only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | sign-off `--only mutants` |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off, route-4 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | sign-off, route-4 |
 
 The known weaknesses are these. The R27 fix holds store reads off for up to 23 cycles when the released XI waits for
 a miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle
-of the release) are reached by no bench run. Detailed routing needs five passes and over an hour on twelve threads,
-and 177 of its last 229 markers are rect-only markers on M4 to M6, the layers of the memory pins and of the grid's
-connection to them; where they lie has not been studied yet. The ECO stage has not yet run past hold repair, and the
-final-view stages have run only on an unrouted trial copy. The macros have only a typical-corner view, so every
-figure that rests on their timing is an estimate.
+of the release) are reached by no bench run. The ECO stage routes every signal wire again (an hour on twelve
+threads), since incremental detailed routing stopped twice with DRT-1231 on an untouched flop, so its repairs, made on
+the old wires, do not hold exactly; the threshold-swap stage after it closed the last 11.9 ps of setup. The clock tree
+leaves some registers on a branch net far from its buffer (the ECO gives them a buffer of their own) and does not
+balance the port registers to the mean. The bump plan feeds the south-west corner poorly. The hold margin at the fast
+corner is 1.3 ps. The macros have only a typical-corner view, so every figure that rests on their timing is an
+estimate.
 
 ## Test command
 

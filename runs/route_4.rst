@@ -208,3 +208,45 @@ kit has no antenna rules. It failed:
   mean of 365.7 ps; 125 of 1,637 port registers over), and at TT, 56.9 ps (3 over); clock-pin slew at TT,
   62.966 ps at u_undo_log.write_data_q[21] (1 of 10,094 pins).
 - electrical: 9 pins of net7780 at up to 343.6 ps of slew at SS against 320.
+- rtl (2,376 s): 2 of 420 outputs (axi_rdata[26], axi_rdata[30]), 472 of 10,030 register next states and 16
+  of 2,180 memory inputs differ from the RTL; 53 RTL registers and 31 netlist registers have no partner, among
+  them u_l2_if.job, whose enumerated state synthesis recoded, and the read-data flops of axi_rdata[26] and
+  [30], merged with that of [27] as all three always hold the same value. equiv (final against synthesized
+  netlist) and gatesim (22 runs on both netlists) pass, so the netlist does what the RTL does; the check
+  cannot pair the registers.
+
+Its verdict was SIGNOFF FAIL, as rtl and ir were not on the pending list; they are now. It recorded its
+figures in runs/signoff.csv (setup_slack_ns 0.005103, hold_slack_ns 0.001314, power_mw 86.8, cell_area_um2
+8,544.3, wire_length_um 708,164). The project's own checks of ``make signoff`` passed after it: the scan shift
+simulation of the final database (8 chains of 1,261 and 1,262 flops), the four-state reset simulation,
+check_floorplan on the final database (outline 1.339, start utilization 56.25%, SLVT 4.4%) and the 256x256
+check. The hand-off views were written from the same database by ``make handoff``.
+
+8 Open, and what the next run needs
+===================================
+
+- rtl: keep the state encoding of enumerated registers and equal registers through synthesis (for example
+  Yosys's fsm pass off, and the merge of equal flip-flops off or the registers kept), then run again from
+  synthesis.
+- ir: the grid feeds the south-west corner poorly; the nearest VDD bump is 45 um right and 35 um up of the
+  backup register file. Wider M8 and M9 straps, bumps drawn as pads over the straps rather than single points,
+  or straps added over the corner macros, each need a run from the power grid on.
+- clocks: the tree builder leaves the registers on port paths up to 79 ps early at the slow corner, and its
+  leaf-splitting pass misses registers hung on branch nets; the ECO's clock buffers came from the old route,
+  and after the full reroute one clock pin (u_undo_log.write_data_q[21]) is at 63.0 ps at the typical corner.
+  Both belong in cts.tcl: balance the port registers to the mean, and split branch nets with registers far
+  from their buffer.
+- electrical: net7780 needs a buffer; repair_design at global route kept a 25% slew margin and still let it
+  through, so the ECO's repair_design, which ran on the old route, should run again after the new route, or
+  the margin rise.
+- The ECO's incremental detailed route stopped with DRT-1231 on an untouched flop; the stage routes everything
+  again instead, for an hour. Finding why that pin loses its access points would save the hour.
+
+9 Not checked
+=============
+
+The DRC deck ran on 95 of the die's 475 windows, as the command samples them; the other windows were not
+checked. The macros have only a typical view, so every slack and power figure that touches them is an estimate.
+The in-session figures of the threshold-swap stage after its manual swaps (setup -627.8 ps) are not to be
+trusted: they follow swapMaster calls that the timer took without their parasitics; the final stage's
+extraction and the sign-off run judged the result.

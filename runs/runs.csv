@@ -39,3 +39,5 @@ route-4,detailed route (7 passes),,,,0,0,,
 eco-2,ECO (two incremental routes stopped with DRT-1231; every wire routed again),-11.9,-27.6,-4.0,,0,8544.3,54606
 vt-1,threshold swaps through the resizer (14 nets lost their wires; not used),,,-14.5,,,,
 vt-2,threshold swaps made by swapMaster on the routed database (6 cells),5.1,0.0,-4.0,,0,8544.3,54606
+signoff-1,whole sign-off run of eco-2 (stopped in rtl after the other checks),-11.9,-27.6,-1.7,,0,8544.3,
+signoff-2,"whole sign-off run of vt-2 (FAIL: rtl, ir; open: clocks, electrical)",5.1,0.0,1.3,,0,8544.3,54606

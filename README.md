@@ -25,8 +25,14 @@ The design is **not signed off**. Run route-4 took the RTL of commit fbec230 fro
 router violation, and the whole sign-off command ran on it in both modes, func and shift, at the slow, typical and
 fast corners with extracted parasitics (commit ab415a6, recorded in runs/signoff.csv). Setup and hold are met at
 every corner in both modes, and DRC, LVS, routing, gate-level simulation, equivalence, power and the rest pass.
-Three checks miss, and signoff/pending lists each with its figure:
+The recorded run's verdict is SIGNOFF FAIL: it failed rtl and ir, which were not yet on the pending list, and left
+clocks and electrical open. signoff/pending now lists all four with their figures:
 
+- rtl: the final netlist's registers do not all pair with the RTL's. Synthesis recoded the state of u_l2_if.job
+  and merged equal registers (the read-data flops of axi_rdata[26], [27] and [30]), so 53 RTL registers have no
+  partner, and the check reports 472 register next states, two outputs and 16 memory inputs that depend on them as
+  different. Equivalence with the synthesized netlist and all 22 gate-level runs pass. Synthesis must keep the
+  state encoding and the equal registers; that means a new run from synthesis.
 - ir: the static drop is 9.74% on VDD and 4.40% on VSS against 3%, both at the backup register file in the
   south-west corner, with VDD fed at 12 bump points and VSS at 20 on the 50 um bump grid.
 - clocks: 125 of the 1,637 registers on port paths are more than 55.6 ps (5% of the period) from the mean clock
@@ -34,8 +40,10 @@ Three checks miss, and signoff/pending lists each with its figure:
   corner against 60.
 - electrical: one net, net7780 (a BUFx5 with ten loads over 91 um), has 344 ps of slew against 320 at its loads.
 
-Each needs a new placement or grid and a new route, which did not fit in this run; runs/route_4.rst gives the
-causes found. RESULT_RTL
+Each needs a new synthesis, grid or placement and a new route, which did not fit in this run; runs/route_4.rst
+gives the causes found. The project's own checks of `make signoff` passed on the final database: the scan shift
+simulation (SCAN PASS, 8 chains), the four-state reset simulation, the outline, utilization, SLVT and chain check,
+and the 256x256 check. `make handoff` wrote the views for chip integration from the same database.
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an
 XI to a line that the core keeps storing to, with a checkpoint between stores, was held again after every checkpoint.
@@ -68,14 +76,15 @@ route-4 at commit ab415a6 (build of the RTL of fbec230), unless the row names an
 | Slew on signal nets | Liberty's 320 ps | 344 ps on 9 pins of one net; **open** | sign-off, route-4 |
 | Cells as placed | about 48,000 | 54,606 standard cells routed, 45,962 synthesized (SB_DEPTH 16) | route-4, synth-7 |
 | Outline and starting utilization | 4:3, 56% | 242.946 x 181.440 um die (1.339:1), 56.25% | floorplan of route-4 |
-| SLVT share | at most 32% of cells | 7.1% | route-4 (runs/runs.csv) |
-| Scan | 8 chains, clock gating | 8 chains of 1,261 to 1,262 flops | SCAN_RESULT |
+| SLVT share | at most 32% of cells | 4.4% | `make check-floorplan-final` on route-4 |
+| Scan | 8 chains, clock gating | 8 chains of 1,261 to 1,262 flops, SCAN PASS | `make scan-sim` on route-4's final database |
 | Static IR drop | at most 3% per rail | 9.74% VDD, 4.40% VSS; **open** | sign-off, route-4 |
 | Routing | no violation | 0 after 7 passes, and after the ECO's route | route-4 |
+| Final netlist against the RTL | registers pair and agree | 53 RTL registers unpaired (FSM recoding, merged registers); **open** | sign-off, route-4 |
 | DRC, LVS | no class beyond a stock block | pass (DRC on 95 of 475 windows, as the command samples them) | sign-off, route-4 |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off, route-4 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | sign-off, route-4 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% of 30 and 100% of 20 by the main bench alone | sign-off, route-4 |
 
 The known weaknesses are these. The R27 fix holds store reads off for up to 23 cycles when the released XI waits for
 a miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle

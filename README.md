@@ -103,7 +103,7 @@ estimate.
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone at commit 8012ce6 in about 31 minutes on 3
+project's own checks failing on planted faults. It passed on a clean clone at commit 1a2d3ee in about 22 minutes on 3
 threads, beside other runs.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml` with the

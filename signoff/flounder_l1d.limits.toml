@@ -118,3 +118,14 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_restore_cycles"
 max    = 600
+
+# ----------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------
+
+# 4:3 die at 56% starting utilization of the frozen netlist:
+# 242.946 x 181.440 um
+[[goal]]
+figure = "die_area_um2"
+min    = 44079.0
+max    = 44081.0

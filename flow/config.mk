@@ -40,7 +40,10 @@ export ASAP7_USE_VT = LVT SLVT
 # ------------------------------------------------------------------
 
 # The stock full and half adders are slow at the slow corner, so
-# arithmetic is left to ABC.
+# arithmetic is left to ABC. State machines keep the RTL's encoding
+# (-nofsm), and every register is kept as a flip-flop of its own
+# (synth_keep.tcl), so that each RTL register pairs with one flip-flop.
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111

@@ -26,13 +26,13 @@ endif
 # when they change.
 STAMP_DIR = $(FLOW_DIR)/stamps
 
-STAMP_synth     = $(sort $(wildcard rtl/*.sv)) $(FLOW_RTL_FILES) flow/config.mk constraints/func.sdc \
+STAMP_synth     = $(sort $(wildcard rtl/*.sv)) $(FLOW_RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/func.sdc \
                   scripts/derive_memories.tcl
 STAMP_floorplan = flow/floorplan.tcl flow/load.tcl
-STAMP_pdn       = flow/pdn.tcl flow/load.tcl
+STAMP_pdn       = flow/pdn.tcl flow/pdn_grid.tcl flow/load.tcl
 STAMP_global    = flow/place.tcl flow/scan.tcl flow/load.tcl
 STAMP_place     = flow/legalize.tcl flow/load.tcl
-STAMP_cts       = flow/cts.tcl flow/corners.tcl constraints/func.sdc
+STAMP_cts       = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl constraints/func.sdc
 STAMP_grt       = flow/global_route.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
 STAMP_eco       = flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
@@ -71,8 +71,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth
 synth: $(FLOW_DIR)/1_synth.v
 
+# The flow's synthesis does not see the project's hook among its
+# inputs, so its results are cleared first.
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 | $(FLOW_MEMORIES)
 	mkdir -p $(FLOW_DIR)
+	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	grep -E "cells$$|Chip area" $(FLOW_DIR)/orfs/reports/asap7/flounder_l1d/base/synth_stat.txt

@@ -681,6 +681,49 @@ fakeregfile_64x64              1.5      1         1.5
 Total                                  15        37.5
 =================  ===============  =====  ==========
 
+The bumps stand in four rows, 50 um apart from y = 15.72 um, and in ten columns 25 um apart and centred on
+the die from x = 8.973 um. Columns alternate VDD and VSS, starting with VDD, so each rail has 20 bumps and
+every corner of the die has a bump of each rail within 37 um. Each bump lands on a 16 x 16 um pad on M9,
+a common pad size for micro-bumps on a 50 um pitch. M9 is the top supply layer, and the kit
+allows no M8 or M9 wire wider than 2 um, so the pads are slotted: five fingers across the pad joined by
+three bars, all 1.8 to 2 um wide with 1 um slots. The grid is sized as follows.
+
+=====================  ===========================================================================
+Layer                  Straps per rail
+=====================  ===========================================================================
+M9                     3 fingers of 2 um, 4.2 um apart, under each bump column, every 50 um
+M8                     3 fingers of 2 um, 4.2 um apart, every 25 um, VDD and VSS alternating
+M7                     0.544 um every 10.8 um; 2.7 um over the 8.4 um wide memories
+M6                     0.288 um every 5.4 um; 2.7 um over the 8.4 um wide memories
+M5                     0.12 um every 5.4 um; 1.35 um over the 8.4 um wide memories
+M1, M2                 followpins
+=====================  ===========================================================================
+
+The expected drop follows from the block's power of 86.8 mW at 0.7 V (the workload power of route-4, with
+the macros at the powers above), which is 124 mA per rail and 6.2 mA per bump. Spread over the core of
+42,265 um2 this is 2.9 uA/um2. Sign-off takes 0.401 ohm per square for M7 to M9, which makes each bundle
+of three fingers 0.067 ohm/um. The table gives the drop of each part for a cell halfway between bumps,
+with the current drawn evenly along each strap.
+
+===============================================================  ==========
+Part                                                             Drop (mV)
+===============================================================  ==========
+M9 bundle, 3.1 mA each way over the 25 um to the next bump            2.6
+M8 bundle, 3.6 mA fed from both M9 columns 50 um apart                1.5
+M7 strap, 0.22 mA over at most 7 um to an M8 bundle                   0.6
+M6 and M5 straps                                                      0.5
+Rails and via stacks from M2 to M5                                    0.5
+Total                                                                 5.7
+===============================================================  ==========
+
+The total is 0.8% of the supply. A memory draws its whole current through the straps that cross it, so the
+narrow memories in the west corners set the worst point: the register file draws 2.1 mA over 8.4 x 28 um,
+three times the average density. With the core straps alone, one M7 strap and one or two M5 straps per rail
+cross it, and their few via arrays carry the whole current. Those memories therefore get straps four times
+as dense on M5 and M7 and twice on M6. Route-4's routed database with this grid drawn over it dropped
+0.74% on VDD and 2.15% on VSS in the sign-off analysis, the VSS worst at the register file, whose nearest
+VSS bump is 25 um away (an estimate, since that database holds the earlier netlist).
+
 7.5 Cells, clocks and routing
 -----------------------------
 

@@ -5,6 +5,7 @@
 set stage_input $::env(FLOW_DIR)/4_place.odb
 set clock_tree_built 0
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -329,31 +330,25 @@ proc worst_sink_slew {net} {
   return $worst
 }
 
+# Every clock net that reaches a register, with its driver: a tree
+# buffer, a clock gate or the port.
 proc clock_leaves {} {
   set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDFH* [$master getName]]} {
-        incr registers
-      }
-    }
-    if {$driver ne "" && $registers > 1} {
-      lappend leaves [list $net $driver]
-    }
+  foreach leaf [balance_leaves] {
+    lassign $leaf net sinks
+    lappend leaves [list $net [balance_driver $net]]
   }
   return $leaves
 }
 
 proc split_leaf {net driver index} {
   set block [ord::get_db_block]
+  # A leaf of a clock gate or of the port gets a buffer beside its
+  # registers first; a buffer's leaf is split in two.
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    balance_delay_leaf $net [balance_register_sinks $net] "split_$index"
+    return
+  }
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -386,26 +381,38 @@ proc split_leaf {net driver index} {
 }
 
 set split_count 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set long {}
-  foreach leaf [clock_leaves] {
-    lassign $leaf net driver
-    if {[worst_sink_slew $net] > 50.0} {
-      lappend long $leaf
+proc split_long_leaves {label} {
+  global split_count
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set long {}
+    foreach leaf [clock_leaves] {
+      lassign $leaf net driver
+      if {[worst_sink_slew $net] > 50.0} {
+        lappend long $leaf
+      }
     }
+    puts "cts: $label pass $pass, [llength $long] leaves with a sink slew over 50 ps at the slow corner"
+    if {![llength $long]} {
+      break
+    }
+    foreach leaf $long {
+      split_leaf {*}$leaf $split_count
+      incr split_count
+    }
+    detailed_placement
   }
-  puts "cts: pass $pass, [llength $long] leaves with a sink slew over 50 ps at the slow corner"
-  if {![llength $long]} {
-    break
-  }
-  foreach leaf $long {
-    split_leaf {*}$leaf $split_count
-    incr split_count
-  }
-  detailed_placement
 }
+split_long_leaves split
+
+# ---- leaves to the mean -------------------------------------------
+
+# Leaves more than 15 ps before the target arrival are delayed to it
+# (clock_balance.tcl); the target lies at most 40 ps before the latest
+# registers. Long leaves are then split again.
+balance_clock_leaves 15.0 40.0 $stage_delay 3
+split_long_leaves "split after balance,"
 
 # ==================================================================
 # Timing with the built tree
@@ -462,6 +469,10 @@ repair_timing -setup -repair_tns 100 -verbose
 
 detailed_placement
 optimize_mirroring
+
+# Repair and legalization move registers away from their leaf
+# buffers; a leaf that went over the slew bound is split once more.
+split_long_leaves "split after repair,"
 check_placement -verbose
 global_connect
 

@@ -12,9 +12,15 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 # scan_en is constant in functional mode, which hides its fanout to
 # every scan flop from repair. It is released while the nets are
 # repaired, so the shift-mode enable gets its buffer tree.
+#
+# No wire runs longer than 60 um unbuffered. Route-4 ended with a
+# BUFx5 from this repair (place7782) standing 90 um from nine of its
+# ten loads, across the check memory, at 344 ps of slew against 320
+# once routed: its estimate here was under the limit, and no later
+# stage moved the buffer to its loads.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair at placement, while moves are cheap. The misses are on

@@ -262,55 +262,6 @@ proc settle_chains {} {
   sta::worst_slack_cmd max
 }
 
-# The stage estimate leaves out the memory pins' load, the wire up the
-# channel and the moves of legalization. A group that lands more than
-# 10 ps off the mean is built again with the error of its last chain,
-# up to four times, and keeps the best chain it had.
-set pending {}
-for {set index 0} {$index < [llength $groups]} {incr index} {
-  lappend pending $index
-  set correction($index) 0.0
-  set best($index) {}
-}
-for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
-  foreach index $pending {
-    set choice($index) [choose_chain [lindex $groups $index] $correction($index)]
-    build_chain $index [lindex $groups $index] $choice($index)
-  }
-  settle_chains
-  set missed {}
-  foreach index $pending {
-    set group [lindex $groups $index]
-    set miss [expr {[group_latency $group] - $target}]
-    set correction($index) [expr {$miss + $target - [lindex $choice($index) 0]}]
-    if {![llength $best($index)] || abs($miss) < abs([lindex $best($index) 0])} {
-      set best($index) [list $miss $choice($index)]
-    }
-    puts [format "cts: pass %d, group %d from %s through %d buffers, %+.1f ps from the mean" \
-      $pass $index [[lindex $choice($index) 1] getName] [lindex $choice($index) 2] $miss]
-    if {abs($miss) > 10.0} {
-      remove_chain $index $group
-      lappend missed $index
-    }
-  }
-  set pending $missed
-}
-foreach index $pending {
-  build_chain $index [lindex $groups $index] [lindex $best($index) 1]
-}
-if {[llength $pending]} {
-  settle_chains
-}
-
-for {set index 0} {$index < [llength $groups]} {incr index} {
-  set group [lindex $groups $index]
-  set names {}
-  foreach iterm [lindex $group 2] {
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  puts [format "cts: group %d at %.1f ps (registers %.1f): %s" $index [group_latency $group] $target [join $names " "]]
-}
-
 # ---- long leaves split ------------------------------------------
 
 # Some leaves of the gated branches spread their registers over 40 um
@@ -412,6 +363,62 @@ split_long_leaves split
 # (clock_balance.tcl); the target lies at most 40 ps before the latest
 # registers. Long leaves are then split again.
 balance_clock_leaves 15.0 40.0 $stage_delay 3
+
+# ---- memory chains ----------------------------------------------
+
+# The memories are hung last, so that their chains aim at the mean
+# that balancing left.
+set target [mean_clock_arrival core_clk slow]
+
+# The stage estimate leaves out the memory pins' load, the wire up the
+# channel and the moves of legalization. A group that lands more than
+# 10 ps off the mean is built again with the error of its last chain,
+# up to four times, and keeps the best chain it had.
+set pending {}
+for {set index 0} {$index < [llength $groups]} {incr index} {
+  lappend pending $index
+  set correction($index) 0.0
+  set best($index) {}
+}
+for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
+  foreach index $pending {
+    set choice($index) [choose_chain [lindex $groups $index] $correction($index)]
+    build_chain $index [lindex $groups $index] $choice($index)
+  }
+  settle_chains
+  set missed {}
+  foreach index $pending {
+    set group [lindex $groups $index]
+    set miss [expr {[group_latency $group] - $target}]
+    set correction($index) [expr {$miss + $target - [lindex $choice($index) 0]}]
+    if {![llength $best($index)] || abs($miss) < abs([lindex $best($index) 0])} {
+      set best($index) [list $miss $choice($index)]
+    }
+    puts [format "cts: pass %d, group %d from %s through %d buffers, %+.1f ps from the mean" \
+      $pass $index [[lindex $choice($index) 1] getName] [lindex $choice($index) 2] $miss]
+    if {abs($miss) > 10.0} {
+      remove_chain $index $group
+      lappend missed $index
+    }
+  }
+  set pending $missed
+}
+foreach index $pending {
+  build_chain $index [lindex $groups $index] [lindex $best($index) 1]
+}
+if {[llength $pending]} {
+  settle_chains
+}
+
+for {set index 0} {$index < [llength $groups]} {incr index} {
+  set group [lindex $groups $index]
+  set names {}
+  foreach iterm [lindex $group 2] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  puts [format "cts: group %d at %.1f ps (registers %.1f): %s" $index [group_latency $group] $target [join $names " "]]
+}
+
 split_long_leaves "split after balance,"
 
 # ==================================================================

@@ -63,7 +63,7 @@ puts "eco: $count clock buffers beside flops"
 # times the nets that it makes or changes by wire-load model (EST-0027),
 # which the kit does not have, so without wires until the final stage
 # extracts them; the repairs keep margins for that.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_hold 8
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose

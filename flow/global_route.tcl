@@ -83,7 +83,7 @@ proc legalize_and_reroute {report} {
 # come out longer than their global-route estimate: extracted, the
 # routed database of route-2 had 166 pins over the 320 ps slew limit
 # at the slow corner, worst 503 ps, where this stage had found none.
-repair_design -slew_margin 25 -cap_margin 15 -max_wire_length 60 -verbose
+repair_design -slew_margin 25 -cap_margin 15 -verbose
 legalize_and_reroute $reports/5_2_grt_congestion_design.rpt
 
 repair_timing -setup -repair_tns 100 -verbose

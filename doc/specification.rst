@@ -102,9 +102,10 @@ Store buffer depth             SB_DEPTH      16 by default, legal from 12 to 20
 ----------
 
 The block was planned on the 256x256 single-port macro (fakeram7_256x256), with one macro per way. That
-shape is withdrawn in the current memory release. Each way of the data array now uses two 256x128 macros
-(fakeram_256x128), one for each bank. The bank is address bit 4. The other memories keep their planned
-shapes. The planned and released macro lists are compared in the table below.
+shape is withdrawn in the current memory release. Its LEF and Liberty views are still in the kit, but the
+build removes the shape from the memory set (section 3.2). Each way of the data array now uses two 256x128
+macros (fakeram_256x128), one for each bank, and the bank is address bit 4. The other memories keep their
+planned shapes. The planned and released macro lists are compared in the table below.
 
 +------------------+-------------------+-------+-------------------+-------+----------------------------------------+
 | Function         | Planned macro     | Count | Released macro    | Count | Organization                           |
@@ -129,22 +130,117 @@ shapes. The planned and released macro lists are compared in the table below.
 +------------------+-------------------+-------+-------------------+-------+----------------------------------------+
 
 Both banks keep the row index of the withdrawn macro, {set, address bits 6:5}, which is address bits 12:5
-of the request. A line of 128 bytes occupies four rows in each bank of its way. For example, the request
-address 0x1A30 selects set 52, quadword 3, bank 1 and row 209. Two 256x128 macros cover 2 x 16.72 by
-84 um, which is close to the 33.25 by 84 um of the withdrawn macro, but each way now has two pin edges.
-The floorplan turns the two edges of a way toward one channel (section 7.2).
+of the request. A row now holds one quadword instead of two, and the bank bit selects the macro instead of
+half of the row. A line of 128 bytes occupies four rows in each bank of its way. For example, the request
+address 0x1A30 selects set 52, quadword 3, bank 1 and row 209.
 
-The load latency remains five cycles, for the following reasons:
+The sizes of the shapes are taken from the kit's LEF and are listed below with the number of macros in each
+list.
 
-* The kit's Liberty gives the released macro the same access time as the withdrawn one, 218 ps in a
-  typical-only view.
-* The row index, and with it the address path into the macros, is unchanged.
-* The bank is known from the RQ register a cycle before the macros answer. Only the four macros of the
-  addressed bank are enabled, and the bank select behind them is driven from a register.
-* The select behind the macros was 8:1 (two quadwords of four ways). It is now a 2:1 bank select followed
-  by a 4:1 way select, which fits the same stage with an estimated 508 ps of slack (section 8).
+=================  =========  =============  ==========  =======  ========  ==========  ==========
+Macro              Status     Size (um)      Area each   Planned  Released  Planned     Released
+                                             (um2)       count    count     area (um2)  area (um2)
+=================  =========  =============  ==========  =======  ========  ==========  ==========
+fakeram7_256x256   withdrawn  33.25 x 84.00     2,793.0        4         0    11,172.0           0
+fakeram_256x128    released   16.72 x 84.00     1,404.5        0         8           0    11,235.8
+fakeram7_64x256    unchanged  33.25 x 46.80     1,556.1        3         3     4,668.3     4,668.3
+fakeram7_256x32    unchanged  8.36 x 42.00        351.1        3         3     1,053.4     1,053.4
+fakeregfile_64x64  unchanged  8.36 x 28.00        234.1        1         1       234.1       234.1
+Total                                                         11        15    17,127.7    17,191.6
+=================  =========  =============  ==========  =======  ========  ==========  ==========
 
-A load now reads 512 data bits instead of 1,024.
+The rebank adds 63.8 um2 (0.4%) of macro area. The Liberty views state areas 1.5 to 2.5% below those of
+the LEF, and the floorplan uses the LEF.
+
+Every signal pin of these macros is an M4 rectangle on the west edge of the macro in orientation R0, and
+VDD and VSS are M4 bars across its width. The signal pins are counted by function below.
+
+=================  =========  ==============  ================  =======  ======  ======  ==============
+Macro              Read data  Write data      Address           Enables  Clocks  Signal  Data pin pitch
+                                                                                 pins    (um)
+=================  =========  ==============  ================  =======  ======  ======  ==============
+fakeram7_256x256         256  256             8                       2       1     523           0.144
+fakeram_256x128          128  128             8                       2       1     267           0.288
+fakeram7_64x256          256  256             6                       2       1     521           0.048
+fakeram7_256x32           32  32              8                       2       1      75           0.528
+fakeregfile_64x64         64  64, mask 64     6 read, 6 write         2       2     208           0.096
+=================  =========  ==============  ================  =======  ======  ======  ==============
+
+The read data pins lie at the south end of each edge, and the enable and clock pins at the north end.
+
+Each Liberty view has one typical corner (0.7 V, 25 C), and its tables do not vary with slew or load. The
+timing of the five shapes is the same, as the table below shows with the IR powers of the specification.
+
+=================  ===============  =====  =====  ==========  =========  =====  =========
+Macro              Clock to output  Setup  Hold   Min period  IR power   Count  IR power
+                   (ps)             (ps)   (ps)   (ps)        each (mW)         (mW)
+=================  ===============  =====  =====  ==========  =========  =====  =========
+fakeram7_256x256               218     50     50         157  none           0
+fakeram_256x128                218     50     50         157        3.0      8       24.0
+fakeram7_64x256                218     50     50         157        3.0      3        9.0
+fakeram7_256x32                218     50     50         157        1.0      3        3.0
+fakeregfile_64x64              218     50     50         157        1.5      1        1.5
+Total                                                                       15       37.5
+=================  ===============  =====  =====  ==========  =========  =====  =========
+
+The withdrawn macro is never placed, so the specification gives it no IR power. The setup and hold times
+apply to every data, address and enable pin, against the clock of its port.
+
+A load reads the macros below in AC, and their outputs meet the way select in CMP. The log macros and the
+register file are not read by loads.
+
++----------------------+------------------+--------+----------+--------------+--------------------------------+
+| Macro read by a load | Macros read      | Bits   | Bits per | Bits into    | Select                         |
+|                      |                  | per    | load     | the way      |                                |
+|                      |                  | macro  |          | select       |                                |
++======================+==================+========+==========+==============+================================+
+| Data, planned        | 4, one per way   | 256    | 1,024    | 1,024        | 8:1 over two quadwords of four |
+| (fakeram7_256x256)   |                  |        |          |              | ways                           |
++----------------------+------------------+--------+----------+--------------+--------------------------------+
+| Data, released       | 4, the ways of   | 128    | 512      | 512          | 2:1 bank select at each        |
+| (fakeram_256x128)    | the addressed    |        |          |              | channel mouth, then 4:1 way    |
+|                      | bank             |        |          |              | select                         |
++----------------------+------------------+--------+----------+--------------+--------------------------------+
+| Check bits           | 1, that of the   | 256    | 256      | 64           | 8:1 slot select in CMP, 4:1    |
+| (fakeram7_64x256)    | addressed bank   |        |          |              | way select in CHK              |
++----------------------+------------------+--------+----------+--------------+--------------------------------+
+| Tag                  | 1                | 256    | 256      | 4 select     | compare of four 64-bit entries |
+| (fakeram7_64x256)    |                  |        |          | lines        | against RA                     |
++----------------------+------------------+--------+----------+--------------+--------------------------------+
+
+The rebank doubles the data macros from four to eight, and the block holds 15 macros instead of 11. A
+store's read-modify-write reads and writes a row of one quadword, where a planned row held two. A load
+enables only the four data macros of its bank and reads 512 data bits instead of 1,024.
+
+The floorplan channels changed with the pin edges. The withdrawn macro has 523 signal pins at 0.144 um on
+one 84 um edge, and each of the four planned macros would have faced a channel of its own. The released
+macro has 267 pins at 0.288 um, and a way pair is 33.44 um wide against 33.25 um. The floorplan mirrors the
+bank 0 macro of each way (MY), so that its pins face those of bank 1 across one channel of 10.8 um
+(section 7.2). The data row thus keeps four channels, each now served from two edges with 534 pins. The
+bank select stands at the south mouth of each channel, next to the read data pins, and reduces the 256
+read wires of the channel to 128. Of the 1,024 read wires of the data row, 512 continue to the way select.
+
+The load pipeline keeps its stages (section 4.1). In AC the four data macros and the check macro of the
+addressed bank are enabled. In CMP a bank select, driven from the CMP register, comes first, and the hit
+of each way then drives a one-hot 4:1 way select. The plan had one 8:1 select over 1,024 bits there. The 16
+check bits of each way are picked from the check row in CMP, registered, and way-selected in CHK, because
+the check macros sit on the south edge, far from the data way select.
+
+The load latency stays at five cycles, for the following reasons:
+
+* The released macro has the same access time as the withdrawn one, 218 ps, and the same setup time.
+* The row index, and with it the address path from the RQ register into the macros, is unchanged.
+* The bank is known from the RQ register a cycle before the macros answer. The bank select is driven from
+  a register, so only the way select waits for the tag compare.
+* The bank select and the way select together take 100 ps of the CMP stage, which keeps an estimated
+  508 ps of slack (section 8).
+
+The access, setup and hold times come from typical-only views, so every slack on a macro path is an
+estimate.
+
+.. PLACEHOLDER: X and Y below are to be filled in from the final run.
+
+The macro paths of the final run have slack of X ps (run Y).
 
 3.2 Organization
 ----------------
@@ -162,8 +258,9 @@ u_log_0, u_log_1, u_log_2     l1d_sram_256x32    fakeram7_256x32    log entry bi
 u_brf                         l1d_regfile_64x64  fakeregfile_64x64  backup register file
 ============================  =================  =================  =================================
 
-No macro has a write mask, so every partial write is a read-modify-write (RMW). A check row holds the
-check bits of 16 quadwords (four ways of four quadwords in the bank), and each store, fill and replay
+The RAM macros have no write mask, so every partial write is a read-modify-write (RMW). The register
+file has a bit mask, which its wrapper ties high, since each write is a whole register. A check row holds
+the check bits of 16 quadwords (four ways of four quadwords in the bank), and each store, fill and replay
 rewrites the whole row. The valid, changed and pinned bits of the 256 lines and the LRU order of each set
 are kept in flip-flops. A reset therefore empties the cache in one cycle, and the tag macro is written
 only by fills and state changes.
@@ -197,12 +294,13 @@ register.
 |        |        | clocked at the end of the cycle. The real address from core_ra   |
 |        |        | is captured in the RA register.                                  |
 +--------+--------+------------------------------------------------------------------+
-| n+2    | CMP    | Tag compare of the four ways against RA, way select of 4 x 144   |
-|        |        | bits (quadword and its 16 check bits), address match against the |
-|        |        | store buffer.                                                    |
+| n+2    | CMP    | Tag compare of the four ways against RA, bank select and way     |
+|        |        | select of 4 x 128 data bits, the 16 check bits of each way       |
+|        |        | picked from the check row, address match against the store       |
+|        |        | buffer.                                                          |
 +--------+--------+------------------------------------------------------------------+
-| n+3    | CHK    | Syndromes of both doublewords, youngest older store for each     |
-|        |        | byte.                                                            |
+| n+3    | CHK    | Way select of the check bits, syndromes of both doublewords,     |
+|        |        | youngest older store for each byte.                              |
 +--------+--------+------------------------------------------------------------------+
 | n+4    | COR    | Single-bit correction and merge of the forwarded store bytes.    |
 +--------+--------+------------------------------------------------------------------+
@@ -668,7 +766,7 @@ The grid has followpins on M1 and M2, straps on M5 and M6 over the standard cell
 pins, and the main mesh on M8 and M9. It is fed at bump sites on a 50 um grid, with VDD and VSS offset by
 25 um, and sign-off takes these sites as the sources. Static IR drop must stay within 3% of the supply per
 rail, measured from the bump sites to the cell rails. The block is one flat level, so the whole on-die drop
-below the bumps falls within this analysis (integration.rst, section 8). The analysis uses the macro powers
+below the bumps falls within this analysis (integration.rst, section 9). The analysis uses the macro powers
 below, and the standard cells take their power from the workload run.
 
 =================  ===============  =====  ==========
@@ -842,7 +940,7 @@ The implementation targets are listed below.
 +------------------------+----------------------------------------------------------------------+
 | Port budgets           | 611 ps on core_ra, 500 ps on the other core-side inputs, 555 ps on   |
 |                        | core-side outputs, 444 ps on the L2 channel, 889 ps on the AXI port  |
-|                        | (integration.rst, section 7)                                         |
+|                        | (integration.rst, section 5)                                         |
 +------------------------+----------------------------------------------------------------------+
 | Size                   | about 48,000 standard cells as placed and 15 macros                  |
 +------------------------+----------------------------------------------------------------------+

@@ -16,6 +16,20 @@ foreach corner $stage_corners {
 
 if {[info exists ::env(HANDOFF_LIB)]} {
   write_timing_model -library_name flounder_l1d_$::env(HANDOFF_CORNER) -cell_name flounder_l1d $::env(HANDOFF_LIB)
+
+  # The model lists the supply ports as signal inputs. They are made
+  # supply pins at the corner's voltage.
+  set handle [open $::env(HANDOFF_LIB)]
+  set text [read $handle]
+  close $handle
+  regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
+  regsub {nom_voltage\s*:\s*[0-9.]+;} $text "&\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+  foreach {net type} {VDD primary_power VSS primary_ground} {
+    regsub "pin\\(\"$net\"\\) \\{\[^\}\]*\\}" $text "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }" text
+  }
+  set handle [open $::env(HANDOFF_LIB) w]
+  puts -nonewline $handle $text
+  close $handle
 }
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)

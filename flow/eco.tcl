@@ -27,6 +27,12 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 # Repair
 # ==================================================================
 
+# The resizer legalizes each buffer that insert_buffer adds, which
+# stops with a floating-point fault (SIGFPE in pointOffMacro) until the
+# detailed placer has been set up in the session. The cells are legal,
+# so this moves none.
+detailed_placement
+
 # Cells as they stand, so that only new, resized and moved cells get
 # new wires.
 set before [dict create]
@@ -66,6 +72,51 @@ puts "eco: $count clock buffers beside flops"
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_hold 8
+
+# Endpoints that the hold repair leaves (RSZ-0064) get a delay cell in
+# front of their pin, where setup allows it. The run after route-4 had
+# five such ports into u_backup_regs at global route, up to -18 ps at
+# the fast corner, with 376 ps of setup slack on the same paths. The
+# paths between core_clk and axi_clk are left out, as in repair_hold.
+proc mend_hold {round margin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin_name slack]} {
+      continue
+    }
+    if {$slack >= $margin} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < 60.0} {
+      puts [format "eco: hold round %d, %s at %.1f ps left, setup %.1f ps" $round $pin_name $slack $setup]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_mend_${round}_$count -net_name hold_mend_${round}_${count}_net
+    puts [format "eco: hold round %d, delay cell before %s at %.1f ps" $round $pin_name $slack]
+    incr count
+  }
+  unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+for {set round 1} {$round <= 3 && [mend_hold $round 3.0] > 0} {incr round} {
+  sta::worst_slack_cmd min
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 report_stage repaired
 
@@ -88,11 +139,17 @@ foreach inst [$block getInsts] {
 
 # Every signal wire is taken up and routed again from the guides,
 # which incremental global routing brings up to date for the changed
-# nets. Route-4's ECO first rerouted only the nets of changed and moved
-# cells, then also those of every cell within 1 um of them; both times
-# the router stopped with DRT-1231 on a pin of an unchanged flop 14 um
-# from the nearest changed cell
-# (u_store_buffer.g_entry[1].data_q[98]/SE has no access point).
+# nets. Rerouting only the nets of changed and moved cells stopped
+# with DRT-1231 on pins of unchanged flops (route-4:
+# u_store_buffer.g_entry[1].data_q[98]/SE). A kept wire that runs along
+# its own pin across the edge of a router worker (the edges lie on
+# gcell lines, 7 gcells apart in the first pass and shifted in later
+# ones) makes the worker beyond the edge take the pin, and that worker
+# finds none of the pin's access points inside its box. Taking up the
+# wires of every such net as well got through the first two passes and
+# stopped in the third, whose shifted edges cut two other pins; the
+# first pass visits every worker anyway, so two passes took 57 minutes
+# on six threads, no faster than this full reroute.
 set changed [lsort -unique $changed]
 puts "eco: [llength $changed] cells changed"
 set rerouted 0

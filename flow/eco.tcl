@@ -137,33 +137,109 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every signal wire is taken up and routed again from the guides,
-# which incremental global routing brings up to date for the changed
-# nets. Rerouting only the nets of changed and moved cells stopped
-# with DRT-1231 on pins of unchanged flops (route-4:
-# u_store_buffer.g_entry[1].data_q[98]/SE). A kept wire that runs along
-# its own pin across the edge of a router worker (the edges lie on
-# gcell lines, 7 gcells apart in the first pass and shifted in later
-# ones) makes the worker beyond the edge take the pin, and that worker
-# finds none of the pin's access points inside its box. Taking up the
-# wires of every such net as well got through the first two passes and
-# stopped in the third, whose shifted edges cut two other pins; the
-# first pass visits every worker anyway, so two passes took 57 minutes
-# on six threads, no faster than this full reroute.
-set changed [lsort -unique $changed]
-puts "eco: [llength $changed] cells changed"
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# Nets to route again. ECO_ROUTE=incremental takes up the nets of new,
+# resized and moved cells; ECO_ROUTE=full takes up every signal wire
+# and routes the block again from the guides.
+#
+# Incremental routing of route-4's ECO stopped with DRT-1231 on pins
+# of unchanged flops (u_store_buffer.g_entry[1].data_q[98]/SE). A kept
+# wire that runs along its own pin across the edge of a router worker
+# makes the worker beyond the edge take the pin, and that worker finds
+# none of the pin's access points inside its box. Worker edges lie on
+# gcell lines, and later passes shift them, so every net whose kept
+# wire runs along one of its pins, on the pin's layer, across any gcell
+# line is routed again as well. Taking up only those across the first
+# pass's edges got through two passes and stopped in the third.
+proc boundary_nets {block} {
+  set step  [lindex [[$block getGCellGrid] getGridX] 1]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set walk  [odb::dbWirePathItr]
+  set nets  {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set lines {}
+    foreach iterm [$net getITerms] {
+      set layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne "NULL"} {
+            lappend layers [[$geometry getTechLayer] getName]
+          }
+        }
+      }
+      set box [$iterm getBBox]
+      for {set x [expr {([$box xMin] + $step - 1) / $step * $step}]} {$x <= [$box xMax]} {incr x $step} {
+        lappend lines [list $layers $x $x [$box yMin] [$box yMax]]
+      }
+      for {set y [expr {([$box yMin] + $step - 1) / $step * $step}]} {$y <= [$box yMax]} {incr y $step} {
+        lappend lines [list $layers [$box xMin] [$box xMax] $y $y]
+      }
+    }
+    if {$lines eq {}} {
+      continue
+    }
+    $walk begin [$net getWire]
+    set hit 0
+    while {!$hit && [$walk getNextPath $path]} {
+      while {!$hit && [$walk getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        if {[$rect isVia]} {
+          continue
+        }
+        set layer [[$shape cget -layer] getName]
+        foreach line $lines {
+          lassign $line layers x0 x1 y0 y1
+          if {$layer in $layers && [$rect xMin] <= $x1 && [$rect xMax] >= $x0 &&
+              [$rect yMin] <= $y1 && [$rect yMax] >= $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend nets $net
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  return $nets
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend changed $inst
   }
 }
-puts "eco: $rerouted nets to route again"
+set changed [lsort -unique $changed]
+set rerouted 0
+if {$::env(ECO_ROUTE) eq "full"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+} else {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  set crossing [boundary_nets $block]
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "eco: [llength $crossing] kept nets cross a gcell line along one of their pins"
+}
+puts "eco: [llength $changed] cells new, resized or moved; $rerouted nets to route again ($::env(ECO_ROUTE))"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 

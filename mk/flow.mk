@@ -42,7 +42,7 @@ STAMP_final     = flow/finish.tcl flow/corners.tcl
 STAMP_SETTINGS_synth = SB_DEPTH=$(SB_DEPTH)
 STAMP_SETTINGS_route = ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) \
                        ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-STAMP_SETTINGS_eco   = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+STAMP_SETTINGS_eco   = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUTE=$(ECO_ROUTE)
 
 .PHONY: FORCE
 $(STAMP_DIR)/%.md5: FORCE
@@ -223,12 +223,15 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
 	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # The last slew, setup and hold misses are repaired on the routed
-# database, with its parasitics extracted in a session before, by
-# incremental routing.
+# database, with its parasitics extracted in a session before.
+# ECO_ROUTE=incremental routes the changed nets again, ECO_ROUTE=full
+# every signal net (see eco.tcl).
+ECO_ROUTE ?= incremental
+
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.md5
 	EXTRACT_DB=$(FLOW_DIR)/5_2_drt.odb EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco_input.spef \
 	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUTE=$(ECO_ROUTE) \
 	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # Setup repair by threshold swap only, on the routed database, with

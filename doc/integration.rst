@@ -250,14 +250,17 @@ section 9 is computed at this power. The figures of the final run are listed bel
 +------------------------------------------------------+--------------+
 | Figure                                               | Value        |
 +======================================================+==============+
-| Power of the block at the workload's activity (mW)   | X (run Y)    |
+| Power of the block at the workload's activity (mW)   | 86.8 (a)     |
 +------------------------------------------------------+--------------+
 | Of which macros, at the fixed powers (mW)            | 37.5         |
 +------------------------------------------------------+--------------+
-| Worst static drop on VDD (mV, limit 21)              | X (run Y)    |
+| Worst static drop on VDD (mV, limit 21)              | 5.2 (b)      |
 +------------------------------------------------------+--------------+
-| Worst static drop on VSS (mV, limit 21)              | X (run Y)    |
+| Worst static drop on VSS (mV, limit 21)              | 15.0 (b)     |
 +------------------------------------------------------+--------------+
+
+(a) Sign-off run of route-4. (b) Estimate: the present grid drawn over route-4's routed database and analysed
+by the sign-off command (runs/route_5.rst). No whole sign-off run of the present grid exists yet.
 
 The expected drop of the grid is derived in specification.rst, section 7.4, which also gives the drop of
 an earlier routed database with this grid drawn over it.
@@ -331,10 +334,13 @@ run is listed below.
 +--------------------------------------------------------------+--------------+
 | Figure of the final run                                      | Value        |
 +==============================================================+==============+
-| Worst setup slack, func mode, slow corner (ps)               | X (run Y)    |
+| Worst setup slack, func mode, slow corner (ps)               | +5.1 (a)     |
 +--------------------------------------------------------------+--------------+
-| Worst hold slack, both modes and corners (ps)                | X (run Y)    |
+| Worst hold slack, both modes and corners (ps)                | +1.3 (a)     |
 +--------------------------------------------------------------+--------------+
+
+(a) Sign-off run of route-4, the last whole run.
+
 
 =============
 13 Open items

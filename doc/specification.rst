@@ -238,9 +238,9 @@ The load latency stays at five cycles, for the following reasons:
 The access, setup and hold times come from typical-only views, so every slack on a macro path is an
 estimate.
 
-.. PLACEHOLDER: X and Y below are to be filled in from the final run.
-
-The macro paths of the final run have slack of X ps (run Y).
+On route-4's final database, the last with a whole sign-off run, the worst setup slack into a macro is
+66.8 ps and out of one 5.1 ps at the slow corner, and the worst hold slack into a macro 6.0 ps at the fast
+corner (make handoff-reports).
 
 3.2 Organization
 ----------------

@@ -41,3 +41,10 @@ vt-1,threshold swaps through the resizer (14 nets lost their wires; not used),,,
 vt-2,threshold swaps made by swapMaster on the routed database (6 cells),5.1,0.0,-4.0,,0,8544.3,54606
 signoff-1,whole sign-off run of eco-2 (stopped in rtl after the other checks),-11.9,-27.6,-1.7,,0,8544.3,
 signoff-2,"whole sign-off run of vt-2 (FAIL: rtl, ir; open: clocks, electrical)",5.1,0.0,1.3,,0,8544.3,54606
+synth-8,synthesis (every register kept),,,,,,6284.2,47096
+place-10,detailed placement (60 um wire bound; stopped),-296.4,-24633.0,,,,,
+place-11,detailed placement,0.0,0.0,,,,7867.5,48641
+cts-11,clock tree (leaves balanced),1.1,0.0,-61.4,,,8924.9,56961
+grt-4,global route,-16.5,-33.1,-18.0,0,,9094.1,58240
+route-5,"detailed route (6 passes, 117 min; hold floor -25 ps)",,,,,0,,
+eco-3,"ECO, incremental route of 1,694 nets (7 passes, 85 min); its repairs, timed without wires, read -445.8 ps once routed",-445.8,-18839.4,-11.4,,0,,

@@ -243,6 +243,61 @@ puts "eco: [llength $changed] cells new, resized or moved; $rerouted nets to rou
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
+# ---- repairs checked on global-route wires -----------------------
+
+# The resizer times the nets that it makes or changes without wires
+# (EST-0027). Route-5's first ECO read +5.0 ps of setup at this point
+# and -445.8 ps once routed: a hold delay cell (HB4xp67) and a setup
+# clone that it had added drove long nets, one of 25 fF at 376 ps of
+# slew. The changed block is therefore timed again on its global-route
+# wires, and the slew and setup misses that this shows are repaired
+# before detailed routing.
+estimate_parasitics -global_routing
+report_stage "global"
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_global.rpt
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set second {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend second $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+    lappend second $inst
+  }
+}
+set second [lsort -unique $second]
+set rerouted 0
+foreach inst $second {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "eco: second round, [llength $second] cells new, resized or moved; $rerouted more nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_second.rpt
+estimate_parasitics -global_routing
+report_stage "second"
+
 detailed_route \
   -output_drc         $reports/5_3_eco_drc.rpt \
   -output_maze        $::env(FLOW_DIR)/5_3_eco_maze.log \

@@ -209,8 +209,10 @@ will read.
 8 Open
 ======
 
-- ECO: the repairs of the ECO stage must be timed on wires (section 5). The next run takes route-5's routed
-  database (5_2_drt.odb, kept in the build folder) and repeats the ECO with that change.
+- ECO: the repairs of the ECO stage must be timed on wires (section 5). Commit 6ce646e estimates every net
+  from its global route after the ECO's incremental global route, repairs the slew and setup misses that this
+  shows, and reroutes that second round's cells before detailed routing. An ECO of route-5's routed database
+  with it (eco-4) was started from that commit; its result is not part of this record.
 - Placement density: route-5 holds 6.6% more cell area than route-4 in the same core, and its detailed route
   took 117 minutes against 60. The slew margin at placement (20%) added 1,403 buffers; a smaller margin or a
   length bound of about 150 um (the resizer's own estimate of the useful buffer distance) would cost less.

@@ -249,11 +249,13 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # (EST-0027). Route-5's first ECO read +5.0 ps of setup at this point
 # and -445.8 ps once routed: a hold delay cell (HB4xp67) and a setup
 # clone that it had added drove long nets, one of 25 fF at 376 ps of
-# slew. The changed block is therefore timed again on its global-route
-# wires, and the slew and setup misses that this shows are repaired
-# before detailed routing.
-estimate_parasitics -global_routing
-report_stage "global"
+# slew. The changed block is therefore timed again on estimated wires,
+# and the slew and setup misses that this shows are repaired
+# before detailed routing. The estimate is the placement's: nets that
+# keep their detailed wires have no global route to estimate from, and
+# the resizer then stops (RSZ-0074, route to 1 of 2 pins).
+estimate_parasitics -placement
+report_stage "placement"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_global.rpt
 
 set placed [dict create]
@@ -295,7 +297,7 @@ foreach inst $second {
 }
 puts "eco: second round, [llength $second] cells new, resized or moved; $rerouted more nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_second.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_stage "second"
 
 detailed_route \

@@ -209,10 +209,13 @@ will read.
 8 Open
 ======
 
-- ECO: the repairs of the ECO stage must be timed on wires (section 5). Commit 6ce646e estimates every net
-  from its global route after the ECO's incremental global route, repairs the slew and setup misses that this
-  shows, and reroutes that second round's cells before detailed routing. An ECO of route-5's routed database
-  with it (eco-4) was started from that commit; its result is not part of this record.
+- ECO: the repairs of the ECO stage must be timed on wires (section 5). From commit 309fb20 the ECO stage
+  estimates every net again after its incremental global route, repairs the slew and setup misses that this
+  shows, and reroutes that second round's cells before detailed routing. The global-route estimate was tried
+  first (commit 6ce646e): it read the changed block at -127.1 ps, but the resizer stopped with RSZ-0074, since
+  nets that keep their detailed wires have no global route. On placement estimates the block read -61.6 ps,
+  and a second round of nine cells and 13 nets brought it to +5.3 ps. That ECO of route-5's routed database
+  (eco-4) was still in detailed routing when this record was written; its result is not part of it.
 - Placement density: route-5 holds 6.6% more cell area than route-4 in the same core, and its detailed route
   took 117 minutes against 60. The slew margin at placement (20%) added 1,403 buffers; a smaller margin or a
   length bound of about 150 um (the resizer's own estimate of the useful buffer distance) would cost less.

@@ -47,9 +47,11 @@ extracted wires setup read -108.4 ps, and the ECO stage's repairs brought it to 
 routed only the nets it had changed, with no DRT-1231 (the cause of that error is found and recorded in
 flow/eco.tcl). Extracted again, the result read -445.8 ps of setup and 85 pins over the slew limit: the resizer
 times the nets it makes without wires, and a hold delay cell and a clone that it added drive long routed nets. The
-ECO's repairs must be timed on wires. Commit 6ce646e times the changed block again on global-route wires and repairs
-what that shows before detailed routing; a second ECO of route-5's routed database with it (eco-4) was started as
-this was written, and its result is not recorded here. A whole sign-off run of route-5 is the next step. The figures
+ECO's repairs must be timed on wires. From commit 309fb20 the ECO stage times the changed block once more on
+placement estimates after its incremental global route and repairs what that shows before detailed routing. On
+route-5's database that second look read -61.6 ps, and nine more cells brought it to +5.3 ps (a first try on
+global-route estimates read -127.1 ps but stopped with RSZ-0074, since kept nets have no global route). That ECO
+(eco-4) was still routing when this was written; its routed result is not recorded here. A whole sign-off run of route-5 is the next step. The figures
 below are route-4's unless a row names route-5.
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an

@@ -215,7 +215,18 @@ will read.
   first (commit 6ce646e): it read the changed block at -127.1 ps, but the resizer stopped with RSZ-0074, since
   nets that keep their detailed wires have no global route. On placement estimates the block read -61.6 ps,
   and a second round of nine cells and 13 nets brought it to +5.3 ps. That ECO of route-5's routed database
-  (eco-4) was still in detailed routing when this record was written; its result is not part of it.
+  (eco-4) routed to no violation, and extracted in the threshold-swap stage it read -172.7 ps of setup (TNS
+  -8,866 ps) with 57 pins over the slew limit, against -445.8 ps and 85 for eco-3. The threshold swaps reached
+  -50.4 ps, and the stage then stopped on its own guard, since the resizer had also resized one buffer
+  (place8730, BUFx2 to BUFx4f)::
+
+      eco_vt: extracted setup WNS  -172.7 ps, TNS   -8866.0 ps, hold WNS slow   -2.3 ps, fast  -10.8 ps
+      eco_vt: swapped   setup WNS   -50.4 ps, TNS    -153.7 ps, hold WNS slow   -2.3 ps, fast  -10.8 ps
+      Error: eco_vt.tcl, 105 eco_vt: place8730 went from BUFx2_ASAP7_75t_L to BUFx4f_ASAP7_75t_SL, not a threshold swap
+
+  Placement estimates still miss much of what the routed wires cost. The next run needs repairs timed on
+  extracted wires after the ECO route (a second ECO round on the ECO's own extraction), or a layout whose
+  routed wires stay near their estimates, which route-5's crowded core does not give.
 - Placement density: route-5 holds 6.6% more cell area than route-4 in the same core, and its detailed route
   took 117 minutes against 60. The slew margin at placement (20%) added 1,403 buffers; a smaller margin or a
   length bound of about 150 um (the resizer's own estimate of the useful buffer distance) would cost less.

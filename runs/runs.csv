@@ -48,4 +48,5 @@ cts-11,clock tree (leaves balanced),1.1,0.0,-61.4,,,8924.9,56961
 grt-4,global route,-16.5,-33.1,-18.0,0,,9094.1,58240
 route-5,"detailed route (6 passes, 117 min; hold floor -25 ps)",,,,,0,,
 eco-3,"ECO, incremental route of 1,694 nets (7 passes, 85 min); its repairs, timed without wires, read -445.8 ps once routed",-445.8,-18839.4,-11.4,,0,,
-eco-4,"ECO with a second round on placement estimates (-61.6 to +5.3 ps before routing); still routing, not recorded",,,,,,,
+eco-4,"ECO with a second round on placement estimates (-61.6 to +5.3 ps before routing); extracted after routing",-172.7,-8866.0,-10.8,,0,,
+vt-3,"threshold swaps on eco-4 (stopped by its guard on one resize)",-50.4,-153.7,-10.8,,,,

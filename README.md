@@ -51,7 +51,9 @@ ECO's repairs must be timed on wires. From commit 309fb20 the ECO stage times th
 placement estimates after its incremental global route and repairs what that shows before detailed routing. On
 route-5's database that second look read -61.6 ps, and nine more cells brought it to +5.3 ps (a first try on
 global-route estimates read -127.1 ps but stopped with RSZ-0074, since kept nets have no global route). That ECO
-(eco-4) was still routing when this was written; its routed result is not recorded here. A whole sign-off run of route-5 is the next step. The figures
+(eco-4) routed to no violation and read -172.7 ps of setup and 57 slew misses once extracted (eco-3: -445.8 ps, 85),
+so placement estimates still miss much of what the routed wires cost; threshold swaps reached -50.4 ps before the
+stage stopped on its guard against a resize. Route-5 is not closed. A whole sign-off run of route-5 is the next step. The figures
 below are route-4's unless a row names route-5.
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an

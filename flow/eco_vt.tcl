@@ -15,7 +15,7 @@
 # eco_vt_apply.tcl), so this session only chooses the swaps and writes
 # them to 5_4_vt_swaps.txt; eco_vt_apply.tcl makes them on the routed
 # database in a session of its own.
-set stage_input $::env(FLOW_DIR)/5_3_eco.odb
+set stage_input $::env(FLOW_DIR)/5_3_eco2.odb
 set stage_spef  $::env(FLOW_DIR)/5_4_vt_input.spef
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
 # u_store_pipe.s2_data[0] without wires in the first run of this stage
 # (hold -14.5 ps at the fast corner on the extracted result).
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100 -verbose
+# The sequence alone still let the resizer size cells up at its last
+# step (route-5: place8730, BUFx2 to BUFx4f), so every other move is
+# barred by name as well.
+repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
 # A flop that the ECO stage gave a clock buffer of its own is clocked
 # later by that buffer: in route-4, u_store_pipe.s2_data[0] missed hold

@@ -36,7 +36,7 @@ STAMP_cts       = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl constrain
 STAMP_grt       = flow/global_route.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
 STAMP_eco       = flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
-STAMP_eco2      = flow/eco2.tcl flow/eco_nets.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
+STAMP_eco2      = flow/eco2.tcl flow/eco_nets.tcl flow/eco_skew.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_eco_vt    = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_final     = flow/finish.tcl flow/corners.tcl
 

@@ -111,8 +111,8 @@ proc flop_hold {inst} {
   return $worst
 }
 proc try_flop_swap {inst endpoint} {
-  set master [get_name [get_lib_cells -of_objects $inst]]
-  if {![string match SDFH*_ASAP7_75t_L $master]} {
+  if {$inst eq "NULL" || [catch {get_name [get_lib_cells -of_objects $inst]} master] ||
+      ![string match SDFH*_ASAP7_75t_L $master]} {
     return 0
   }
   set faster [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]

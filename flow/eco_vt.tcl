@@ -15,7 +15,7 @@
 # eco_vt_apply.tcl), so this session only chooses the swaps and writes
 # them to 5_4_vt_swaps.txt; eco_vt_apply.tcl makes them on the routed
 # database in a session of its own.
-set stage_input $::env(FLOW_DIR)/5_3_eco2.odb
+set stage_input $::env(FLOW_DIR)/5_3_eco3.odb
 set stage_spef  $::env(FLOW_DIR)/5_4_vt_input.spef
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl

@@ -15,6 +15,10 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  # Fillers are left out, so that a final database shows its cells.
+  if {[$master isFiller]} {
+    continue
+  }
   if {[$master isBlock]} {
     set kind macro
   } elseif {[string match SDFH* $name]} {

@@ -183,66 +183,147 @@ does not save time on this router: the first pass visits every worker even when 
 passes took 57 minutes on six threads, as long as the full reroute on twelve. The ECO stage therefore still
 routes every wire again.
 
-6 Threshold swaps
-=================
+6 Second ECO round (eco-5)
+==========================
 
-Not run. The threshold-swap stage had extracted the ECO's result and started its swaps when it was stopped:
-its swaps alone cannot recover 445.8 ps.
+eco-4's routed result (the first round with its second look on placement estimates, commit 309fb20) read -172.7
+ps of setup at the slow corner (TNS -8,866 ps) and 72 pins over the slew limit once extracted. Its worst path ran
+through repair buffers of the first round that stood far from their loads: wire19075, a BUFx2 at (94.2, 40.1) um,
+drove four loads at (180, 49) um over 197 um of routed wire, 2.3 times the distance between its pins, with 141.5
+ps on the wire and 431 ps of slew at the far pins; wire19225 drove nine loads 85 um away over 244 um of wire, 613
+ps of slew. The first round had timed those buffers without wires.
 
-7 Sign-off
-==========
+flow/eco2.tcl repairs the first round's routed result before fill, with the parasitics extracted from it in a
+session of its own, and uses only repairs that keep the wires they are timed by (flow/eco_nets.tcl,
+flow/eco_skew.tcl). A resized cell keeps its nets' extracted parasitics in the session, so these moves are timed
+on routed wires:
 
-No sign-off run was made of route-5: its final database was not built. The last whole sign-off run is route-4's
-(commit ab415a6, runs/signoff.csv). The checks that route-5's changes address were run apart:
+================================================  ============================================================
+Step                                              Result (slow corner, in the session)
+================================================  ============================================================
+Extracted eco-4                                   -172.7 ps, TNS -8,866 ps, 72 pins over the slew limit
+Stronger driver on each net over the limit        -112.6 ps, 25 pins over (driver of each net sized for 280 ps)
+Repeaters where no driver was strong enough       8 repeaters, 0 pins over (timed without wires, see below)
+Sizing and threshold swaps for setup              -16.9 ps, TNS -61.0 ps (90 cells up, 201 VT swaps)
+Delay cells in front of hold misses               17 cells in four rounds; hold +11.1 ps slow
+Useful skew                                       7 buffers before 4 flops' clock pins: -2.3 ps, TNS -2.9 ps
+Cells new, resized or moved; nets routed again    116 cells; 1,149 nets (927 crossing a gcell line along a pin)
+================================================  ============================================================
 
-- rtl: ``signoff run --only rtl`` on route-5's netlist at the floorplan passed: all 10,082 flip-flops paired,
-  420 of 420 outputs, 9,686 of 10,104 register next states and 2,176 of 2,180 memory inputs proved equal, the
-  rest resting on 64 random runs of 20,000 cycles with no difference.
-- ir, routing and grid: ``signoff run --only ir,routing,grid`` on route-4's routed database with route-5's grid
-  drawn over it (a scratch copy, named nowhere in the repository): grid passed, ir passed at 0.74% (VDD) and
-  2.15% (VSS), and routing failed only on the pads of the first draft on the Pad layer, which led to the M9
-  pads.
+Buffers, clones and pin swaps were barred in the setup repair, since each makes or rewires a net that the timer
+then sees without its wire. The useful skew step clocks a flop whose D pin misses later, by up to three BUFx2
+stages beside it, while the paths it launches keep 26 ps and its input hold keeps 11 ps at the fast corner, and
+port registers stay within 45 ps of the mean arrival. The timer did not bring its worst slack up to date after an
+insertion before a clock pin (it read -1,272 ps where report_checks read -2.3 ps in a trial), so every delay is
+computed again after each insertion.
 
-The scratch trials rest on route-4's database and netlist, so their figures are estimates of what route-5
-will read.
+The incremental route reached no violation in eight passes, 80 minutes on twelve threads at 35.0 GB at most,
+with no DRT-1231::
 
-8 Open
-======
+    [INFO DRT-0199]   Number of violations = 11615.
+    [INFO DRT-0199]   Number of violations = 1162.
+    [INFO DRT-0199]   Number of violations = 655.
+    [INFO DRT-0199]   Number of violations = 37.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
 
-- ECO: the repairs of the ECO stage must be timed on wires (section 5). From commit 309fb20 the ECO stage
-  estimates every net again after its incremental global route, repairs the slew and setup misses that this
-  shows, and reroutes that second round's cells before detailed routing. The global-route estimate was tried
-  first (commit 6ce646e): it read the changed block at -127.1 ps, but the resizer stopped with RSZ-0074, since
-  nets that keep their detailed wires have no global route. On placement estimates the block read -61.6 ps,
-  and a second round of nine cells and 13 nets brought it to +5.3 ps. That ECO of route-5's routed database
-  (eco-4) routed to no violation, and extracted in the threshold-swap stage it read -172.7 ps of setup (TNS
-  -8,866 ps) with 57 pins over the slew limit, against -445.8 ps and 85 for eco-3. The threshold swaps reached
-  -50.4 ps, and the stage then stopped on its own guard, since the resizer had also resized one buffer
-  (place8730, BUFx2 to BUFx4f)::
+7 Threshold swaps (vt-4)
+========================
 
-      eco_vt: extracted setup WNS  -172.7 ps, TNS   -8866.0 ps, hold WNS slow   -2.3 ps, fast  -10.8 ps
-      eco_vt: swapped   setup WNS   -50.4 ps, TNS    -153.7 ps, hold WNS slow   -2.3 ps, fast  -10.8 ps
-      Error: eco_vt.tcl, 105 eco_vt: place8730 went from BUFx2_ASAP7_75t_L to BUFx4f_ASAP7_75t_SL, not a threshold swap
+Extracted again, eco-5 read -52.0 ps of setup (TNS -366.3 ps) and no pin over the slew limit. The threshold
+stage's swaps brought it to -9.4 ps on two endpoints, u_directory.set_pinned[1] and u_errors.rty_err_ue, the two
+that the useful skew had left (one for its input hold, one as a port register). The resizer swaps no register,
+so the stage now makes the capture flop and the start flop of each remaining miss SLVT where the endpoint gains
+and the flop keeps 3 ps of hold (commits 410793b and 63b3d44)::
 
-  Placement estimates still miss much of what the routed wires cost. The next run needs repairs timed on
-  extracted wires after the ECO route (a second ECO round on the ECO's own extraction), or a layout whose
-  routed wires stay near their estimates, which route-5's crowded core does not give.
-- Placement density: route-5 holds 6.6% more cell area than route-4 in the same core, and its detailed route
-  took 117 minutes against 60. The slew margin at placement (20%) added 1,403 buffers; a smaller margin or a
-  length bound of about 150 um (the resizer's own estimate of the useful buffer distance) would cost less.
-- Hold buffers: 7,670 at global route, against 6,245 for route-4 at the clock tree. Most are on scan paths
-  between gated and ungated branches, which still arrive some 50 ps apart at the fast corner.
-- The route floor was lowered to -25 ps for this run, for five input ports into u_backup_regs.
-- clocks, ir and electrical remain open on the pending list until a whole sign-off run of route-5's database.
+    eco_vt: extracted setup WNS   -52.0 ps, TNS    -366.3 ps, hold WNS slow   11.0 ps, fast   -2.3 ps
+    eco_vt: swapped   setup WNS    -9.4 ps, TNS     -12.0 ps, hold WNS slow   11.0 ps, fast   -2.3 ps
+    eco_vt: u_request.ac_set[1]$_DFF_P_ made SDFHx3_ASAP7_75t_SL, setup at u_directory.set_pinned[1]$_SDFFE_PN0P_/D -9.4 to 9.4 ps, its hold 26.4 ps
+    eco_vt: u_store_pipe.s2_checked_qw[62]$_DFF_P_ made SDFHx1_ASAP7_75t_SL, setup at u_errors.rty_err_ue$_SDFF_PN0_/D -2.7 to -1.5 ps, its hold 36.1 ps
+    eco_vt: u_errors.rty_err_ue$_SDFF_PN0_ made SDFHx1_ASAP7_75t_SL, setup at u_errors.rty_err_ue$_SDFF_PN0_/D -1.5 to 8.9 ps, its hold 8.5 ps
+    eco_vt: flops     setup WNS     5.7 ps, TNS       0.0 ps, hold WNS slow   11.0 ps, fast   -2.3 ps
 
-9 Not checked
-=============
+The stage's guard, which stopped vt-3 on a resize, found none: the repair now bars every move but the swap. The
+fast-corner hold of -2.3 ps is on a path from a scan input to an AXI register, between core_clk and axi_clk,
+which a two-corner session times with mixed latencies; timed with the fast corner alone the worst hold was
++6.4 ps.
 
-- No whole sign-off run, gate-level simulation, DRC, LVS, power or IR analysis of route-5's own database was
-  made. The IR figures are from route-4's database with route-5's grid drawn over it.
-- The DRC of the slotted M9 pads was run on a small test layout with the kit's deck (no marker; a planted
-  5 um plate and a 0.8 um gap were both reported), not on route-5's GDS.
-- The port-register arrivals of route-5 were read only from the clock tree's own report, not from the
-  sign-off's port check.
-- The incremental ECO route is shown to run without DRT-1231 once; the hold fallback of the ECO stage found
-  nothing to mend in this run, so it has run only on the global-route database.
+8 Sign-off (signoff-5)
+======================
+
+``make signoff SIGNOFF_RECORD=1`` on this build (final database of vt-4, commit 63b3d44): **SIGNOFF FAIL**::
+
+    SIGNOFF FAIL flounder_l1d (not signed off): 24 passed; failed: ir, slack, clocks, electrical
+
+ir, clocks and electrical failed only because their pending rows were stale: every item under them passed, and
+the rows were then removed. The one real miss is hold in shift mode:
+
+==========================  ==================================  =================================================
+Check                       route-4 (ab415a6)                   route-5 (signoff-5)
+==========================  ==================================  =================================================
+rtl                         53 registers without a partner      pass (10,082 flops paired)
+ir, VDD                     9.74%                               0.75%, at macro_clock_7_4 (69.3, 179.0) um
+ir, VSS                     4.40%                               2.13%, at u_brf.u_macro (6.3, 16.1) um
+clocks, port skew SS        79.2 ps (limit 55.6)                33.4 ps core_clk; 109.9 ps axi_clk (limit 111.1)
+clocks, clock pin slew TT   63.0 ps (limit 60)                  46.3 ps
+electrical, worst slew      344 ps (limit 320)                  315.5 ps, wire19065/A, 0 pins over
+setup, func SS              +5.1 ps                             +5.7 ps
+hold, func FF               +1.3 ps                             +6.4 ps
+hold, shift                 met                                 -14.2 (SS), -19.2 (TT), -22.2 ps (FF)
+power                       86.8 mW                             88.0 mW
+cell area                   8,544 um2                           9,152 um2
+==========================  ==================================  =================================================
+
+The shift-mode misses are 7 to 17 paths from AXI inputs to the AXI registers' D pins::
+
+    fail hold/shift/FF: -0.022171 ns (at least 0), axi_wdata[2] to u_axi_regs.write_data[2]$_SDFFE_PN0P_/D; 17 of 22308 endpoints miss, by 0.1718 ns in all
+
+In shift mode axi_clk is not defined, so the AXI ports are budgeted from core_clk's reference register
+(u_retry_seq.state[0], 209.8 ps early arrival at FF), while the AXI registers are clocked through the open AXI
+gate at 244.7 ps, and the two clock paths share almost nothing, so no reconvergence credit comes back. In
+functional mode the same paths count from axi_clk's reference register and held +10 ps. The flow's shift-mode
+timing could not show it: with the gates' test enable held at 1, OpenSTA passes no clock edge through them and
+leaves the AXI registers untimed. route-4 passed this check with its AXI registers clocked nearer the core mean;
+route-5's tree delays early leaves to a common target, and the AXI branch now ends 35 ps after it at FF.
+Swapping the whole AXI branch to SLVT was tried in a session and gained 4.8 ps (244.7 to 239.8 ps), so the fix is
+on the data side: flow/eco3.tcl (section 9).
+
+The project's own scripts in the same run passed: scan shift simulation through all eight chains, the
+four-state simulation, the final floorplan check (SLVT 5.4%) and the 256x256 check.
+
+The port skew of axi_clk, 109.9 ps against 111.1 ps at the slow corner on u_axi_regs.axi_rdata[11], has the least
+margin of any passing item; that register hangs behind clock_split_24, the leaf that the second round gave a
+repeater (eco2_repeater_0) for its 143 um input wire.
+
+9 Third ECO round (eco3)
+========================
+
+flow/eco3.tcl starts from the second round's routed result before fill, times the functional mode at the fast
+corner alone, and gives the AXI inputs a second minimum input delay of 0 from core_clk's reference register,
+which is how shift mode budgets them. In a trial on eco-5 it found the same 17 endpoints that sign-off listed,
+worst -23.0 ps at axi_wdata[2] to u_axi_regs.write_data[2]/D (sign-off: -22.2 ps), and puts delay cells in front
+of each pin until 8 ps of hold are met. These paths have hundreds of ps of setup slack in both modes. Its run
+was started on this build after the sign-off above; its result is not part of this record.
+
+10 Open
+=======
+
+- Hold in shift mode on the AXI inputs (signoff/pending: slack), until the third round's run is signed off.
+- The port skew of axi_clk at the slow corner passes by 1.2 ps.
+- The ECO rounds each route about 1,000 unchanged nets again (those whose kept wire runs along a pin across a
+  gcell line, see flow/eco.tcl), and the router's first pass visits the whole block: each round took 80 to 85
+  minutes on twelve threads.
+- eco.tcl keeps its own copies of mend_hold and boundary_nets, which flow/eco_nets.tcl repeats for the later
+  rounds; they were not merged, so that the first round's stage and its routed database are not redone.
+- Placement density and hold buffers: as in route-5's plan, 7,670 hold buffers at global route, most on scan
+  paths between gated and ungated branches.
+
+11 Not checked
+==============
+
+- The DRC of the M9 pads was read in this run's whole sign-off (drc passed), besides the small test layout.
+- The useful skew and the flop swaps were judged by the flow's timer and by this sign-off run only; no
+  gate-level simulation with the skew buffers' own delays was run apart from sign-off's gatesim check.
+- The repeaters of the second round were timed without wires until the threshold stage extracted them.

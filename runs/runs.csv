@@ -50,3 +50,6 @@ route-5,"detailed route (6 passes, 117 min; hold floor -25 ps)",,,,,0,,
 eco-3,"ECO, incremental route of 1,694 nets (7 passes, 85 min); its repairs, timed without wires, read -445.8 ps once routed",-445.8,-18839.4,-11.4,,0,,
 eco-4,"ECO with a second round on placement estimates (-61.6 to +5.3 ps before routing); extracted after routing",-172.7,-8866.0,-10.8,,0,,
 vt-3,"threshold swaps on eco-4 (stopped by its guard on one resize)",-50.4,-153.7,-10.8,,,,
+eco-5,"ECO second round on eco-4's extraction: driver sizing for slew, 8 repeaters, sizing and swaps for setup, 17 hold delay cells, 7 skew buffers; incremental route of 1,149 nets (8 passes, 80 min)",-52.0,-366.3,-2.3,,0,,
+vt-4,"threshold swaps on eco-5, then 3 flops made SLVT (-9.4 ps before the flops)",5.7,0.0,-2.3,,0,9151.9,58700
+signoff-5,"whole sign-off of route-5 (eco-5, vt-4): SIGNOFF FAIL on shift-mode hold of 17 AXI inputs and on three stale pending rows",5.7,,-22.2,,0,9151.9,58700

@@ -250,17 +250,17 @@ section 9 is computed at this power. The figures of the final run are listed bel
 +------------------------------------------------------+--------------+
 | Figure                                               | Value        |
 +======================================================+==============+
-| Power of the block at the workload's activity (mW)   | 86.8 (a)     |
+| Power of the block at the workload's activity (mW)   | 88.0 (a)     |
 +------------------------------------------------------+--------------+
 | Of which macros, at the fixed powers (mW)            | 37.5         |
 +------------------------------------------------------+--------------+
-| Worst static drop on VDD (mV, limit 21)              | 5.2 (b)      |
+| Worst static drop on VDD (mV, limit 21)              | 5.3 (a)      |
 +------------------------------------------------------+--------------+
-| Worst static drop on VSS (mV, limit 21)              | 15.0 (b)     |
+| Worst static drop on VSS (mV, limit 21)              | 14.9 (a)     |
 +------------------------------------------------------+--------------+
 
-(a) Sign-off run of route-4. (b) Estimate: the present grid drawn over route-4's routed database and analysed
-by the sign-off command (runs/route_5.rst). No whole sign-off run of the present grid exists yet.
+(a) Sign-off run of route-5 (signoff-5, commit 63b3d44, runs/route_5.rst). The macros' power is the fixed figure
+of the specification, not a measurement, so the power and the drop are estimates.
 
 The expected drop of the grid is derived in specification.rst, section 7.4, which also gives the drop of
 an earlier routed database with this grid drawn over it.
@@ -334,12 +334,15 @@ run is listed below.
 +--------------------------------------------------------------+--------------+
 | Figure of the final run                                      | Value        |
 +==============================================================+==============+
-| Worst setup slack, func mode, slow corner (ps)               | +5.1 (a)     |
+| Worst setup slack, func mode, slow corner (ps)               | +5.7 (a)     |
 +--------------------------------------------------------------+--------------+
-| Worst hold slack, both modes and corners (ps)                | +1.3 (a)     |
+| Worst hold slack, func mode, both corners (ps)               | +6.4 (a)     |
++--------------------------------------------------------------+--------------+
+| Worst hold slack, shift mode, all corners (ps)               | -22.2 (a)    |
 +--------------------------------------------------------------+--------------+
 
-(a) Sign-off run of route-4, the last whole run.
+(a) Sign-off run of route-5 (signoff-5), the last whole run. The shift-mode miss is on 17 paths from AXI inputs
+to the AXI registers and is open (README, signoff/pending).
 
 
 =============

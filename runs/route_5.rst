@@ -290,6 +290,12 @@ route-5's tree delays early leaves to a common target, and the AXI branch now en
 Swapping the whole AXI branch to SLVT was tried in a session and gained 4.8 ps (244.7 to 239.8 ps), so the fix is
 on the data side: flow/eco3.tcl (section 9).
 
+The drop maps of the run (``make handoff-ir``) are runs/route_5_ir_VDD.png and runs/route_5_ir_VSS.png, blue at
+0 mV to red at the worst drop, bumps white, the worst node crossed. The worst of each rail::
+
+    VDD  worst drop  5.3 mV  0.75 %  at FILLER_655_1245 (69.44, 179.01), nearest bump (58.97, 165.72)
+    VSS  worst drop 14.9 mV  2.13 %  at u_brf.u_macro (6.34, 16.08), nearest bump (33.97, 15.72)
+
 The project's own scripts in the same run passed: scan shift simulation through all eight chains, the
 four-state simulation, the final floorplan check (SLVT 5.4%) and the 256x256 check.
 

@@ -99,7 +99,7 @@ macros have only a typical-corner view, so every figure that rests on their timi
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone at commit 80a3509 in about 24 minutes on 3
+project's own checks failing on planted faults. It passed on a clean clone at commit c7a7a52 in about 26 minutes on 3
 threads, beside other runs.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml` with the

@@ -259,7 +259,7 @@ section 9 is computed at this power. The figures of the final run are listed bel
 | Worst static drop on VSS (mV, limit 21)              | 14.9 (a)     |
 +------------------------------------------------------+--------------+
 
-(a) Sign-off run of route-5 (signoff-5, commit 63b3d44, runs/route_5.rst). The macros' power is the fixed figure
+(a) Sign-off run of route-5 (signoff-7, commit 0cde025, runs/route_5.rst). The macros' power is the fixed figure
 of the specification, not a measurement, so the power and the drop are estimates.
 
 The expected drop of the grid is derived in specification.rst, section 7.4, which also gives the drop of
@@ -334,15 +334,14 @@ run is listed below.
 +--------------------------------------------------------------+--------------+
 | Figure of the final run                                      | Value        |
 +==============================================================+==============+
-| Worst setup slack, func mode, slow corner (ps)               | +5.7 (a)     |
+| Worst setup slack, func mode, slow corner (ps)               | +4.5 (a)     |
 +--------------------------------------------------------------+--------------+
-| Worst hold slack, func mode, both corners (ps)               | +6.4 (a)     |
+| Worst hold slack, func mode, both corners (ps)               | +6.1 (a)     |
 +--------------------------------------------------------------+--------------+
-| Worst hold slack, shift mode, all corners (ps)               | -22.2 (a)    |
+| Worst hold slack, shift mode, all corners (ps)               | +6.1 (a)     |
 +--------------------------------------------------------------+--------------+
 
-(a) Sign-off run of route-5 (signoff-5), the last whole run. The shift-mode miss is on 17 paths from AXI inputs
-to the AXI registers and is open (README, signoff/pending).
+(a) Sign-off run of route-5 (signoff-7, commit 0cde025, SIGNOFF PASS), the last whole run.
 
 
 =============

@@ -820,7 +820,7 @@ three times the average density. With the core straps alone, one M7 strap and on
 cross it, and their few via arrays carry the whole current. Those memories therefore get straps four times
 as dense on M5 and M7 and twice on M6. Route-4's routed database with this grid drawn over it dropped
 0.74% on VDD and 2.15% on VSS in the sign-off analysis (an estimate, since that database holds the earlier
-netlist). Route-5's own sign-off run (signoff-5, runs/route_5.rst) read 0.75% (5.3 mV) on VDD and 2.13%
+netlist). Route-5's own sign-off runs (signoff-5 to signoff-7, runs/route_5.rst) read 0.75% (5.3 mV) on VDD and 2.13%
 (14.9 mV) on VSS at 88.0 mW, the VSS worst at the register file, whose nearest VSS bump is 25 um away. Both
 rest on the fixed macro powers above, so they are estimates.
 

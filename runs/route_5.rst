@@ -303,33 +303,88 @@ The port skew of axi_clk, 109.9 ps against 111.1 ps at the slow corner on u_axi_
 margin of any passing item; that register hangs behind clock_split_24, the leaf that the second round gave a
 repeater (eco2_repeater_0) for its 143 um input wire.
 
-9 Third ECO round (eco3)
-========================
+9 Third ECO round (eco-6) and sign-off (signoff-6, signoff-7)
+==============================================================
 
 flow/eco3.tcl starts from the second round's routed result before fill, times the functional mode at the fast
 corner alone, and gives the AXI inputs a second minimum input delay of 0 from core_clk's reference register,
-which is how shift mode budgets them. In a trial on eco-5 it found the same 17 endpoints that sign-off listed,
-worst -23.0 ps at axi_wdata[2] to u_axi_regs.write_data[2]/D (sign-off: -22.2 ps), and puts delay cells in front
-of each pin until 8 ps of hold are met. These paths have hundreds of ps of setup slack in both modes. Its run
-was started on this build after the sign-off above; its result is not part of this record.
+which is how shift mode budgets them. It found the same 17 endpoints below 0 that sign-off had listed, worst
+-23.0 ps at axi_wdata[2] to u_axi_regs.write_data[2]/D (sign-off: -22.2 ps), and 12 more under its 8 ps target,
+and put one delay cell in front of each of the 29 pins (HB4xp67 where more than 20 ps was short, else HB2xp67),
+which met the target in one round. These paths have hundreds of ps of setup slack in both modes::
 
-10 Open
+    eco3: round 1, HB4xp67_ASAP7_75t_L before u_axi_regs.write_data[2]$_SDFFE_PN0P_/D at -23.0 ps (8.0 ps needed)
+    eco3: 29 delay cells; 0 endpoints still short of 8.0 ps
+    eco3: 29 cells new or moved; 901 kept nets cross a gcell line along a pin; 930 nets to route again
+
+The incremental route reached no violation in five passes (4,945, 640, 362, 17, 0), 66 minutes on twelve threads
+at 34.0 GB at most. The threshold stage then read -51.8 ps once extracted, -9.5 ps after its swaps and +4.5 ps
+after the same three flop swaps as vt-4 (vt-5).
+
+``make signoff SIGNOFF_RECORD=1`` on that build (signoff-6, commit 98643a3, whose flow is that of 905e313):
+every check passed, and the verdict was SIGNOFF FAIL only because the pending row for slack no longer
+had a miss under it::
+
+    FAIL  slack        36 of 37 items passed, 388 s
+            fail pending/*: nothing fails under the pending row flounder_l1d:slack: remove the row
+    SIGNOFF FAIL flounder_l1d (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own scripts of the same run passed (scan shift simulation of all eight chains, four-state
+simulation, final floorplan check with SLVT at 5.4%, 256x256 check). The row was removed (commit 0cde025, which
+leaves signoff/pending empty) and the sign-off run repeated on the same build (signoff-7, section 10).
+
+==========================  ==================================  =================================================
+Check                       signoff-5                           signoff-6
+==========================  ==================================  =================================================
+setup, func SS              +5.7 ps                             +4.5 ps, u_tag.u_macro/rd_out[3] to u_l2_if.inval_way[0]
+hold, func                  +6.4 ps (FF)                        +6.1 ps (FF), +11.3 ps (SS)
+hold, shift                 -22.2 ps (FF), 17 endpoints         +6.1 ps (FF), +11.3 ps (SS)
+clocks, port skew SS        33.4 / 109.9 ps                     33.6 ps core_clk / 109.9 ps axi_clk
+clocks, clock pin slew TT   46.3 ps                             46.3 ps
+electrical, worst slew      315.5 ps                            315.9 ps, 0 pins over
+ir                          0.75% / 2.13%                       0.75% / 2.13%
+power                       88.0 mW                             88.0 mW
+cells, cell area            58,700, 9,152 um2                   58,729, 9,154 um2
+==========================  ==================================  =================================================
+
+10 Sign-off of the closed build (signoff-7)
+===========================================
+
+``make signoff SIGNOFF_RECORD=1`` on the same build at commit 0cde025, with signoff/pending empty (signoff-7)::
+
+    SIGNOFF PASS flounder_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal signoff-6's (runs/signoff.csv): setup +4.5 ps at SS, hold +6.1 ps at FF in both modes, 88.0 mW,
+0.75% and 2.13% of static drop, 9,154 um2 of cells. The project's own scripts in the same run passed: scan
+shift simulation of all eight chains (SCAN PASS), four-state simulation (FOURSTATE PASS), the final floorplan check
+and the 256x256 check. The four classes that route-4 left open (rtl, ir, clocks, electrical) pass, and so does
+every other check. The macros' timing and power rest on typical-only views and fixed powers, so the slack, power
+and drop figures are estimates.
+
+11 Open
 =======
 
-- Hold in shift mode on the AXI inputs (signoff/pending: slack), until the third round's run is signed off.
-- The port skew of axi_clk at the slow corner passes by 1.2 ps.
-- The ECO rounds each route about 1,000 unchanged nets again (those whose kept wire runs along a pin across a
-  gcell line, see flow/eco.tcl), and the router's first pass visits the whole block: each round took 80 to 85
-  minutes on twelve threads.
+- The port skew of axi_clk at the slow corner passes by 1.2 ps (u_axi_regs.axi_rdata[11], behind the leaf that
+  the second round gave a repeater).
+- The worst slew on a signal pin is 315.9 ps against 320, and setup is met by 4.5 ps at SS: an ECO on this block
+  has little margin to spend.
+- The ECO rounds each route about 900 to 1,000 unchanged nets again (those whose kept wire runs along a pin
+  across a gcell line, see flow/eco.tcl), and the router's first pass visits the whole block: each round took 66
+  to 85 minutes on twelve threads.
+- The flow's timer cannot time shift mode's gated registers (OpenSTA passes no clock edge through a gate whose
+  test enable is held at 1); flow/eco3.tcl stands in for the AXI inputs only.
 - eco.tcl keeps its own copies of mend_hold and boundary_nets, which flow/eco_nets.tcl repeats for the later
   rounds; they were not merged, so that the first round's stage and its routed database are not redone.
-- Placement density and hold buffers: as in route-5's plan, 7,670 hold buffers at global route, most on scan
-  paths between gated and ungated branches.
+- Hold buffers: 7,670 at global route, most on scan paths between gated and ungated branches.
+- Release 1.0 needs a sign-off run from an empty build folder, which rebuilds every stage (section 12).
 
-11 Not checked
+12 Not checked
 ==============
 
-- The DRC of the M9 pads was read in this run's whole sign-off (drc passed), besides the small test layout.
-- The useful skew and the flop swaps were judged by the flow's timer and by this sign-off run only; no
-  gate-level simulation with the skew buffers' own delays was run apart from sign-off's gatesim check.
+- No sign-off run of route-5 started from an empty build folder: signoff-5 to signoff-7 judged the build that the
+  stages above made one after another, each stage redone when its inputs changed.
+- The useful skew and the flop swaps were judged by the flow's timer and by sign-off only; no gate-level
+  simulation apart from sign-off's gatesim check ran with the skew buffers' delays.
 - The repeaters of the second round were timed without wires until the threshold stage extracted them.
+- The macro path slacks of specification section 3.1 come from signoff-5's database (make handoff-reports);
+  the third round changed only AXI input paths.

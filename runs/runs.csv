@@ -53,3 +53,7 @@ vt-3,"threshold swaps on eco-4 (stopped by its guard on one resize)",-50.4,-153.
 eco-5,"ECO second round on eco-4's extraction: driver sizing for slew, 8 repeaters, sizing and swaps for setup, 17 hold delay cells, 7 skew buffers; incremental route of 1,149 nets (8 passes, 80 min)",-52.0,-366.3,-2.3,,0,,
 vt-4,"threshold swaps on eco-5, then 3 flops made SLVT (-9.4 ps before the flops)",5.7,0.0,-2.3,,0,9151.9,58700
 signoff-5,"whole sign-off of route-5 (eco-5, vt-4): SIGNOFF FAIL on shift-mode hold of 17 AXI inputs and on three stale pending rows",5.7,,-22.2,,0,9151.9,58700
+eco-6,"ECO third round: 29 delay cells on AXI input paths for shift-mode hold; incremental route of 930 nets (5 passes, 66 min)",-51.8,-364.1,-2.6,,0,,
+vt-5,"threshold swaps on eco-6, then 3 flops made SLVT (-9.5 ps before the flops)",4.5,0.0,-2.6,,0,9154.2,58729
+signoff-6,"whole sign-off of route-5 (eco-6, vt-5): every check passed; SIGNOFF FAIL only on the stale pending row for slack",4.5,,6.1,,0,9154.2,58729
+signoff-7,"whole sign-off of route-5 on the same build, signoff/pending empty: SIGNOFF PASS, project scripts pass",4.5,,6.1,,0,9154.2,58729

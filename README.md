@@ -13,7 +13,7 @@ of the four withdrawn 256x256 macros of the original plan, at unchanged load lat
 
 ![Routed flounder_l1d](runs/layout.png)
 
-The picture shows run route-5's final database (signoff-5): the eight data macros as four way pairs along the north
+The picture shows run route-5's final database (signoff-7): the eight data macros as four way pairs along the north
 edge with their pin channels (yellow), the three log macros at their west end, the tag macro and the backup register
 file on the west edge, and the two check macros on the south edge. Logic cells are blue, SLVT cells purple,
 flip-flops red and clock gates green; fillers are left out. It is drawn from the instance boxes by flow/picture.tcl and
@@ -21,24 +21,25 @@ flow/picture.py; wires are not drawn.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is signoff-5 of route-5 (commit 63b3d44, recorded in
-runs/signoff.csv and runs/route_5.rst, sections 6 to 8): **SIGNOFF FAIL** on one class, hold in shift mode. Setup
-(+5.7 ps at SS) and hold in functional mode (+6.4 ps at FF) are met; rtl, ir, clocks and electrical, the four
-classes that route-4 left open, now pass, and their pending rows were removed. DRC, LVS, routing, gate-level
-simulation, equivalence, coverage, mutants and power pass, as do the project's own scripts in the same run (scan
-shift simulation of all eight chains, four-state simulation, final floorplan check, 256x256 check).
+The design is **signed off**: `make signoff` on commit 0cde025 gave **SIGNOFF PASS** (run signoff-7, 28 checks
+passed, none open), and the project's own scripts in the same run passed (scan shift simulation of all eight
+chains, four-state simulation, final floorplan check, 256x256 check). signoff/pending is empty. Setup is met by
+4.5 ps at SS and hold by 6.1 ps at FF in both modes; the timing, power and drop figures rest on the macros'
+typical-only views and fixed powers and are estimates. The record is runs/route_5.rst, sections 6 to 10, and
+runs/signoff.csv.
 
-The miss: in shift mode axi_clk is not defined, so the AXI ports are budgeted from core_clk's reference register,
-and 17 paths from AXI inputs to the AXI registers' D pins read -22.2 ps of hold at FF (-14.2 ps at SS), as the AXI
-registers are clocked through their gate 35 ps after that register. signoff/pending lists it. flow/eco3.tcl, a third
-ECO round that puts delay cells on those paths, was started on this build after the sign-off run; its result is
-not signed off yet.
+That run judged the build folder that the stages made one after another, each stage redone when its inputs
+changed. Release 1.0 is not made yet: it needs `make signoff` from an empty build folder on the release commit,
+which rebuilds every stage (about eight hours), and then `signoff run --release`.
 
 Route-5 reached this in three ECO rounds on its routed database. The first round's repairs, timed without wires,
-read -172.7 ps once routed; the second round (flow/eco2.tcl) repaired that on its extracted wires with moves that
+read -172.7 ps once routed. The second round (flow/eco2.tcl) repaired that on its extracted wires with moves that
 keep their wires (stronger drivers, sizing, threshold swaps, delay cells at pins, useful skew) and 8 repeaters, and
-read -52.0 ps once routed again; threshold swaps and three SLVT flops brought it to +5.7 ps with no slew miss. The
-figures below are signoff-5's unless a row names another run.
+read -52.0 ps once routed again; threshold swaps and three SLVT flops brought it to +5.7 ps with no slew miss. Its
+sign-off (signoff-5) failed only on hold in shift mode: axi_clk is not defined there, so the AXI ports are budgeted
+from core_clk's reference register, 35 ps before the AXI registers at FF, and 17 AXI input paths read -22.2 ps. The
+third round (flow/eco3.tcl) put 29 delay cells on those paths, timed as shift mode budgets them, and the next
+sign-off passed every check. The figures below are signoff-7's unless a row names another run.
 
 Review row R27 (doc/design_review.rst), found after the freeze, had a bench case that failed on the frozen RTL: an
 XI to a line that the core keeps storing to, with a checkpoint between stores, was held again after every checkpoint.
@@ -54,7 +55,7 @@ The design is one flat level, so flat timing across a hierarchy does not apply, 
 between levels.
 
 The table compares each target of the specification with the latest measured figure and the run that gave it.
-Figures marked signoff-5 come from the whole sign-off run of route-5 at commit 63b3d44 (build of the RTL of fbec230,
+Figures marked signoff-7 come from the whole sign-off run of route-5 at commit 0cde025 (build of the RTL of fbec230,
 unchanged since route-4); the bench figures come from the same run.
 
 | Target | Limit | Measured | Run |
@@ -64,22 +65,22 @@ unchanged since route-4); the bench figures come from the same run.
 | Store retire rate | at most 2.0 cycles a store | 2.00 | bench `+test=stores` |
 | Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH | bench `+test=stores` |
 | Restore of a full log | at most 600 cycles | 521 cycles | bench `+test=recovery` |
-| Core clock 900 MHz, setup at SS with OCV | slack at least 0 | +5.7 ps (func, SS), extracted; estimate, as the macros have typical views only | signoff-5 |
-| Hold at SS and FF | slack at least 0 | func: +6.4 ps at FF, +11.0 ps at SS. Shift: -22.2 ps at FF, -14.2 ps at SS on 17 AXI input paths; **open** | signoff-5 |
-| Clock slew at register pins | at most 60 ps at the typical corner | 46.3 ps (u_load_pipe.chk_way_check[1][9]) | signoff-5 |
-| Port registers' clock arrival | within 5% of the period of the mean | core_clk 33.4 ps of 55.6 at SS, 0 of 1,636 over; axi_clk 109.9 ps of 111.1 at SS (u_axi_regs.axi_rdata[11]), 0 of 69 over | signoff-5 |
-| Slew on signal nets | Liberty's 320 ps | 315.5 ps at worst (wire19065/A), 0 pins over | signoff-5 |
-| Cells as placed | about 48,000 | 58,700 standard cells routed, 47,081 synthesized (SB_DEPTH 16) | signoff-5 |
+| Core clock 900 MHz, setup at SS with OCV | slack at least 0 | +4.5 ps (func, SS), extracted; estimate, as the macros have typical views only | signoff-7 |
+| Hold at SS and FF | slack at least 0 | +6.1 ps at FF and +11.3 ps at SS, in both modes (signoff-5, before the third ECO round: -22.2 ps in shift mode) | signoff-7 |
+| Clock slew at register pins | at most 60 ps at the typical corner | 46.3 ps (u_load_pipe.chk_way_check[1][9]) | signoff-7 |
+| Port registers' clock arrival | within 5% of the period of the mean | core_clk 33.6 ps of 55.6 at SS, 0 of 1,636 over; axi_clk 109.9 ps of 111.1 at SS (u_axi_regs.axi_rdata[11]), 0 of 69 over | signoff-7 |
+| Slew on signal nets | Liberty's 320 ps | 315.9 ps at worst (wire19065/A), 0 pins over | signoff-7 |
+| Cells as placed | about 48,000 | 58,729 standard cells routed, 47,081 synthesized (SB_DEPTH 16) | signoff-7 |
 | Outline and starting utilization | 4:3, 56% | 242.946 x 181.440 um die (1.339:1), 56.25% | floorplan of route-4 |
-| SLVT share | at most 32% of cells | 5.4% | `make check-floorplan-final`, signoff-5 |
-| Scan | 8 chains, clock gating | 8 chains of 1,260 to 1,261 flops, SCAN PASS | `make scan-sim`, signoff-5 |
-| Static IR drop | at most 3% per rail | 0.75% VDD, 2.13% VSS (at u_brf.u_macro); estimate, as the macros' power is stated, not modelled | signoff-5 |
-| Routing | no violation | 0 after 6 passes, and after each ECO round's route | route-5, signoff-5 |
-| Final netlist against the RTL | registers pair and agree | all 10,082 flip-flops paired, check passed | signoff-5 |
-| DRC, LVS | no class beyond a stock block | pass | signoff-5 |
+| SLVT share | at most 32% of cells | 5.4% | `make check-floorplan-final`, signoff-7 |
+| Scan | 8 chains, clock gating | 8 chains of 1,260 to 1,261 flops, SCAN PASS | `make scan-sim`, signoff-7 |
+| Static IR drop | at most 3% per rail | 0.75% VDD, 2.13% VSS (at u_brf.u_macro); estimate, as the macros' power is stated, not modelled | signoff-7 |
+| Routing | no violation | 0 after 6 passes, and after each ECO round's route | route-5, signoff-7 |
+| Final netlist against the RTL | registers pair and agree | all 10,082 flip-flops paired, check passed | signoff-7 |
+| DRC, LVS | no class beyond a stock block | pass | signoff-7 |
 | No 256x256 macro | none in RTL, netlist, layout | none | `make check-256x256` |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-5 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 100% of 20 by the main bench alone | signoff-5 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | signoff-7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100% of 30 and 100% of 20 by the main bench alone | signoff-7 |
 
 The known weaknesses are these. The R27 fix holds store reads off for up to 23 cycles when the released XI waits for
 a miss job, and two of its safety terms (a release while the fill guard holds the XI, and a hold seen in the cycle

@@ -361,6 +361,10 @@ and the 256x256 check. The four classes that route-4 left open (rtl, ir, clocks,
 every other check. The macros' timing and power rest on typical-only views and fixed powers, so the slack, power
 and drop figures are estimates.
 
+``signoff run signoff/flounder_l1d.toml --release`` on the same build (commit 7fe6795, its own --out)::
+
+    SIGNOFF PASS flounder_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 11 Open
 =======
 

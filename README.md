@@ -29,8 +29,9 @@ typical-only views and fixed powers and are estimates. The record is runs/route_
 runs/signoff.csv.
 
 That run judged the build folder that the stages made one after another, each stage redone when its inputs
-changed. Release 1.0 is not made yet: it needs `make signoff` from an empty build folder on the release commit,
-which rebuilds every stage (about eight hours), and then `signoff run --release`.
+changed. `signoff run --release` on the same build (commit 7fe6795, --out build/signoff/release_check) also gave
+SIGNOFF PASS, 29 checks passed. Release 1.0 is not made yet: it needs `make signoff` from an empty build folder on
+the release commit, which rebuilds every stage (about eight hours), and `signoff run --release` on that build.
 
 Route-5 reached this in three ECO rounds on its routed database. The first round's repairs, timed without wires,
 read -172.7 ps once routed. The second round (flow/eco2.tcl) repaired that on its extracted wires with moves that

@@ -308,7 +308,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(GDS_LYT)
 
 # Liberty is written one corner a session, from an SDC without the
 # input driving cell, which the timing model would count into every
-# arc. The copy lives only in the build folder.
+# arc. The shift SDC is written from a copy that holds scan_en high
+# only after the port budgets: the timer passes no clock edge through
+# a clock gate whose test enable is held at 1, so with the mode set
+# first the mean clock arrival that the budgets count from would leave
+# out every register behind a gate. The copies live only in the build
+# folder.
 HANDOFF_DIR = $(BUILD)/handoff
 
 .PHONY: handoff
@@ -324,9 +329,13 @@ handoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/handoff.tcl
 	    $(subst constraints/func.sdc,$(HANDOFF_DIR)/views_func.sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff.tcl \
 	    > $(STAGE_LOG)/handoff_$$corner.log 2>&1 || { tail $(STAGE_LOG)/handoff_$$corner.log; exit 1; }; \
 	done
+	sed '/^set_case_analysis 1 \[get_ports scan_en\]/d' constraints/shift.sdc > $(HANDOFF_DIR)/views_shift.sdc
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(HANDOFF_DIR)/views_shift.sdc
+	test $$(grep -c 'set_case_analysis 1 \[get_ports scan_en\]' constraints/shift.sdc) -eq 1
 	for mode in func shift; do \
+	  sdc=constraints/$$mode.sdc; test $$mode = shift && sdc=$(HANDOFF_DIR)/views_shift.sdc; \
 	  HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_DIR)/flounder_l1d_$$mode.sdc \
-	    $(subst constraints/func.sdc,constraints/$$mode.sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff.tcl \
+	    $(subst constraints/func.sdc,$$sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff.tcl \
 	    > $(STAGE_LOG)/handoff_$$mode.log 2>&1 || { tail $(STAGE_LOG)/handoff_$$mode.log; exit 1; }; \
 	done
 	HANDOFF_CORNER=slow HANDOFF_LEF=$(HANDOFF_DIR)/flounder_l1d.lef $(BACKEND_STAGE) $(FLOW_SCRIPTS)/handoff.tcl \

@@ -50,8 +50,10 @@ core cycle late. The manager then sees each handshake of the block one cycle lat
 twice. Static timing against axi_clk does not show this, so the phase must be checked at the chip's clock
 generator.
 
-The insertion delay of the block's clock tree is given by its Liberty views. The chip clock tree must
-account for it, so that the registers on both sides of a port see the clock at the same time.
+The insertion delay of the block's clock tree is given by its Liberty views, as clock tree path arcs on
+clk: 300.5 to 463.7 ps at the slow corner and 188.6 to 303.8 ps at the fast corner, with the mean arrival
+at the registers at 362.3 and 223.8 ps (route-5's final database, runs/handoff.rst). The chip clock tree
+must account for it, so that the registers on both sides of a port see the clock at the same time.
 
 ========
 3 Resets
@@ -306,7 +308,13 @@ own session, whose log is kept in build/flow/logs/. None of the views is kept in
 +--------------------------+--------------------------------+----------------------------------------------+
 
 The Liberty views model the functional mode only. Shift timing is given by flounder_l1d_shift.sdc and is
-checked on the netlist and parasitics. The folder also holds views_func.sdc, the working copy of the
+checked on the netlist and parasitics. OpenSTA, and the OpenROAD timer built on it, passes no clock edge
+through a clock gate whose test enable is held at 1, so with this SDC as written it leaves every register
+behind a gate untimed. After reading the SDC, call open_shift_gates from flow/shift_gates.tcl, which holds
+the scan enables of the flip-flops at 1 in place of the port and leaves the gates' test enables free; the
+hand-off read-back then matches the sign-off run (runs/handoff.rst). Port slacks count from the register
+that the SDC names as reference, chosen at the slow corner; at the fast corner they read up to 5.5 ps
+more than sign-off's, which picks its reference at each corner. The folder also holds views_func.sdc, the working copy of the
 functional constraints that the Liberty sessions read, which is not a view. Whether each view has been
 built from a signed-off database is recorded in the README.
 

@@ -238,9 +238,10 @@ The load latency stays at five cycles, for the following reasons:
 The access, setup and hold times come from typical-only views, so every slack on a macro path is an
 estimate.
 
-On route-5's final database (signoff-5, the last whole sign-off run), the worst setup slack into a macro is
-11.3 ps and out of one 5.7 ps at the slow corner, and the worst hold slack into a macro 8.6 ps at the fast
-corner (make handoff-reports, one corner a session). Route-4's were 66.8, 5.1 and 6.0 ps.
+On route-5's final database, the one that signoff-7 signed off, the worst setup slack into a macro is
+11.3 ps and out of one 4.5 ps at the slow corner (from the tag macro's read data to the L2 interface's
+invalidation way, the worst path of the block), and the worst hold slack into a macro 8.5 ps at the fast
+corner (make handoff-reports, one corner a session, runs/handoff.rst). Route-4's were 66.8, 5.1 and 6.0 ps.
 
 3.2 Organization
 ----------------

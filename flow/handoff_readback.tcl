@@ -137,53 +137,9 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
   read_sdc $handoff/flounder_l1d_${mode}.sdc
   read_spef $handoff/flounder_l1d_${corner}.spef
 
-  # OpenSTA passes no clock edge through a clock gate whose test enable
-  # is held at 1, so with the shift SDC as written it leaves every
-  # register behind a gate untimed. In shift mode the session therefore
-  # moves the case analysis from the scan_en port to the pins that the
-  # port's buffer tree drives, all but the test enables of the clock
-  # gates. The gates then pass the clock, as they do in shift, and the
-  # paths that end at their test enables, constant in shift, are false.
-  # The views themselves are not changed.
-  if {$mode eq "shift" && (![info exists ::env(HANDOFF_SHIFT_GATES)] || $::env(HANDOFF_SHIFT_GATES) ne "as_written")} {
-    unset_case_analysis [get_ports scan_en]
-    set leaves {}
-    set gate_enables {}
-    set port_net [get_nets -quiet scan_en]
-    if {![llength $port_net]} {
-      error "handoff_readback: no net scan_en on the scan_en port"
-    }
-    set front [list [list $port_net 1]]
-    while {[llength $front]} {
-      lassign [lindex $front 0] net value
-      set front [lrange $front 1 end]
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set inst [get_cells -of_objects $pin]
-        set master [get_property $inst ref_name]
-        if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
-          set next_value [expr {[regexp {^INV} $master] ? 1 - $value : $value}]
-          foreach out [get_pins -of_objects $inst -filter "direction == output"] {
-            lappend front [list [get_nets -of_objects $out] $next_value]
-          }
-        } elseif {[regexp {^ICG} $master] && [get_property $pin lib_pin_name] eq "SE"} {
-          if {$value != 1} {
-            error "handoff_readback: clock gate test enable [get_full_name $pin] sees scan_en inverted"
-          }
-          lappend gate_enables $pin
-        } else {
-          lappend leaves [list $pin $value]
-        }
-      }
-    }
-    if {![llength $gate_enables] || ![llength $leaves]} {
-      error "handoff_readback: scan_en reaches [llength $gate_enables] clock gates and [llength $leaves] other pins"
-    }
-    foreach leaf $leaves {
-      set_case_analysis [lindex $leaf 1] [lindex $leaf 0]
-    }
-    set_false_path -to $gate_enables
-    puts "handoff_readback: shift case analysis on [llength $leaves] pins behind scan_en,\
-      [llength $gate_enables] clock gate test enables left open"
+  if {$mode eq "shift"} {
+    source $::env(FLOW_SCRIPTS)/shift_gates.tcl
+    open_shift_gates
   }
   check_setup
 

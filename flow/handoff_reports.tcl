@@ -15,6 +15,12 @@ source $::env(FLOW_SCRIPTS)/corners.tcl
 # the parasitics are read again once it is in.
 read_spef -corner $corner $stage_spef
 
+# In shift mode the clock gates are opened to the timer (shift_gates.tcl).
+if {$mode eq "shift"} {
+  source $::env(FLOW_SCRIPTS)/shift_gates.tcl
+  open_shift_gates
+}
+
 set reports $::env(HANDOFF_REPORTS)
 file mkdir $reports
 set prefix $reports/${mode}_${corner}

@@ -5,7 +5,8 @@
 # These targets read the final database, the sign-off results and the
 # views as they stand, and remake none of them, so that a kept build
 # or a copy of one can be reported. Run final, signoff and handoff
-# first.
+# first. Shift mode is reported from the hand-off's copy of its SDC,
+# with the clock gates opened to the timer (flow/shift_gates.tcl).
 HANDOFF_REPORTS  ?= $(HANDOFF_DIR)/reports
 HANDOFF_IR       ?= $(BUILD)/signoff/full/ir
 HANDOFF_SOURCES  ?= signoff/power_sources.toml
@@ -24,11 +25,13 @@ endif
 .PHONY: handoff-reports
 handoff-reports:
 	mkdir -p $(HANDOFF_REPORTS)
+	test -f $(HANDOFF_DIR)/views_shift.sdc
 	for mode in func shift; do \
+	  sdc=constraints/$$mode.sdc; test $$mode = shift && sdc=$(HANDOFF_DIR)/views_shift.sdc; \
 	  for corner in slow fast; do \
 	    log=$(HANDOFF_REPORTS)/$${mode}_$${corner}.log; \
 	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORTS=$(HANDOFF_REPORTS) \
-	      $(subst constraints/func.sdc,constraints/$$mode.sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff_reports.tcl \
+	      $(subst constraints/func.sdc,$$sdc,$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/handoff_reports.tcl \
 	      > $$log 2>&1 || { tail $$log; exit 1; }; \
 	  done; \
 	done

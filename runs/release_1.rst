@@ -1,0 +1,65 @@
+=====================================================================
+Release 1.0: whole run of make signoff from a clean checkout
+=====================================================================
+
+1 What the release needs
+========================
+
+Release 1.0 is ``make signoff`` from a clean checkout on the released commit, started on an empty build
+folder, with its verdict and the project's own scripts recorded, and ``signoff run --release`` on the same
+build. The released commit is f6b8029, whose flow inputs are those of 0cde025, the commit that route-5's
+signed-off build (signoff-7) was made from; the commits after it change only records, documents and the
+hand-off scripts. The command line is route-5's::
+
+    make signoff SIGNOFF_RECORD=1 THREADS=8 ROUTE_HOLD_FLOOR_PS=-25
+
+2 Attempt 1: the result depends on the checkout's path
+======================================================
+
+The first attempt cloned f6b8029 into /var/cache/flounder_release/src, with build/ linked to an empty
+folder, and started at 08:41. Synthesis wrote the same netlist as route-5's build (1_synth.v, same MD5), and
+the logs of the floorplan, power grid and global placement stages were the same line for line. The
+legalization stage was not::
+
+    route-5's build   [INFO DPL-0020] Mirrored 20110 instances    HPWL after 797204.0 u
+    attempt 1         [INFO DPL-0020] Mirrored 20109 instances    HPWL after 797203.7 u
+
+The clock tree stage then differed from that line on, and at global route the two runs parted::
+
+    route-5's build   setup WNS slow -16.5 ps, TNS -33.1 ps, hold WNS fast -25.4 ps
+    attempt 1         setup WNS slow -57.8 ps, TNS -489.2 ps, hold WNS fast -17.1 ps
+
+and route.tcl refused to start detailed routing below its setup floor of -50 ps (make exit 2, after 43
+minutes). Attempt 1's worst path at global route runs from the tag macro through the tag compare and a
+BUFx5 with 33 loads into u_directory.valid[7][2], the same class of path as route-5's worst at sign-off.
+
+A probe (a copy of flow/legalize.tcl in a scratch folder that prints a checksum of every instance's place,
+master and orientation after each step) was run on attempt 1's global placement database, with the same
+eight threads:
+
+====================================  ====================  ==================  =========================
+Working directory of the process      Up to detailed        After               Mirrored instances
+                                      placement             optimize_mirroring
+====================================  ====================  ==================  =========================
+/work/main (twice)                    same checksums        BEEB099B...         20110, both times
+/var/cache/flounder_release/src       same checksums        E13B8D4B...         20109
+/work/rel1                            same checksums        BEEB099B...         20110
+====================================  ====================  ==================  =========================
+
+Repair, sizing and detailed placement repeat exactly; optimize_mirroring repeats exactly for one working
+directory and changes one instance's orientation for another. /work/main and /work/rel1 have paths of the
+same length, so the likely cause is that the command's result follows the process's memory layout, which
+the path's length shifts. The source of the command was not read, so this cause is inferred from the
+probe, not shown. One orientation moved setup at global route by 41 ps, which shows how little margin the
+flow's placement and repair leave before detailed routing.
+
+A second start of attempt 1 with ``ROUTE_SETUP_FLOOR_PS=-60`` was stopped 13 minutes later, 11 minutes into
+detailed routing, in favour of attempt 2, since attempt 1's database would need its own closure work where attempt
+2 can repeat route-5's.
+
+3 Attempt 2: a clean checkout at a path of the same length
+==========================================================
+
+Attempt 2 cloned f6b8029 into /work/rel1, with build/ linked to the empty folder /var/cache/flounder_rls01
+(paths of the same lengths as /work/main and /var/cache/flounder_build), and started at 09:43 with route-5's
+command line. Its legalization stage mirrored 20110 instances, as route-5's build did.

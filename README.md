@@ -32,6 +32,16 @@ That run judged the build folder that the stages made one after another, each st
 changed. `signoff run --release` on the same build (commit 7fe6795, --out build/signoff/release_check) also gave
 SIGNOFF PASS, 29 checks passed. Release 1.0 is not made yet: it needs `make signoff` from an empty build folder on
 the release commit, which rebuilds every stage (about eight hours), and `signoff run --release` on that build.
+The first such run, on commit f6b8029 in a checkout at another path, parted from route-5's build at
+legalization (optimize_mirroring turned one instance of 20,110 differently) and reached global route at -57.8 ps
+of setup against route-5's -16.5, below the route stage's floor. The command's result was found to follow the
+checkout's path: it repeats at paths of the same length as route-5's. A second run from a clean checkout at such
+a path is under way; runs/release_1.rst records both.
+
+The hand-off views of the signed-off database were written and read back (runs/handoff.rst): LEF, both
+Liberty views, the netlist, SPEF and both SDCs read back, and 32 of 34 comparisons with signoff-7 pass. The two
+that fail are shift-mode port setup at the fast corner, 5.5 ps more slack than sign-off's, because the SDC
+names one reference register, chosen at the slow corner, where sign-off chooses one at each corner.
 
 Route-5 reached this in three ECO rounds on its routed database. The first round's repairs, timed without wires,
 read -172.7 ps once routed. The second round (flow/eco2.tcl) repaired that on its extracted wires with moves that
@@ -90,7 +100,8 @@ DRT-1231 and took 80 to 85 minutes, as the router's first pass visits the whole 
 repairs are timed without wires and cost 180 ps once routed; the later rounds repair that on extracted wires. The
 flow's own timer cannot time shift mode's gated registers (OpenSTA passes no edge through a clock gate whose test
 enable is held at 1), which is how the shift-mode hold miss reached sign-off. The axi_clk port skew passes by 1.2
-ps at SS. Route-5's cells fill 6.6% more of the core than route-4's, hold repair needs about 7,700 buffers, most on
+ps at SS. The flow's result depends on the path of the checkout (section Status): one instance's orientation
+moved setup at global route by 41 ps, so the flow leaves little margin before detailed routing. Route-5's cells fill 6.6% more of the core than route-4's, hold repair needs about 7,700 buffers, most on
 scan paths, and detailed routing was started with the hold floor at -25 ps for five ports into u_backup_regs. The
 macros have only a typical-corner view, so every figure that rests on their timing is an estimate.
 

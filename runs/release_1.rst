@@ -7,9 +7,10 @@ Release 1.0: whole run of make signoff from a clean checkout
 
 Release 1.0 is ``make signoff`` from a clean checkout on the released commit, started on an empty build
 folder, with its verdict and the project's own scripts recorded, and ``signoff run --release`` on the same
-build. The released commit is f6b8029, whose flow inputs are those of 0cde025, the commit that route-5's
-signed-off build (signoff-7) was made from; the commits after it change only records, documents and the
-hand-off scripts. The command line is route-5's::
+build. Attempts 1 and 2 took commit f6b8029, attempt 3 commit ec1d4f8. Both have the flow inputs of 0cde025,
+the commit that route-5's signed-off build (signoff-7) was made from: the commits after 0cde025 change only
+records, documents and the hand-off scripts (flow/shift_gates.tcl, the hand-off parts of mk/flow.mk and
+mk/handoff.mk). The command line is route-5's::
 
     make signoff SIGNOFF_RECORD=1 THREADS=8 ROUTE_HOLD_FLOOR_PS=-25
 
@@ -63,3 +64,28 @@ detailed routing, in favour of attempt 2, since attempt 1's database would need 
 Attempt 2 cloned f6b8029 into /work/rel1, with build/ linked to the empty folder /var/cache/flounder_rls01
 (paths of the same lengths as /work/main and /var/cache/flounder_build), and started at 09:43 with route-5's
 command line. Its legalization stage mirrored 20110 instances, as route-5's build did.
+Its stages up to global route repeated route-5's figures (setup WNS slow -16.5 ps, hold WNS fast -25.4 ps),
+and detailed routing was under way when the machine that ran it was shut down, about 1.5 hours in.
+That ended the run and took its build folder with it; nothing of it is kept.
+
+4 Attempt 3: the same path, on another machine
+==============================================
+
+Attempt 3 cloned ec1d4f8 into /work/rel1, with build/ linked to the empty folder /var/cache/flounder_rls01, on
+a machine of the same kind (15 cores, 48 GiB), and started at 11:14 with route-5's command line. Its stages
+against route-5's build, whose figures are from runs/route_5.rst section 3 and, for legalization and hold at
+global route, from section 2 above:
+
+===========================================  ==========================  ==========================
+Figure                                       Attempt 3                   Route-5's build            
+===========================================  ==========================  ==========================
+Legalization: mirrored instances, HPWL       20110, 797204.0 u           20110, 797204.0 u        
+Clock tree: register arrival at SS           341.9 to 412.0 ps           341.9 to 412.0 ps
+Clock tree: mean register arrival at SS      364.0 ps                    364.0 ps
+Global route: standard cells                 58,240                      58,240
+Global route: setup WNS, TNS at SS           -16.5 ps, -33.1 ps          -16.5 ps, -33.1 ps
+Global route: hold WNS at FF                 -25.4 ps                    -25.4 ps                  
+===========================================  ==========================  ==========================
+
+Synthesis to global route took 35 minutes (11:14 to 11:49), detailed routing's first pass 25 minutes and
+its second 32.

@@ -36,7 +36,9 @@ The first such run, on commit f6b8029 in a checkout at another path, parted from
 legalization (optimize_mirroring turned one instance of 20,110 differently) and reached global route at -57.8 ps
 of setup against route-5's -16.5, below the route stage's floor. The command's result was found to follow the
 checkout's path: it repeats at paths of the same length as route-5's. A second run from a clean checkout at such
-a path is under way; runs/release_1.rst records both.
+a path ended when its machine was shut down during detailed routing. The third, on commit ec1d4f8 (the same
+flow inputs as 0cde025), repeated route-5's build figure for figure up to global route and is under way;
+runs/release_1.rst records all three.
 
 The hand-off views of the signed-off database were written and read back (runs/handoff.rst): LEF, both
 Liberty views, the netlist, SPEF and both SDCs read back, and 32 of 34 comparisons with signoff-7 pass. The two
@@ -112,8 +114,8 @@ macros have only a typical-corner view, so every figure that rests on their timi
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone at commit c7a7a52 in about 26 minutes on 3
-threads, beside other runs.
+project's own checks failing on planted faults. It passed on a clean clone at commit ec1d4f8 with an empty HOME in
+15 minutes on 6 threads (THREADS=6), beside the release run.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml` with the
 project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the outline,

@@ -85,7 +85,11 @@ Clock tree: mean register arrival at SS      364.0 ps                    364.0 p
 Global route: standard cells                 58,240                      58,240
 Global route: setup WNS, TNS at SS           -16.5 ps, -33.1 ps          -16.5 ps, -33.1 ps
 Global route: hold WNS at FF                 -25.4 ps                    -25.4 ps                  
+Detailed route: violations after each pass   27,840 5,578 4,300 152 1 0  27,840 5,578 4,300 152 1 0
+First ECO round: repaired setup at SS        +5.0 ps, 548 cells changed  +5.0 ps, 548 cells (s. 5)
+First ECO round, extracted once routed       -172.7 ps, TNS -8,866 ps,   -172.7 ps, TNS -8,866 ps,
+                                             72 pins over slew limit     72 pins (eco-4, s. 6) 
 ===========================================  ==========================  ==========================
 
-Synthesis to global route took 35 minutes (11:14 to 11:49), detailed routing's first pass 25 minutes and
-its second 32.
+Synthesis to global route took 35 minutes (11:14 to 11:49), detailed routing 96 minutes (six passes, 32.2 GB
+at most), and the first ECO round 87 minutes (its incremental route took seven passes).

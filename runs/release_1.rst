@@ -89,7 +89,19 @@ Detailed route: violations after each pass   27,840 5,578 4,300 152 1 0  27,840 
 First ECO round: repaired setup at SS        +5.0 ps, 548 cells changed  +5.0 ps, 548 cells (s. 5)
 First ECO round, extracted once routed       -172.7 ps, TNS -8,866 ps,   -172.7 ps, TNS -8,866 ps,
                                              72 pins over slew limit     72 pins (eco-4, s. 6) 
+Second ECO round: after useful skew          -2.3 ps, TNS -2.9 ps        -2.3 ps, TNS -2.9 ps (s. 6)
+Second ECO round: cells changed, nets        116 cells, 1,149 nets       116 cells, 1,149 nets
+Second ECO round: route passes               11,615 1,162 655 37 7 6 6   11,615 1,162 655 37 7 6 6
+                                             0                           0
 ===========================================  ==========================  ==========================
 
 Synthesis to global route took 35 minutes (11:14 to 11:49), detailed routing 96 minutes (six passes, 32.2 GB
-at most), and the first ECO round 87 minutes (its incremental route took seven passes).
+at most), the first ECO round 87 minutes (its incremental route took seven passes) and the second 71
+minutes (eight passes, to 16:05).
+
+The third ECO round, the threshold stage, the final database, the GDS, sign-off and the project's scripts were
+still to run when this record was written: the third round started at 16:05 and needs about 70 minutes, the
+rest about 40. The stage databases through the second ECO round stand in the build folder, and the same make
+command in the same checkout resumes from the third round, since each stage is redone only when the content of
+its inputs changes. Release 1.0 is therefore not made yet; section 5 is to record its verdict, the project's
+scripts and ``signoff run --release`` on the same build.

@@ -37,8 +37,10 @@ legalization (optimize_mirroring turned one instance of 20,110 differently) and 
 of setup against route-5's -16.5, below the route stage's floor. The command's result was found to follow the
 checkout's path: it repeats at paths of the same length as route-5's. A second run from a clean checkout at such
 a path ended when its machine was shut down during detailed routing. The third, on commit ec1d4f8 (the same
-flow inputs as 0cde025), repeated route-5's build figure for figure up to global route and is under way;
-runs/release_1.rst records all three.
+flow inputs as 0cde025), repeated route-5's build figure for figure through detailed routing and the first two
+ECO rounds (the last stage recorded); its third ECO round, threshold stage, final database, sign-off and
+`signoff run --release` are still to run, so release 1.0 is not made yet. runs/release_1.rst records all three
+runs.
 
 The hand-off views of the signed-off database were written and read back (runs/handoff.rst): LEF, both
 Liberty views, the netlist, SPEF and both SDCs read back, and 32 of 34 comparisons with signoff-7 pass. The two

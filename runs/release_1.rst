@@ -73,8 +73,8 @@ That ended the run and took its build folder with it; nothing of it is kept.
 
 Attempt 3 cloned ec1d4f8 into /work/rel1, with build/ linked to the empty folder /var/cache/flounder_rls01, on
 a machine of the same kind (15 cores, 48 GiB), and started at 11:14 with route-5's command line. Its stages
-against route-5's build, whose figures are from runs/route_5.rst section 3 and, for legalization and hold at
-global route, from section 2 above:
+against route-5's build, whose figures are from runs/route_5.rst (its section in brackets, section 3 where
+none is given) and, for legalization and hold at global route, from section 2 above:
 
 ===========================================  ==========================  ==========================
 Figure                                       Attempt 3                   Route-5's build            
@@ -93,15 +93,19 @@ Second ECO round: after useful skew          -2.3 ps, TNS -2.9 ps        -2.3 ps
 Second ECO round: cells changed, nets        116 cells, 1,149 nets       116 cells, 1,149 nets
 Second ECO round: route passes               11,615 1,162 655 37 7 6 6   11,615 1,162 655 37 7 6 6
                                              0                           0
+Third ECO round: worst AXI input hold        -23.0 ps at write_data[2]   -23.0 ps (s. 9)
+Third ECO round: delay cells, nets           29 cells, 930 nets          29 cells, 930 nets
+Third ECO round: first route pass            4,945 violations            4,945
 ===========================================  ==========================  ==========================
 
 Synthesis to global route took 35 minutes (11:14 to 11:49), detailed routing 96 minutes (six passes, 32.2 GB
 at most), the first ECO round 87 minutes (its incremental route took seven passes) and the second 71
 minutes (eight passes, to 16:05).
 
-The third ECO round, the threshold stage, the final database, the GDS, sign-off and the project's scripts were
-still to run when this record was written: the third round started at 16:05 and needs about 70 minutes, the
-rest about 40. The stage databases through the second ECO round stand in the build folder, and the same make
-command in the same checkout resumes from the third round, since each stage is redone only when the content of
-its inputs changes. Release 1.0 is therefore not made yet; section 5 is to record its verdict, the project's
+The third ECO round's route, the threshold stage, the final database, the GDS, sign-off and the project's
+scripts were still to run when this record was written: the third round started at 16:05, and its route had
+finished its first pass at 16:34; the rest needs about 40 minutes after it. The stage databases through the
+second ECO round stand in the build folder, and the same make command in the same checkout resumes from the
+third round (or the stage after it, if its database was written), since each stage is redone only when the
+content of its inputs changes. Release 1.0 is therefore not made yet; section 5 is to record its verdict, the project's
 scripts and ``signoff run --release`` on the same build.

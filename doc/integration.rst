@@ -52,7 +52,7 @@ generator.
 
 The insertion delay of the block's clock tree is given by its Liberty views, as clock tree path arcs on
 clk: 300.5 to 463.7 ps at the slow corner and 188.6 to 303.8 ps at the fast corner, with the mean arrival
-at the registers at 362.3 and 223.8 ps (route-5's final database, runs/handoff.rst). The chip clock tree
+at the registers at 362.3 and 223.8 ps (release 1.0, runs/release_1.rst, section 6). The chip clock tree
 must account for it, so that the registers on both sides of a port see the clock at the same time.
 
 ========
@@ -261,7 +261,8 @@ section 9 is computed at this power. The figures of the final run are listed bel
 | Worst static drop on VSS (mV, limit 21)              | 14.9 (a)     |
 +------------------------------------------------------+--------------+
 
-(a) Sign-off run of route-5 (signoff-7, commit 0cde025, runs/route_5.rst). The macros' power is the fixed figure
+(a) Release 1.0 (run release-a3, commit ec1d4f8, runs/release_1.rst), whose figures equal those of route-5's
+sign-off run signoff-7 (commit 0cde025, runs/route_5.rst). The macros' power is the fixed figure
 of the specification, not a measurement, so the power and the drop are estimates.
 
 The expected drop of the grid is derived in specification.rst, section 7.4, which also gives the drop of
@@ -349,7 +350,7 @@ run is listed below.
 | Worst hold slack, shift mode, all corners (ps)               | +6.1 (a)     |
 +--------------------------------------------------------------+--------------+
 
-(a) Sign-off run of route-5 (signoff-7, commit 0cde025, SIGNOFF PASS), the last whole run.
+(a) Release 1.0 (run release-a3, commit ec1d4f8, SIGNOFF PASS), with the same figures as signoff-7.
 
 
 =============

@@ -241,7 +241,8 @@ estimate.
 On route-5's final database, the one that signoff-7 signed off, the worst setup slack into a macro is
 11.3 ps and out of one 4.5 ps at the slow corner (from the tag macro's read data to the L2 interface's
 invalidation way, the worst path of the block), and the worst hold slack into a macro 8.5 ps at the fast
-corner (make handoff-reports, one corner a session, runs/handoff.rst). Route-4's were 66.8, 5.1 and 6.0 ps.
+corner (make handoff-reports, one corner a session, runs/handoff.rst). The release 1.0 build gave the same
+figures (runs/release_1.rst, section 6). Route-4's were 66.8, 5.1 and 6.0 ps.
 
 3.2 Organization
 ----------------
@@ -822,7 +823,8 @@ cross it, and their few via arrays carry the whole current. Those memories there
 as dense on M5 and M7 and twice on M6. Route-4's routed database with this grid drawn over it dropped
 0.74% on VDD and 2.15% on VSS in the sign-off analysis (an estimate, since that database holds the earlier
 netlist). Route-5's own sign-off runs (signoff-5 to signoff-7, runs/route_5.rst) read 0.75% (5.3 mV) on VDD and 2.13%
-(14.9 mV) on VSS at 88.0 mW, the VSS worst at the register file, whose nearest VSS bump is 25 um away. Both
+(14.9 mV) on VSS at 88.0 mW, as did the release 1.0 build, the VSS worst at the register file, whose nearest
+VSS bump is 25 um away. Both
 rest on the fixed macro powers above, so they are estimates.
 
 7.5 Cells, clocks and routing

@@ -102,10 +102,109 @@ Synthesis to global route took 35 minutes (11:14 to 11:49), detailed routing 96 
 at most), the first ECO round 87 minutes (its incremental route took seven passes) and the second 71
 minutes (eight passes, to 16:05).
 
-The third ECO round's route, the threshold stage, the final database, the GDS, sign-off and the project's
-scripts were still to run when this record was written: the third round started at 16:05, and its route had
-finished its first pass at 16:34; the rest needs about 40 minutes after it. The stage databases through the
-second ECO round stand in the build folder, and the same make command in the same checkout resumes from the
-third round (or the stage after it, if its database was written), since each stage is redone only when the
-content of its inputs changes. Release 1.0 is therefore not made yet; section 5 is to record its verdict, the project's
-scripts and ``signoff run --release`` on the same build.
+The session that ran these stages ended at 17:00, while the third ECO round's incremental route was in
+its second pass. Its build folder and checkout were kept, and the same make command was started again in the
+same checkout at 17:17. Each stage is redone only when the content of its inputs changes, so the stages through
+the second ECO round were kept and the third round ran again from its start (section 5).
+
+5 Attempt 3 completed: make signoff and signoff run --release
+==============================================================
+
+The third ECO round ran again from its start and made the same repairs (29 delay cells, worst -23.0 ps at
+axi_wdata[2] to u_axi_regs.write_data[2]). Its incremental route reached no violation in five passes, as
+route-5's did, and the later stages repeated route-5's figures:
+
+============================================  ==============================  ==============================
+Figure                                        Attempt 3                       Route-5's build
+============================================  ==============================  ==============================
+Third ECO round: route passes                 4,945 640 362 17 0              4,945 640 362 17 0 (s. 9)
+Threshold stage: extracted, after swaps       -51.8 ps, -9.5 ps               -51.8 ps, -9.5 ps (s. 9)
+Threshold stage: after the three flop swaps   +4.5 ps, TNS 0                  +4.5 ps (vt-5)
+Final database: cells, cell area              58,729, 9,154.2 um2             58,729, 9,154.2 um2 (signoff-7)
+Sign-off figures written by --record          equal to runs/signoff.csv       runs/signoff.csv (signoff-7)
+============================================  ==============================  ==============================
+
+The third round took 61 minutes (17:17 to 18:18), the threshold stage, final database and GDS 6 minutes, and
+the sign-off command and the project's scripts 25 minutes. The whole run took 7 hours 18 minutes of machine
+time, spread over two sessions. ``make signoff`` ended at 18:49 with exit status 0::
+
+    SIGNOFF PASS flounder_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SCAN PASS
+    FOURSTATE PASS
+    outline 1.3390, start utilization 56.42%, SLVT 5.4%, chains 1261 1261 1260 1260 1260 1260 1260 1260
+    check_floorplan: passed
+    check_no_256x256: PASS, no fakeram7_256x256 in 47 files
+
+The sign-off command wrote its 17 figures to runs/signoff.csv with ``--record``. The file came out the same,
+byte for byte, as the committed one from signoff-7, so every recorded figure of the release build equals
+route-5's.
+
+``signoff run signoff/flounder_l1d.toml --release`` was then run twice on the same build. The first run
+(``--out build/signoff/release``) was disturbed from outside. Two minutes after it started, ``make handoff`` was
+started with THREADS=4, and since the thread count is part of the synthesis stage's stamp, make began to
+synthesize again. That make was stopped, and every yosys process on the machine was killed to stop its
+synthesis, which also killed the yosys processes of the running sign-off. The run then reported::
+
+    ERROR rtl          0 of 1 items passed, 91 s     (read_slang: yosys exited with -15: no output)
+    SIGNOFF FAIL flounder_l1d (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+and its mutant proofs had also been killed. Nothing in build/flow that sign-off reads was rewritten: synthesis
+had only cleared its own work folder (build/flow/orfs) when it was stopped, 1_synth.v kept its date of 11:18,
+and the stamp was put back to its former content and date. The verdict of that run says nothing about the design,
+and the second run (``--out build/signoff/release2``, 19:06 to 19:21, nothing else running) judged the build::
+
+    SIGNOFF PASS flounder_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the command counts mutants caught by the design's own bench alone. 28 of 30 were caught (93.3%,
+at least 85) and 20 of 20 in the control logic. The two that survive are in the SECDED logic of the load path::
+
+    survivor 15 (all): rtl/l1d_secded_fix.sv:60: bit 2 of a constant inverted in 'syndrome == COLUMN[index * 8 +: 8]',
+                       in the logic of u_load_pipe.g_fix[0].u_fix.data_flip
+    survivor 22 (all): rtl/l1d_secded_syn.sv:18: u_load_pipe.g_syndrome[1].u_class.syndrome[2] stuck at 0
+
+Both change what is corrected only for a single-bit error at a data position other than bits 0 and 1 of the
+first word. ERR_INJECT flips only those two bits, and the L2 interface carries no check bits, so no bench that
+drives only the ports can plant such an error. The array bench (tb/l1d_array_tb.sv), which flips bits inside
+the macro models, catches both, and the run of ``make signoff`` credited them to it (30 of 30). They are listed
+as a weakness in the README.
+
+Release 1.0 is therefore commit ec1d4f8, built by ``make signoff SIGNOFF_RECORD=1 THREADS=8
+ROUTE_HOLD_FLOOR_PS=-25`` from a clean checkout on an empty build folder, with SIGNOFF PASS from that run and from
+``signoff run --release`` on its build. Its figures are those of signoff-7, listed in the README, and rest on the
+macros' typical-only views, so the timing, power and drop figures are estimates.
+
+6 Hand-off of the release build
+===============================
+
+After the second ``signoff run --release``, the hand-off targets were run on the release build in the same
+checkout: ``make handoff``, ``make handoff-reports``, ``make handoff-ir`` and ``make handoff-readback``, each
+with the release's THREADS and route floor so that no stage was redone. The views came out the same size as
+those of route-5's build (runs/handoff.rst, section 2). Their MD5 sums, for the integrator to check a copy
+against::
+
+    42e7bce0a384eb8f96b368b1cda5a49d  flounder_l1d.gds
+    4534daa28ab7c3c60089a7acd5dc8000  flounder_l1d.lef
+    a790fc47d40eee01d427e29c6cd36b09  flounder_l1d_slow.lib
+    6a0548d9342ca9ce7d7bb566baeb95fe  flounder_l1d_fast.lib
+    ec122657f6714c8ec48d7fd1b5cdaa7c  flounder_l1d.v
+    778692f0d1204f59fd1f3095f36c639d  flounder_l1d_slow.spef  (flounder_l1d_fast.spef is the same file)
+    39b555f028b51e91e00205764eca2f08  flounder_l1d_func.sdc
+    0609d164b57ce66e6913b5495e1d64fa  flounder_l1d_shift.sdc
+
+The timing summaries of the four mode and corner pairs, the port table and the macro-path slacks equal those
+in runs/handoff.rst, section 4. The drop maps came out the same as runs/route_5_ir_VDD.png and
+runs/route_5_ir_VSS.png, byte for byte, with the same worst drops (VDD 5.3 mV, 0.75%; VSS 14.9 mV, 2.13% at
+u_brf.u_macro). The read-back against the release's ``make signoff`` report gave the same table as
+runs/handoff.rst, section 3, value for value::
+
+    shift fast setup (ps)          4533.40   4527.91   +5.49   5.0   FAIL
+    shift fast output setup (ps)   4533.40   4527.90   +5.50   5.0   FAIL
+
+    2 of 34 comparisons failed
+
+The two misses are the ones listed there: the written shift SDC names one reference register for the port
+budgets, chosen at the slow corner, where sign-off chooses one at each corner, and the fast corner's port
+setup reads 5.5 ps more slack than sign-off's on paths with 4.5 ns of slack. They stay listed misses of the
+read-back. As before, the GDS was not read back apart from sign-off's DRC and LVS, and the Liberty views were
+not timed in a top-level design.

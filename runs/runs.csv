@@ -57,3 +57,6 @@ eco-6,"ECO third round: 29 delay cells on AXI input paths for shift-mode hold; i
 vt-5,"threshold swaps on eco-6, then 3 flops made SLVT (-9.5 ps before the flops)",4.5,0.0,-2.6,,0,9154.2,58729
 signoff-6,"whole sign-off of route-5 (eco-6, vt-5): every check passed; SIGNOFF FAIL only on the stale pending row for slack",4.5,,6.1,,0,9154.2,58729
 signoff-7,"whole sign-off of route-5 on the same build, signoff/pending empty: SIGNOFF PASS, project scripts pass",4.5,,6.1,,0,9154.2,58729
+release-a1,"make signoff from a clean checkout of f6b8029 at another path: optimize_mirroring turned one instance differently, global route -57.8 ps, stopped below the route floor",-57.8,-489.2,-17.1,,,,
+release-a3,"make signoff from a clean checkout of ec1d4f8 on an empty build folder (release 1.0): SIGNOFF PASS, project scripts pass, figures equal to signoff-7",4.5,,6.1,,0,9154.2,58729
+release-a3r,"signoff run --release on release-a3's build: SIGNOFF PASS, 29 checks (second run; the first was disturbed when its yosys processes were killed)",4.5,,6.1,,0,9154.2,58729

@@ -121,8 +121,9 @@ typical-corner view, so every figure that rests on their timing or power is an e
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone at commit ec1d4f8 with an empty HOME in
-15 minutes on 6 threads (THREADS=6), beside the release run.
+project's own checks failing on planted faults. It passed on a clean clone of commit ec1d4f8 with an empty HOME in
+15 minutes on 6 threads (THREADS=6), beside the release run, and again on a clean clone of dd7d26c (the release
+record) in 15 minutes.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml` with the
 project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the outline,

@@ -358,4 +358,4 @@ run is listed below.
 =============
 
 The sign-off status, the measured figures and all open items are kept in the README and in
-signoff/pending. These notes do not repeat them.
+tb/pending. These notes do not repeat them.

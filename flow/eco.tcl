@@ -1,325 +1,304 @@
 # ------------------------------------------------------------------
-# eco.tcl   Timing repair on the routed database
+# eco.tcl   ECO repairs on the extracted routed database
 # ------------------------------------------------------------------
 
-# The router's result before fill (5_2_drt.odb) is repaired, with
-# the parasitics that extract.tcl wrote for it in a session of its
-# own, read for each corner. A database with fillers would have them
-# removed here, and the resizer then refuses to start (EST-0104,
-# inconsistent parasitics state), as it did in route-2.
+# The router's result before fill is timed with the parasitics that
+# extract.tcl wrote for it. A database with fillers would have them
+# removed here, and the resizer then refuses to start (EST-0104).
 set stage_input $::env(FLOW_DIR)/5_2_drt.odb
 set stage_spef  $::env(FLOW_DIR)/5_3_eco_input.spef
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/eco_nets.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
+# Hold into and out of axi_clk registers is left to eco_fast.tcl. With
+# both corners loaded, OpenSTA gives axi_clk the slow corner's latency
+# up to its gate at the fast corner too, and hold misses appear there
+# that a session with the fast corner alone does not show.
+set_false_path -hold -from [get_clocks axi_clk]
+set_false_path -hold -to   [get_clocks axi_clk]
+
 proc report_stage {label} {
-  puts [format "eco: %-9s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS slow %6.1f ps, fast %6.1f ps" $label \
-    [corner_slack slow max] [corner_tns slow max] [corner_slack slow min] [corner_slack fast min]]
+  puts [format "eco: %-9s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS slow %6.1f ps, fast %6.1f ps, %d slew violations" \
+    $label [corner_slack slow max] [corner_tns slow max] [corner_slack slow min] [corner_slack fast min] \
+    [sta::max_slew_violation_count]]
 }
 report_stage extracted
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
 
 # ==================================================================
-# Repair
+# Clock network
 # ==================================================================
 
-# The resizer legalizes each buffer that insert_buffer adds, which
-# stops with a floating-point fault (SIGFPE in pointOffMacro) until the
-# detailed placer has been set up in the session. The cells are legal,
-# so this moves none.
-detailed_placement
-
-# Cells as they stand, so that only new, resized and moved cells get
-# new wires.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Clock nets and the cells that drive them are dont-touch for the
+# resizer. The registers and memories on them are dont-touch only
+# while it repairs setup, since a delay cell cannot be put in front of
+# a pin of a dont-touch cell (RSZ-3006). The slew step keeps their
+# sizes as well.
+set clock_nets      [clock_nets]
+set clock_cells     [clock_net_cells $clock_nets]
+set clock_registers [dict create]
+foreach net $clock_nets {
+  $net setDoNotTouch true
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch true
+    }
+  }
 }
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      dict set clock_registers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+puts "eco: [llength $clock_nets] clock nets kept as they are"
 
+# The endpoints of axi_clk's paths are listed before any change. After
+# the repairs, reading the paths that these queries returned stopped
+# the session (an assertion in the timing graph's edge table).
+unset_case_analysis [get_ports scan_en]
+set axi_endpoints {}
+foreach side {-from -to} {
+  foreach path [find_timing_paths -path_delay max $side [get_clocks axi_clk] -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      lappend axi_endpoints [get_full_name $pin]
+    }
+  }
+}
+set axi_endpoints [lsort -unique $axi_endpoints]
+set_case_analysis 0 [get_ports scan_en]
+
+# insert_buffer legalizes each new cell, which stops with SIGFPE until
+# the detailed placer has been set up in the session. The cells are
+# legal, so this moves none.
+detailed_placement
+start_changes
+set database_masters $::eco_masters
+
+# A changed cell marks its nets for the global router, which crashes
+# (signal 11 in addDirtyNet) unless its incremental mode is started.
+# The mode is not ended, since this session routes nothing.
 global_route -start_incremental
 
-# A register that the tree builder hung from a branch net, not from a
-# leaf, can sit tens of microns from its driver: in the run after
-# route-2, u_store_pipe.s2_data[0] was 33 um from the branch buffer of
-# its gated clock, at 85.7 ps of clock slew after the tree. Each flop
-# whose clock pin is over 60 ps at the slow corner on the extracted
-# wires gets a clock buffer of its own beside it.
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![string match SDFH* [[$inst getMaster] getName]] || [get_property $pin slew_max] <= 60.0} {
-    continue
+# ==================================================================
+# Slew: a stronger driver, timed on the net's own wire
+# ==================================================================
+
+# Each net over the limit gets the smallest cell of its driver's
+# function that brings every load under 280 ps at the slow corner, or
+# the strongest one. The target keeps 12% below the 320 ps limit for
+# the driver's nets being routed again. The pass is made again after
+# the setup and hold repairs, whose larger cells load some nets more.
+proc strengthen_drivers {} {
+  global clock_registers
+  set target 280.0
+  foreach name [slew_nets] {
+    set net    [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set db_driver [sta::sta_to_db_inst [$driver instance]]
+    if {[$db_driver isDoNotTouch] || [dict exists $clock_registers [$db_driver getName]]} {
+      puts "eco: slew $name, driver [get_full_name [$driver instance]] is on a clock net and keeps its size"
+      continue
+    }
+    set inst     [$driver instance]
+    set original [get_name [get_lib_cells -of_objects $inst]]
+    set sizes    [driver_sizes [get_lib_cells -of_objects $inst]]
+    if {$sizes eq {}} {
+      continue
+    }
+    set slew_before [net_worst_slew $net]
+    set chosen {}
+    foreach size $sizes {
+      set cell [lindex $size 1]
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      if {[net_worst_slew $net] < $target} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq {}} {
+      set chosen [lindex [lindex $sizes end] 1]
+      replace_cell $inst [lindex [get_lib_cells */$chosen] 0]
+    }
+    if {[net_worst_slew $net] >= $slew_before} {
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+      set chosen $original
+    }
+    puts [format "eco: slew %s, driver %s %s to %s, %.1f to %.1f ps" $name [get_full_name $inst] \
+      $original $chosen $slew_before [net_worst_slew $net]]
   }
-  lassign [$inst getLocation] x y
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  puts [format "eco: clock buffer for %s, clock slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_pin_buffer_$count -net_name clock_pin_buffer_${count}_net
-  incr count
 }
-puts "eco: $count clock buffers beside flops"
+strengthen_drivers
+report_stage sized
 
-# Slew and load first: the extracted wires put some pins over the
-# 320 ps limit that global-route estimates kept under it. The resizer
-# times the nets that it makes or changes by wire-load model (EST-0027),
-# which the kit does not have, so without wires until the final stage
-# extracts them; the repairs keep margins for that.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_hold 8
+# ==================================================================
+# Slew: a repeater where no driver is strong enough
+# ==================================================================
 
-# Endpoints that the hold repair leaves (RSZ-0064) get a delay cell in
-# front of their pin, where setup allows it. The run after route-4 had
-# five such ports into u_backup_regs at global route, up to -18 ps at
-# the fast corner, with 376 ps of setup slack on the same paths. The
-# paths between core_clk and axi_clk are left out, as in repair_hold.
-proc mend_hold {round margin} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-  sta::redirect_string_begin
-  report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end
-  set text [sta::redirect_string_end]
-  set count 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin_name slack]} {
+# The loads farther from the driver than half the farthest one get a
+# repeater half way between the driver and their centre. Its two nets
+# are timed without wires until the threshold stage extracts them. A
+# net gets one repeater at most, since the driver's net keeps the
+# extracted wire to the loads that the repeater took over.
+set repeaters 0
+set repeated [dict create]
+proc add_repeaters {} {
+  global repeaters repeated
+  foreach name [slew_nets] {
+    if {[dict exists $repeated $name]} {
+      puts "eco: slew $name has a repeater already, left"
       continue
     }
-    if {$slack >= $margin} {
+    set net    [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      puts "eco: slew $name is driven by a port, left"
       continue
     }
-    set pin [get_pins $pin_name]
+    lassign [pin_location $driver] dx dy
+    set loads {}
+    set farthest 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_location $pin] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list [get_full_name $pin] $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load pin_name x y distance
+      if {$distance >= 0.5 * $farthest} {
+        lappend far $pin_name
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {$far eq {}} {
+      puts "eco: slew $name reaches only ports, left"
+      continue
+    }
+    set rx [expr {($dx + $sx / [llength $far]) / 2.0}]
+    set ry [expr {($dy + $sy / [llength $far]) / 2.0}]
+    set made [eco_insert BUFx12f_ASAP7_75t_SL eco_repeater_$repeaters $far $rx $ry]
+    dict set repeated $name $made
+    puts [format "eco: slew %s, repeater %s at (%.1f, %.1f) for %d of %d loads, %.0f um from the driver" \
+      $name $made $rx $ry [llength $far] [llength $loads] $farthest]
+    incr repeaters
+  }
+}
+add_repeaters
+report_stage repeaters
+
+# ==================================================================
+# Setup: sizing and threshold swaps only
+# ==================================================================
+
+# No buffer, clone or pin swap: each of those would make or rewire a
+# net that the timer then sees without its wire.
+proc repair_setup {} {
+  global clock_registers
+  dict for {name inst} $clock_registers {
+    $inst setDoNotTouch true
+  }
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  dict for {name inst} $clock_registers {
+    $inst setDoNotTouch false
+  }
+}
+repair_setup
+report_stage setup
+
+# ==================================================================
+# Hold: a delay cell in front of each pin that misses
+# ==================================================================
+
+# Scan_en is free, so that the shift paths into the scan inputs are
+# repaired too. A pin with less than 60 ps of setup slack is left,
+# since one HB2xp67 costs about 40 ps of it at the slow corner.
+unset_case_analysis [get_ports scan_en]
+set left [dict create]
+for {set round 1} {$round <= 5} {incr round} {
+  set added 0
+  foreach miss [hold_misses 5.0 {{}}] {
+    lassign $miss pin_name slack
+    if {[dict exists $left $pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [$pin is_top_level_port]} {
+      puts [format "eco: hold round %d, port %s at %.1f ps left" $round $pin_name $slack]
+      dict set left $pin_name $slack
+      continue
+    }
     set setup [get_property $pin slack_max]
     if {$setup ne "INF" && $setup < 60.0} {
       puts [format "eco: hold round %d, %s at %.1f ps left, setup %.1f ps" $round $pin_name $slack $setup]
+      dict set left $pin_name $slack
       continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_mend_${round}_$count -net_name hold_mend_${round}_${count}_net
+    add_delay_cell HB2xp67_ASAP7_75t_L $pin_name eco_hold_${round}_$added
     puts [format "eco: hold round %d, delay cell before %s at %.1f ps" $round $pin_name $slack]
-    incr count
+    incr added
   }
-  unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
-  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-  set_case_analysis 0 [get_ports scan_en]
-  return $count
+  if {!$added} {
+    break
+  }
 }
-for {set round 1} {$round <= 3 && [mend_hold $round 3.0] > 0} {incr round} {
-  sta::worst_slack_cmd min
-}
-
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_setup
+strengthen_drivers
+add_repeaters
 report_stage repaired
-
-# Unchanged cells stay where they are while the new ones are legalized.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets to route again. ECO_ROUTE=incremental takes up the nets of new,
-# resized and moved cells; ECO_ROUTE=full takes up every signal wire
-# and routes the block again from the guides.
-#
-# Incremental routing of route-4's ECO stopped with DRT-1231 on pins
-# of unchanged flops (u_store_buffer.g_entry[1].data_q[98]/SE). A kept
-# wire that runs along its own pin across the edge of a router worker
-# makes the worker beyond the edge take the pin, and that worker finds
-# none of the pin's access points inside its box. Worker edges lie on
-# gcell lines, and later passes shift them, so every net whose kept
-# wire runs along one of its pins, on the pin's layer, across any gcell
-# line is routed again as well. Taking up only those across the first
-# pass's edges got through two passes and stopped in the third.
-proc boundary_nets {block} {
-  set step  [lindex [[$block getGCellGrid] getGridX] 1]
-  set path  [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set walk  [odb::dbWirePathItr]
-  set nets  {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set lines {}
-    foreach iterm [$net getITerms] {
-      set layers {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-          if {[$geometry getTechLayer] ne "NULL"} {
-            lappend layers [[$geometry getTechLayer] getName]
-          }
-        }
-      }
-      set box [$iterm getBBox]
-      for {set x [expr {([$box xMin] + $step - 1) / $step * $step}]} {$x <= [$box xMax]} {incr x $step} {
-        lappend lines [list $layers $x $x [$box yMin] [$box yMax]]
-      }
-      for {set y [expr {([$box yMin] + $step - 1) / $step * $step}]} {$y <= [$box yMax]} {incr y $step} {
-        lappend lines [list $layers [$box xMin] [$box xMax] $y $y]
-      }
-    }
-    if {$lines eq {}} {
-      continue
-    }
-    $walk begin [$net getWire]
-    set hit 0
-    while {!$hit && [$walk getNextPath $path]} {
-      while {!$hit && [$walk getNextShape $shape]} {
-        set rect [$shape cget -shape]
-        if {[$rect isVia]} {
-          continue
-        }
-        set layer [[$shape cget -layer] getName]
-        foreach line $lines {
-          lassign $line layers x0 x1 y0 y1
-          if {$layer in $layers && [$rect xMin] <= $x1 && [$rect xMax] >= $x0 &&
-              [$rect yMin] <= $y1 && [$rect yMax] >= $y0} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set changed [lsort -unique $changed]
-set rerouted 0
-if {$::env(ECO_ROUTE) eq "full"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-} else {
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-  set crossing [boundary_nets $block]
-  foreach net $crossing {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  puts "eco: [llength $crossing] kept nets cross a gcell line along one of their pins"
-}
-puts "eco: [llength $changed] cells new, resized or moved; $rerouted nets to route again ($::env(ECO_ROUTE))"
-
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-
-# ---- repairs checked on global-route wires -----------------------
-
-# The resizer times the nets that it makes or changes without wires
-# (EST-0027). Route-5's first ECO read +5.0 ps of setup at this point
-# and -445.8 ps once routed: a hold delay cell (HB4xp67) and a setup
-# clone that it had added drove long nets, one of 25 fF at 376 ps of
-# slew. The changed block is therefore timed again on estimated wires,
-# and the slew and setup misses that this shows are repaired
-# before detailed routing. The estimate is the placement's: nets that
-# keep their detailed wires have no global route to estimate from, and
-# the resizer then stops (RSZ-0074, route to 1 of 2 pins).
-estimate_parasitics -placement
-report_stage "placement"
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_global.rpt
-
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-set second {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-    lappend second $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
-    lappend second $inst
-  }
-}
-set second [lsort -unique $second]
-set rerouted 0
-foreach inst $second {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-puts "eco: second round, [llength $second] cells new, resized or moved; $rerouted more nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_second.rpt
-estimate_parasitics -placement
-report_stage "second"
-
-detailed_route \
-  -output_drc         $reports/5_3_eco_drc.rpt \
-  -output_maze        $::env(FLOW_DIR)/5_3_eco_maze.log \
-  -droute_end_iter    $::env(ROUTE_ITERATIONS) \
-  -or_seed            42 \
-  -verbose            1
-puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
-write_db $::env(FLOW_DIR)/5_3_eco_drt.odb
-
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
-puts "eco: [ant::antenna_violation_count] antenna violations"
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_repaired.rpt
 
 # ==================================================================
-# Result
+# Changes
 # ==================================================================
 
-# The repaired database is extracted and timed by the final stage.
-report_design_area
-write_db $::env(FLOW_DIR)/5_3_eco.odb
+check_clock_nets eco $clock_cells
+
+set swapped   0
+set resized   0
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $database_masters $name]} {
+    incr new_cells
+  } elseif {[dict get $database_masters $name] ne $master} {
+    if {[regsub {_ASAP7_75t_[A-Z]+$} [dict get $database_masters $name] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+      incr swapped
+    } else {
+      incr resized
+    }
+  }
+}
+puts "eco: $repeaters repeaters, [expr {$new_cells - $repeaters}] delay cells, $resized cells resized, $swapped threshold swaps"
+
+write_changes $::env(FLOW_DIR)/5_3_eco_changes.txt
+
+# Setup slack of every pin that eco_fast.tcl may give a delay cell,
+# since it loads the fast corner alone.
+unset_case_analysis [get_ports scan_en]
+set channel [open $::env(FLOW_DIR)/5_3_eco_setup.txt w]
+foreach name $axi_endpoints {
+  set slack [get_property [get_pins $name] slack_max]
+  puts $channel [list $name [expr {$slack eq "INF" ? 1e9 : $slack}]]
+}
+close $channel
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: setup slack of [llength $axi_endpoints] endpoints of axi_clk paths written"

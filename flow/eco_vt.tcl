@@ -15,7 +15,7 @@
 # eco_vt_apply.tcl), so this session only chooses the swaps and writes
 # them to 5_4_vt_swaps.txt; eco_vt_apply.tcl makes them on the routed
 # database in a session of its own.
-set stage_input $::env(FLOW_DIR)/5_3_eco3.odb
+set stage_input $::env(FLOW_DIR)/5_3_eco.odb
 set stage_spef  $::env(FLOW_DIR)/5_4_vt_input.spef
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
@@ -46,35 +46,21 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
-# A flop that the ECO stage gave a clock buffer of its own is clocked
-# later by that buffer: in route-4, u_store_pipe.s2_data[0] missed hold
-# by 1.7 ps at the fast corner behind its buffer. Where such a flop
-# misses hold at either corner, its buffer is made SLVT.
-foreach buffer [get_cells clock_pin_buffer_*] {
-  set name [get_full_name $buffer]
-  set inst [$block findInst $name]
-  set flop [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0] instance]
-  set worst 1e9
-  foreach pin [get_pins -of_objects $flop -filter "direction == input"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  if {$worst < 0.0 && [[$inst getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
-    puts [format "eco_vt: %s made SLVT, hold slack of %s %.1f ps" $name [get_full_name $flop] $worst]
-    $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-  }
-}
 # A net over the slew limit gets an SLVT driver, whose output edge is
 # sharper. Route-4 had one such net, net7780, a BUFx5 with ten loads
-# spread over 91 um, at 352 ps against 320.
+# spread over 91 um, at 352 ps against 320. A clock net keeps its
+# driver, as in the ECO round.
 set report [file join $::env(FLOW_DIR) reports 5_4_vt_slew.rpt]
 report_check_types -max_slew -violators > $report
 set drivers {}
 foreach line [split [exec cat $report] "\n"] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco_vt: [get_full_name $net] is a clock net over the slew limit, left"
+      continue
+    }
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
       lappend drivers [get_full_name [$driver instance]]
     }
   }

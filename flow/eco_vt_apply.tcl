@@ -3,7 +3,7 @@
 #                    routed database
 # ------------------------------------------------------------------
 
-read_db $::env(FLOW_DIR)/5_3_eco3.odb
+read_db $::env(FLOW_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 
 # A swap marks the cell's nets for the global router, which crashes

@@ -10,7 +10,7 @@ SB_DEPTH      ?= 16
 # targets that need it, and made first when it is missing.
 FLOW_GOALS = synth floorplan pdn global place place-report place-picture ci-flow flow-checks \
              check-floorplan checks-catch-faults early \
-             cts global-route route eco eco2 eco3 eco-vt final gds handoff signoff check-floorplan-final
+             cts global-route route eco eco-vt final gds handoff signoff check-floorplan-final
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 include $(FLOW_MEMORIES)
 endif
@@ -35,18 +35,14 @@ STAMP_place     = flow/legalize.tcl flow/load.tcl
 STAMP_cts       = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl constraints/func.sdc
 STAMP_grt       = flow/global_route.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
-STAMP_eco       = flow/eco.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
-STAMP_eco2      = flow/eco2.tcl flow/eco_nets.tcl flow/eco_skew.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
-STAMP_eco3      = flow/eco3.tcl flow/eco_nets.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
+STAMP_eco       = flow/eco.tcl flow/eco_fast.tcl flow/eco_nets.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_eco_vt    = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_final     = flow/finish.tcl flow/corners.tcl
 
 STAMP_SETTINGS_synth = SB_DEPTH=$(SB_DEPTH)
 STAMP_SETTINGS_route = ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) \
                        ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-STAMP_SETTINGS_eco   = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUTE=$(ECO_ROUTE)
-STAMP_SETTINGS_eco2  = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-STAMP_SETTINGS_eco3  = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+STAMP_SETTINGS_eco   = ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 .PHONY: FORCE
 $(STAMP_DIR)/%.md5: FORCE
@@ -211,12 +207,10 @@ $(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb $(STAMP_DIR)/cts.md5
 ROUTE_SETUP_FLOOR_PS ?= -50
 ROUTE_HOLD_FLOOR_PS  ?= -10
 
-.PHONY: global-route route eco eco2 eco3 eco-vt final
+.PHONY: global-route route eco eco-vt final
 global-route: $(FLOW_DIR)/5_2_grt.odb
 route:        $(FLOW_DIR)/5_2_route.odb
 eco:          $(FLOW_DIR)/5_3_eco.odb
-eco2:         $(FLOW_DIR)/5_3_eco2.odb
-eco3:         $(FLOW_DIR)/5_3_eco3.odb
 eco-vt:       $(FLOW_DIR)/5_4_vt.odb
 final:        $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_summary.txt \
               $(FLOW_DIR)/reports/6_final_shift_summary.txt
@@ -228,37 +222,21 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
 	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# The last slew, setup and hold misses are repaired on the routed
-# database, with its parasitics extracted in a session before.
-# ECO_ROUTE=incremental routes the changed nets again, ECO_ROUTE=full
-# every signal net (see eco.tcl).
-ECO_ROUTE ?= incremental
-
+# One ECO round on the router's result and its extracted parasitics.
+# eco.tcl chooses the repairs with both corners loaded, and
+# eco_fast.tcl makes them again with the fast corner alone, adds the
+# hold repairs of axi_clk's paths and routes the changes once.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.md5
 	EXTRACT_DB=$(FLOW_DIR)/5_2_drt.odb EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco_input.spef \
 	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUTE=$(ECO_ROUTE) \
-	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
-
-# A second round on the first round's routed and extracted wires,
-# with repairs that keep the wires they are timed by (see eco2.tcl).
-$(FLOW_DIR)/5_3_eco2.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/eco2.md5
-	EXTRACT_DB=$(FLOW_DIR)/5_3_eco_drt.odb EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco2_input.spef \
-	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco2_extract.log; test $${PIPESTATUS[0]} -eq 0
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco2.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco2.log; test $${PIPESTATUS[0]} -eq 0
-
-# Hold of the AXI inputs as shift mode budgets them (see eco3.tcl).
-$(FLOW_DIR)/5_3_eco3.odb: $(FLOW_DIR)/5_3_eco2.odb $(STAMP_DIR)/eco3.md5
-	EXTRACT_DB=$(FLOW_DIR)/5_3_eco2_drt.odb EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco3_input.spef \
-	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco3_extract.log; test $${PIPESTATUS[0]} -eq 0
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco3.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco3.log; test $${PIPESTATUS[0]} -eq 0
+	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco_fast.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco_fast.log; test $${PIPESTATUS[0]} -eq 0
 
 # Setup repair by threshold swap only, on the routed database, with
 # its parasitics extracted in a session before.
-$(FLOW_DIR)/5_4_vt.odb: $(FLOW_DIR)/5_3_eco3.odb $(STAMP_DIR)/eco_vt.md5
-	EXTRACT_DB=$(FLOW_DIR)/5_3_eco3.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_vt_input.spef \
+$(FLOW_DIR)/5_4_vt.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/eco_vt.md5
+	EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_vt_input.spef \
 	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_4_vt_extract.log; test $${PIPESTATUS[0]} -eq 0
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco_vt.tcl 2>&1 | tee $(STAGE_LOG)/5_4_vt.log; test $${PIPESTATUS[0]} -eq 0
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco_vt_apply.tcl 2>&1 | tee $(STAGE_LOG)/5_4_vt_apply.log; test $${PIPESTATUS[0]} -eq 0

@@ -34,15 +34,5 @@ repair_timing -setup -verbose
 # ==================================================================
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 
-# Repair added cells after the supplies were connected.
-global_connect
-
-estimate_parasitics -placement
-report_design_area
-report_wns
-report_tns
-
-write_db $::env(FLOW_DIR)/4_place.odb
+write_db $::env(FLOW_DIR)/4_2_detail.odb

@@ -31,7 +31,8 @@ STAMP_synth     = $(sort $(wildcard rtl/*.sv)) $(FLOW_RTL_FILES) flow/config.mk 
 STAMP_floorplan = flow/floorplan.tcl flow/load.tcl
 STAMP_pdn       = flow/pdn.tcl flow/pdn_grid.tcl flow/load.tcl
 STAMP_global    = flow/place.tcl flow/scan.tcl flow/load.tcl
-STAMP_place     = flow/legalize.tcl flow/load.tcl
+STAMP_detail    = flow/legalize.tcl flow/load.tcl
+STAMP_place     = flow/mirror.tcl flow/load.tcl
 STAMP_cts       = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl constraints/func.sdc
 STAMP_grt       = flow/global_route.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
@@ -110,8 +111,13 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.md5
 $(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb $(STAMP_DIR)/global.md5
 	$(STAGE) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(STAGE_LOG)/4_1_global.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global.odb $(STAMP_DIR)/place.md5
-	$(STAGE) $(FLOW_SCRIPTS)/legalize.tcl 2>&1 | tee $(STAGE_LOG)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+$(FLOW_DIR)/4_2_detail.odb: $(FLOW_DIR)/4_1_global.odb $(STAMP_DIR)/detail.md5
+	$(STAGE) $(FLOW_SCRIPTS)/legalize.tcl 2>&1 | tee $(STAGE_LOG)/4_2_detail.log; test $${PIPESTATUS[0]} -eq 0
+
+# Mirroring must not share a session with repair, so that its result
+# repeats (see mirror.tcl).
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_2_detail.odb $(STAMP_DIR)/place.md5
+	$(STAGE) $(FLOW_SCRIPTS)/mirror.tcl 2>&1 | tee $(STAGE_LOG)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/reports/4_place_timing.rpt: $(FLOW_DIR)/4_place.odb flow/report_place.tcl
 	mkdir -p $(FLOW_DIR)/reports

@@ -106,28 +106,54 @@ proc corner_tns {corner side} {
 # ------------------------------------------------------------------
 
 # Hold is repaired with scan_en free, so that the shift paths into
-# the scan inputs are repaired too, at both corners.
+# the scan inputs are repaired too.
 #
-# With two corners in one session, axi_clk takes the fast corner's
-# latency at the slow corner as well, so paths between axi_clk and
-# core_clk show hold misses of some 60 ps that a one-corner session
-# does not. They stall the repair of every other path, so the first
-# pass leaves them out and the second takes them in.
+# With two corners in one session, OpenSTA gives axi_clk the slow
+# corner's latency up to its gate at the fast corner as well. On
+# release 1.0's global route the fast hold required time at the AXI
+# registers read about 355 ps with both corners loaded and 237 ps with
+# the fast corner alone, and the flow then bought hold buffers for
+# misses that do not exist. Hold between axi_clk and core_clk is
+# therefore left to a session with the fast corner alone
+# (repair_fast_hold), and set false here.
 #
-# The scan inputs alone need some thousands of hold buffers, so the
-# kit's delay cells (HB1xp67 to HB4xp67), barred with the other
-# fractional drives, are freed for this repair only. One of them does
+# The kit's delay cells (HB1xp67 to HB4xp67), barred with the other
+# fractional drives, are freed for hold repair only. One of them does
 # the work of two or three BUFx2.
+proc hold_delay_cells {} {
+  return [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+}
+
 proc repair_hold {margin} {
-  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  unset_dont_use $delay_cells
+  unset_dont_use [hold_delay_cells]
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
   repair_timing -hold -hold_margin $margin -verbose
   unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use [hold_delay_cells]
+}
+
+# In a session with the fast corner alone, every hold path, those of
+# axi_clk included. Shift mode has no axi_clk and budgets the AXI
+# inputs from core_clk's reference register, while the AXI registers
+# are clocked through their open gate. The flow cannot load shift mode
+# itself, since OpenSTA passes no clock through a gate whose test
+# enable is held at 1, so a second minimum input delay of 0 from that
+# register stands in for it.
+proc add_shift_axi_budget {} {
+  set core_reference [lindex [at_mean_arrival core_clk] 3]
+  set_input_delay 0 -min -add_delay -clock core_clk -reference_pin $core_reference \
+    [get_ports -filter "direction == input" axi_*]
+  puts "hold: AXI inputs also timed from [get_full_name $core_reference], as in shift mode"
+}
+
+proc repair_fast_hold {margin} {
+  unset_dont_use [hold_delay_cells]
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $margin -verbose
   set_case_analysis 0 [get_ports scan_en]
-  set_dont_use $delay_cells
+  set_dont_use [hold_delay_cells]
 }

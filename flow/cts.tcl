@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# cts.tcl   Clock tree, post-tree timing repair and legalization
+# cts.tcl   Clock tree, scan order and post-tree repair
 # ------------------------------------------------------------------
 
 set stage_input $::env(FLOW_DIR)/4_place.odb
@@ -357,12 +357,12 @@ proc split_long_leaves {label} {
 }
 split_long_leaves split
 
-# ---- leaves to the mean -------------------------------------------
+# ---- leaves to one target --------------------------------------
 
-# Leaves more than 15 ps before the target arrival are delayed to it
-# (clock_balance.tcl); the target lies at most 40 ps before the latest
-# registers. Long leaves are then split again.
-balance_clock_leaves 15.0 40.0 $stage_delay 3
+# Leaf means within 10 ps of the target at the slow corner and 7 ps
+# at the fast one leave room inside the 35 and 25 ps spread allowed
+# for the few ps that registers of one leaf differ by.
+balance_two_corners 10.0 7.0 4
 
 # ---- memory chains ----------------------------------------------
 
@@ -420,39 +420,28 @@ for {set index 0} {$index < [llength $groups]} {incr index} {
 }
 
 split_long_leaves "split after balance,"
+report_arrivals "after the tree"
+
+# ==================================================================
+# Scan chains
+# ==================================================================
+
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 # ==================================================================
 # Timing with the built tree
 # ==================================================================
 
 # The port budgets now count from the registers' mean arrival, so the
-# SDC is read again.
+# SDC is read again, and axi_clk comes back.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Spread of the registers' arrivals. The clock gates are left out, as
-# they are clocked a branch earlier by design.
-sta::worst_slack_cmd max
-foreach corner {slow fast} {
-  set latencies {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [[[$pin instance] cell] name]]} {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if {[dict exists $times core_clk $corner]} {
-        lappend latencies [expr {1e12 * [dict get $times core_clk $corner]}]
-      }
-    }
-  }
-  puts [format "cts: %s corner, register clock arrival %.1f to %.1f ps, mean %.1f ps" $corner \
-    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_clock_arrival core_clk $corner]]
-}
-
 report_clock_skew > $reports/5_1_cts_skew.rpt
 report_clock_skew -hold >> $reports/5_1_cts_skew.rpt
-puts [exec cat $reports/5_1_cts_skew.rpt]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -464,7 +453,8 @@ report_tns
 # Setup first, in functional mode.
 repair_timing -setup -repair_tns 100 -verbose
 
-# The margin covers the step from estimated to extracted wires.
+# The margin covers the step from estimated to extracted wires. Hold
+# of the axi_clk paths follows in cts_hold.tcl.
 repair_hold 10
 
 # Hold buffers can cost setup on the macro inputs, so setup again.
@@ -475,7 +465,6 @@ repair_timing -setup -repair_tns 100 -verbose
 # ==================================================================
 
 detailed_placement
-optimize_mirroring
 
 # Repair and legalization move registers away from their leaf
 # buffers; a leaf that went over the slew bound is split once more.
@@ -511,4 +500,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $::env(FLOW_DIR)/5_1_cts.odb
+write_db $::env(FLOW_DIR)/5_1_cts_tree.odb

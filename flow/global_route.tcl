@@ -86,10 +86,13 @@ proc legalize_and_reroute {report} {
 repair_design -slew_margin 25 -cap_margin 15 -verbose
 legalize_and_reroute $reports/5_2_grt_congestion_design.rpt
 
-repair_timing -setup -repair_tns 100 -verbose
+# Setup is repaired to 10 ps of slack, which the step to routed and
+# extracted wires takes back in part.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
+# Hold between axi_clk and core_clk follows at the fast corner alone.
 repair_hold 10
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 legalize_and_reroute $reports/5_2_grt_congestion_timing.rpt
 
 # ==================================================================
@@ -102,27 +105,6 @@ repair_antennas -iterations 5
 check_antennas -report_file $reports/5_2_grt_antennas.rpt
 global_connect
 
-# ==================================================================
-# Reports
-# ==================================================================
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_2_grt_setup.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_2_grt_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_grt_electrical.rpt
-report_clock_skew > $reports/5_2_grt_skew.rpt
-report_clock_skew -hold >> $reports/5_2_grt_skew.rpt
-report_design_area
-
-set summary [open $reports/5_2_grt_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "%-24s %10.1f" "setup WNS $corner (ps)" [corner_slack $corner max]]
-  puts $summary [format "%-24s %10.1f" "setup TNS $corner (ps)" [corner_tns $corner max]]
-  puts $summary [format "%-24s %10.1f" "hold WNS $corner (ps)" [corner_slack $corner min]]
-}
-close $summary
-puts [exec cat $reports/5_2_grt_summary.txt]
-
-write_db $::env(FLOW_DIR)/5_2_grt.odb
+# Hold of the axi_clk paths follows in grt_hold.tcl, and the reports
+# in grt_report.tcl.
+write_db $::env(FLOW_DIR)/5_2_grt_core.odb

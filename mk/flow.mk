@@ -33,8 +33,9 @@ STAMP_pdn       = flow/pdn.tcl flow/pdn_grid.tcl flow/load.tcl
 STAMP_global    = flow/place.tcl flow/scan.tcl flow/load.tcl
 STAMP_detail    = flow/legalize.tcl flow/load.tcl
 STAMP_place     = flow/mirror.tcl flow/load.tcl
-STAMP_cts       = flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl constraints/func.sdc
-STAMP_grt       = flow/global_route.tcl flow/corners.tcl
+STAMP_cts       = flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/cts_hold.tcl flow/corners.tcl \
+                  constraints/func.sdc
+STAMP_grt       = flow/global_route.tcl flow/grt_hold.tcl flow/grt_report.tcl flow/corners.tcl
 STAMP_route     = flow/route.tcl flow/corners.tcl
 STAMP_eco       = flow/eco.tcl flow/eco_fast.tcl flow/eco_nets.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
 STAMP_eco_vt    = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc
@@ -204,8 +205,11 @@ BACKEND_STAGE = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_THREADS=$
 .PHONY: cts
 cts: $(FLOW_DIR)/5_1_cts.odb
 
+# The tree, the scan order and repair at both corners, then hold at the
+# fast corner alone, where axi_clk has its own latency (corners.tcl).
 $(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_place.odb $(STAMP_DIR)/cts.md5
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(STAGE_LOG)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/cts_hold.tcl 2>&1 | tee $(STAGE_LOG)/5_1_cts_hold.log; test $${PIPESTATUS[0]} -eq 0
 
 # Detailed routing starts only from timing near closure at global
 # route. A run may lower these floors on the command line to reach a
@@ -223,6 +227,8 @@ final:        $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_func_summary.t
 
 $(FLOW_DIR)/5_2_grt.odb: $(FLOW_DIR)/5_1_cts.odb $(STAMP_DIR)/grt.md5
 	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_grt.log; test $${PIPESTATUS[0]} -eq 0
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/grt_hold.tcl 2>&1 | tee $(STAGE_LOG)/5_2_grt_hold.log; test $${PIPESTATUS[0]} -eq 0
+	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/grt_report.tcl 2>&1 | tee $(STAGE_LOG)/5_2_grt_report.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
 	ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) ROUTE_HOLD_FLOOR_PS=$(ROUTE_HOLD_FLOOR_PS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
@@ -347,7 +353,7 @@ signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_f
 	status=0; \
 	signoff run signoff/flounder_l1d.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full \
 	  $(if $(filter 1,$(SIGNOFF_RECORD)),--record) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_DIR)/6_final.odb SCAN_CHAINS=$(FLOW_DIR)/scan_chains_cts.txt || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-256x256 || status=1; \

@@ -124,15 +124,29 @@ proc hold_delay_cells {} {
   return [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 }
 
+# With its case analysis released, scan_en itself reaches every SE pin
+# through a path that neither mode has, since scan_en is constant in
+# both. Those paths are set false while it is free. Route-5 spent 33
+# hold buffers on them, and their misses stopped the repair of others.
+proc free_scan_en {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+proc hold_scan_en {} {
+  unset_path_exceptions -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc repair_hold {margin} {
   unset_dont_use [hold_delay_cells]
-  unset_case_analysis [get_ports scan_en]
+  free_scan_en
   set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
   repair_timing -hold -hold_margin $margin -verbose
   unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-  set_case_analysis 0 [get_ports scan_en]
+  hold_scan_en
   set_dont_use [hold_delay_cells]
 }
 
@@ -150,10 +164,16 @@ proc add_shift_axi_budget {} {
   puts "hold: AXI inputs also timed from [get_full_name $core_reference], as in shift mode"
 }
 
+# The session sees no slow corner, so a repair there could cost setup
+# unseen. Paths within core_clk were repaired at both corners already
+# and are left out: on release 1.1's first global route, resizing them
+# here took setup from +10 to -116 ps at SS.
 proc repair_fast_hold {margin} {
   unset_dont_use [hold_delay_cells]
-  unset_case_analysis [get_ports scan_en]
+  free_scan_en
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
   repair_timing -hold -hold_margin $margin -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
+  hold_scan_en
   set_dont_use [hold_delay_cells]
 }

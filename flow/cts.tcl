@@ -483,9 +483,9 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_c
   -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_cts_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_cts_hold.rpt
-unset_case_analysis [get_ports scan_en]
+free_scan_en
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/5_1_cts_hold_scan_en_free.rpt
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_en
 
 # Clock pins are held to 60 ps at the typical corner. The slow corner
 # is reported, which bounds it.

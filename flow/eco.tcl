@@ -229,7 +229,7 @@ report_stage setup
 # Scan_en is free, so that the shift paths into the scan inputs are
 # repaired too. A pin with less than 60 ps of setup slack is left,
 # since one HB2xp67 costs about 40 ps of it at the slow corner.
-unset_case_analysis [get_ports scan_en]
+free_scan_en
 set left [dict create]
 for {set round 1} {$round <= 5} {incr round} {
   set added 0
@@ -258,7 +258,7 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
 }
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_en
 repair_setup
 strengthen_drivers
 add_repeaters

@@ -99,7 +99,7 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 set setup_cost {HB2xp67_ASAP7_75t_L 40.0 HB4xp67_ASAP7_75t_L 65.0}
 
-unset_case_analysis [get_ports scan_en]
+free_scan_en
 set count 0
 set left  [dict create]
 for {set round 1} {$round <= 4} {incr round} {
@@ -143,7 +143,7 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_en
 puts "eco_fast: $count delay cells on axi_clk paths, [dict size $left] endpoints left under $need ps"
 report_fast axi
 

@@ -95,6 +95,11 @@ repair_hold 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 legalize_and_reroute $reports/5_2_grt_congestion_timing.rpt
 
+# The new routes of the repaired nets move their slack, so setup is
+# repaired once more on them.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+legalize_and_reroute $reports/5_2_grt_congestion_final.rpt
+
 # ==================================================================
 # Antennas
 # ==================================================================

@@ -16,10 +16,15 @@ estimate_parasitics -global_routing
 add_shift_axi_budget
 report_worst_slack -min
 
-global_route -start_incremental
-repair_fast_hold 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_hold.rpt
+# Two rounds, since the incremental route of the first moves the slack
+# of the nets it routes again.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_fast_hold 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_hold_$round.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
 
@@ -34,9 +39,9 @@ estimate_parasitics -global_routing
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/5_2_grt_hold_fast.rpt
 set func_hold [corner_slack fast min]
-unset_case_analysis [get_ports scan_en]
+free_scan_en
 set free_hold [corner_slack fast min]
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_en
 
 set summary [open $reports/5_2_grt_hold_fast.txt w]
 puts $summary [format "%-36s %10.1f" "hold WNS fast, with axi_clk (ps)" $func_hold]

@@ -89,37 +89,6 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Port budgets count from one register near the registers' mean clock
-# arrival. With both corners loaded the SDC takes the register nearest
-# the mean at both, while sign-off, one corner a session, takes the one
-# nearest the fast corner's mean for hold there. On release 1.1's global
-# route the two differed by 12 ps of hold on an input path (l2_rx_addr
-# to u_l2_if.xi_addr). The minimum budgets of the core_clk ports are
-# therefore given once more from the fast corner's register, so that
-# hold is repaired against both. The AXI ports are timed at the fast
-# corner alone (repair_fast_hold).
-proc add_fast_hold_budgets {} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set ranked {}
-  dict for {pin corners} $pins {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising core_clk fast]} {
-      continue
-    }
-    set off [expr {abs([dict get $rising core_clk fast] - [dict get $means fast])}]
-    lappend ranked [list $off [get_full_name $pin] $pin]
-  }
-  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-  set inputs  [get_ports -filter "direction == input" {core_* l2_* rty_* clk_axi_en rst_n scan_in*}]
-  set outputs [get_ports -filter "direction == output" {core_* l2_* rty_* scan_out*}]
-  set_input_delay  0 -min -add_delay -clock core_clk -reference_pin $reference $inputs
-  set_output_delay 0 -min -add_delay -clock core_clk -reference_pin $reference $outputs
-  puts "corners: core_clk port hold budgets also from [get_full_name $reference], the fast corner's mean"
-}
-if {$clock_tree_built && [llength $stage_corners] > 1} {
-  add_fast_hold_budgets
-}
-
 # ------------------------------------------------------------------
 # Slack of one corner, in ps
 # ------------------------------------------------------------------

@@ -439,7 +439,6 @@ estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-add_fast_hold_budgets
 
 report_clock_skew > $reports/5_1_cts_skew.rpt
 report_clock_skew -hold >> $reports/5_1_cts_skew.rpt

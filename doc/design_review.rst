@@ -292,6 +292,50 @@ testbench runs are named by their plusargs, and the protocol models run with ``m
 |      |          | checkpoint between stores, holds the | failing test.                      |                              |
 |      |          | XI without end.                      |                                    |                              |
 +------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R28  | serious  | A fallback for a path-dependent      | No margin fallback. The cause of   | runs/repeat_1.rst: 64 runs   |
+|      |          | legalizer asked for twice the 41.3   | the swing is found and removed. It | of the old stage at one path |
+|      |          | ps swing (82.6 ps) of setup at       | was no path: optimize_mirroring    | (41 and 23 of the two        |
+|      |          | global route, where route-5 reached  | orders its work by net address,    | results), then one checksum  |
+|      |          | -16.5 ps and then lost 91.9 ps to    | which varies from run to run in    | at checkouts of 31 to 65     |
+|      |          | extracted wires, so margin at global | the session that made the nets. It | characters (place-12).       |
+|      |          | route protects nothing.              | now runs in a session of its own.  |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R29  | serious  | A cap of 2,000 hold buffers lay      | Route-5's hold buffers are counted | make hold-report on grt-4    |
+|      |          | below the plan's own estimate for    | by the pin they serve first. Scan  | (route-5) and on the global  |
+|      |          | macro inputs (2,500 to 11,000), and  | input buffers fall to a quarter at | route of release 1.1's flow  |
+|      |          | 50,570 other cells plus 2,500        | most, the others do not grow, and  | (runs/release_1_1.rst).      |
+|      |          | already exceed 53,000.               | the cells fall by at least the     |                              |
+|      |          |                                      | buffers removed.                   |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R30  | serious  | Gated branches are late at SS and    | The spread is bounded at both      | Spread at SS and FF after    |
+|      |          | about 50 ps early at FF. A scan      | corners (35 ps at SS, 25 ps at     | the tree (cts runs) and on   |
+|      |          | order by SS arrival steps from a     | FF), and the chain order uses FF   | the final extracted database |
+|      |          | gated flop to an ungated one, which  | arrivals, where hold is checked.   | (make clock-report);         |
+|      |          | at FF launches about 50 ps before    |                                    | shift-mode hold at FF at     |
+|      |          | capture and needs the hold buffers   |                                    | sign-off.                    |
+|      |          | it was meant to remove.              |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R31  | medium   | The flow's timer passes no clock     | Hold repair after the tree and at  | Fast-corner hold of          |
+|      |          | through a gate whose test enable is  | global route times the AXI inputs  | grt_hold.tcl on release      |
+|      |          | 1, so shift mode's hold on 17 AXI    | as shift mode budgets them (0 from | 1.1's global route against   |
+|      |          | inputs (-22.2 ps at sign-off in      | core_clk's reference register), in | sign-off's shift-mode hold   |
+|      |          | route-5) is invisible at global      | a session with the fast corner     | on the AXI inputs.           |
+|      |          | route and forces a second ECO round. | alone, where axi_clk has its own   |                              |
+|      |          |                                      | latency.                           |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+| R32  | medium   | The 70 ps spread covered only        | The spread covers every register   | make clock-report on the     |
+|      |          | core_clk's registers on placement    | clock pin, the AXI registers       | final extracted database     |
+|      |          | estimates. The same build shipped    | traced as core_clk through their   | of release 1.1, against      |
+|      |          | u_axi_regs.axi_rdata[11] 109.9 ps    | gate, after the tree and on the    | route-5's (159.9 ps at SS,   |
+|      |          | from its clock's mean after an ECO   | final extracted database. No ECO   | 135.4 ps at FF).             |
+|      |          | repeater on the clock branch, so a   | cell may land on a clock net.      |                              |
+|      |          | 35 ps figure could stand beside an   |                                    |                              |
+|      |          | AXI register 100 ps off.             |                                    |                              |
++------+----------+--------------------------------------+------------------------------------+------------------------------+
+
+Rows R28 to R32 come from the review of release 1.1's plan, which changes the clock tree, the scan order,
+hold repair and the build, and no RTL. The reviewer worked cases through the plan and release 1.0's run
+records. R28's premise, that the result followed the checkout's path, did not hold once it was probed.
 
 Later changes to the architecture are reviewed in the same way, and their findings are added to this table
 as new rows. Rows R12 to R20 come from the review of the changes made since then, which are the store drain

@@ -653,6 +653,15 @@ chains by location, balanced to within one flip-flop, from scan_in[i] to scan_ou
 is tied low and scan_en drives only the test enables of the clock gates. The macros are outside the
 chains. A scan shift simulation through all eight chains checks the stitched netlist.
 
+Once the clock tree is built, the chains are stitched again, before hold repair. Chain i keeps the i-th
+strip of flip-flops from the west, dealt by leaf buffer, so that the flip-flops of one leaf are neighbours
+and a leaf is cut only at a chain boundary. A chain climbs the west half of its strip and comes down the
+east half, in bands of about six leaves. Within a band the leaves follow each other from the latest clock
+arrival at the fast corner to the earliest, because hold is checked at the fast corner and a step to an
+earlier clock needs no hold buffer. A step to a later clock remains only from one band to the next. In
+functional mode each scan path passes the scan multiplexer, which scan_en at 0 removes by case analysis,
+so no timing exception is added.
+
 ===============
 7 Physical plan
 ===============
@@ -831,8 +840,26 @@ rest on the fixed macro powers above, so they are estimates.
 -----------------------------
 
 LVT is the main threshold voltage. SLVT cells are used only on critical paths and make up at most 32% of
-the cells. The clock tree balances the clock pins of the macros with the registers that launch their
-addresses and capture their data. Signal routing uses M1 to M7, and M8 and M9 carry only power.
+the cells. Signal routing uses M1 to M7, and M8 and M9 carry only power.
+
+The clock tree is built by the tree builder of the flow on BUFx12 cells, with the memory clock pins held
+off it, and then balanced at both corners. Every register clock pin, the AXI registers included and
+timed as core_clk through their gate, should arrive within 35 ps of every other at SS and within 25 ps
+at FF, because the scan paths and the short functional paths need hold buffers for every ps of skew
+beyond that. Wire delay is the same at both corners while cell delay is not, so a leaf that is on time at
+SS can be off at FF, and every step of the balance weighs both corners. The targets lie near the late end
+of the arrivals, at the 95th percentile less half the tolerance, since a leaf gains delay more easily than
+it loses it. A gate branch that is early as a whole gets BUFx12 stages after its gate. A leaf late by more
+than two tolerances (10 ps at SS, 7 ps at FF) takes its clock from an earlier net of its own gate, through
+a chain of one buffer for every 60 um where it lies far from that net, or hands a few registers to a
+nearby leaf of the same gate. Each early leaf then gets the number of stages that brings both corners
+nearest their targets, and those stages are sized. The memory clock pins are then joined to the tree
+through chains that aim at the registers' mean at SS.
+
+Hold is repaired with scan_en free, so that the scan paths are repaired too. With both corners in one
+OpenSTA session, axi_clk takes the slow corner's latency up to its gate at the fast corner as well, so hold
+between axi_clk and core_clk, and the AXI inputs as shift mode budgets them (0 from core_clk's reference
+register), are repaired in a session with the fast corner alone.
 
 ================
 8 Timing budgets

@@ -60,3 +60,15 @@ signoff-7,"whole sign-off of route-5 on the same build, signoff/pending empty: S
 release-a1,"make signoff from a clean checkout of f6b8029 at another path: optimize_mirroring turned one instance differently, global route -57.8 ps, stopped below the route floor",-57.8,-489.2,-17.1,,,,
 release-a3,"make signoff from a clean checkout of ec1d4f8 on an empty build folder (release 1.0): SIGNOFF PASS, project scripts pass, figures equal to signoff-7",4.5,,6.1,,0,9154.2,58729
 release-a3r,"signoff run --release on release-a3's build: SIGNOFF PASS, 29 checks (second run; the first was disturbed when its yosys processes were killed)",4.5,,6.1,,0,9154.2,58729
+place-12,"legalization with optimize_mirroring in a session of its own: 20,109 mirrored at every probed path and in every repeat (runs/repeat_1.rst)",0.0,0.0,,,,,
+cts-12,"clock tree balanced at both corners, one BUFx12 stage per early leaf (715 stages); chains stitched again after the tree: registers 359.9 to 428.8 ps at SS, 217.9 to 278.8 ps at FF",,,,,,,
+grt-5,"global route of cts-12: 1,882 hold buffers (453 on scan inputs), setup repaired without margin",-9.4,-23.6,9.6,0,,8649.9,53119
+cts-13,"balance with sizing of every leaf driver and late leaves one level up: oscillated, 352.7 to 422.2 ps at SS",,,,,,,
+cts-14,"late leaves re-hung on earlier nets of their gate without chains: 330.2 to 459.7 ps at SS",,,,,,,
+cts-15,"late far leaves through chains, small late leaves merged, own stages sized: 356.6 to 400.7 ps at SS (44.1), 216.7 to 260.2 ps at FF (43.5)",,,,,,,
+cts-16,"cts-15 with 8 and 5.5 ps tolerances and a second late-leaf step: 335.5 to 446.4 ps at SS",,,,,,,
+cts-17,"cts-15's form on place-12, after repair: 356.6 to 404.4 ps at SS (47.8), 216.7 to 256.9 ps at FF (40.2), axi_clk port registers +19.5 ps",,,,,,,
+grt-6,"global route of cts-17 with setup margin 10 ps: fast-corner session resized cells it could not time at SS; two-corner hold repair stopped at an SE pin",-116.5,-1253.6,10.0,0,,8542.8,52666
+grt-7,"grt-6 with scan_en paths set false and core_clk paths left out of the fast session: 2,179 hold buffers (466 on scan inputs); fast-session hold -2.8 ps on an input path",-3.8,-3.8,-2.8,0,,8589.0,53070
+grt-8,"grt-7 with setup repaired once more after the reroute and two fast-session rounds: 2,179 hold buffers (466 on scan inputs, 1,738 on other pins), 1,647 clock buffers; the release commit's flow",10.1,0.0,-2.8,0,,8589.2,53072
+grt-9,"grt-8 with the core_clk ports' hold budgets also from the fast corner's reference register: two-corner hold repair stopped at -60.1 ps (s3_skip to s2_raw_row[210]); reverted",-13.6,-25.4,-60.1,0,,,53912

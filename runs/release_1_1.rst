@@ -1,0 +1,265 @@
+=====================================================================
+Release 1.1: clock tree, scan order, hold repair and a repeatable build
+=====================================================================
+
+1 Purpose
+=========
+
+Release 1.1 keeps release 1.0's RTL, macros, outline, pins and constraints, and rebuilds the clock tree, the
+scan order and hold repair so that the block needs fewer hold buffers and closes with one ECO round. It also
+makes the build repeat. This record gives the causes found in release 1.0's build, the changes, the trial runs
+that decided them, and the figures against route-5 (release 1.0's database). The trials ran on the frozen
+netlist of release 1.0's build (1_synth.v, same MD5), in scratch build folders, with the stages' own thread
+counts (8 up to placement, 6 for the clock tree and global route).
+
+2 Release 1.0's hold buffers
+============================
+
+``make hold-report`` follows each hold buffer to the pins that it finally drives. On route-5's global route
+(grt-4) and final database (release-a3) it gave the counts below. A buffer that serves several classes is
+counted in each and once under "shared".
+
+======================  ==================  ==================
+Class                   Global route        Final database
+======================  ==================  ==================
+Scan input (SI)         6,692               6,823
+Flop data input (D)     14                  44
+Macro input             0                   0
+Output port             0                   0
+Other logic input       1,310               1,399
+Shared                  346                 362
+Hold buffers in all     7,670               7,904
+Standard cells          58,240              58,729
+======================  ==================  ==================
+
+Followed on through buffers and inverters, the "other logic" buffers of grt-4 reach 534 macro inputs (340
+buffers) and 989 D pins (581 buffers). 33 of them served SE pins, that is paths from the scan_en port, which
+is constant in both modes.
+
+3 Causes
+========
+
+Clock tree. Release 1.0 balanced the register leaves at the slow corner only, and only by delaying early
+leaves. Traced as core_clk through their gate, as sign-off's skew and port checks see them, its registers
+arrived over 85.7 ps at SS and 75.2 ps at FF after the tree, and over 159.9 ps and 135.4 ps on the final
+extracted database. The latest were the AXI registers that sit east of the rest of their gate's tree, 110 to
+130 um from their parent buffers, behind a clone that leaf splitting had added. u_axi_regs.axi_rdata[11] arrived
+109.9 ps after axi_clk's mean on the final database, against 111.1 ps allowed.
+
+Scan order. The chains were stitched by location before the tree existed, so 6,692 of the 7,670 hold buffers
+at global route served scan inputs between flops on different branches.
+
+Two corners in one session. With the slow and the fast corner loaded in one OpenSTA session, axi_clk takes the
+slow corner's latency up to its gate at the fast corner too. On grt-4 the fast hold required time at
+u_axi_regs.axi_rdata[12] read 365.0 ps in such a session and, for the register's neighbours, about 237 ps with
+the fast corner alone. Release 1.0's second hold pass repaired hold on the core_clk to axi_clk paths with that
+error, and its flow could not see shift mode's budget on the AXI inputs at all (R31).
+
+Scan enable. Hold is repaired with scan_en's case analysis released, so that the scan paths are timed. That
+also times the paths from the scan_en port to every SE pin, which neither mode has. Their misses stopped the
+hold repair of a trial global route (grt-6, "Unable to repair all hold checks", worst at an SE pin).
+
+Repeatability. runs/repeat_1.rst: optimize_mirroring orders its work by net address, and the addresses of the
+nets made by repair in the same session vary from run to run. 64 runs at one path gave two results.
+
+4 Changes
+=========
+
+Clock tree (flow/clock_balance.tcl). After the tree builder, every register is brought towards one target at
+both corners, the 95th percentile of the arrivals less half the tolerance (10 ps at SS, 7 ps at FF), with
+every choice weighed at both corners. A gate branch that is early as a whole gets BUFx12 stages after its
+gate. A leaf late by more than two tolerances takes its clock from the net of its own gate whose latency,
+with a chain of one buffer for every 60 um, comes nearest the target, or hands up to eight registers to a
+nearby leaf of the same gate. Chains that come out long lose their last buffer. Each early leaf then gets its
+own stages, which later passes size or take out, so that a change to one leaf moves no other.
+
+Scan order (flow/scan_order.tcl). After the tree and before hold repair the chains are stitched again, by
+leaf, in bands of about six leaves that go from the latest fast-corner arrival to the earliest.
+
+Hold repair (flow/corners.tcl, cts_hold.tcl, grt_hold.tcl). The two-corner sessions repair hold with hold
+between the two clocks set false. A session with the fast corner alone then repairs the paths of axi_clk and
+the AXI inputs as shift mode budgets them (0 from core_clk's reference register), with the paths among core_clk
+registers set false, since it cannot see setup at SS. Paths from scan_en are set false wherever scan_en is
+free.
+
+Build. optimize_mirroring runs in a session of its own (flow/mirror.tcl), in the clock tree stage at the start
+of cts_hold.tcl.
+
+ECO. One round on the router's extracted result (flow/eco.tcl with both corners, flow/eco_fast.tcl with the
+fast corner alone and the one incremental route). The round timed without wires is gone, and no clock net may
+gain a cell. Its repair sessions were tried on route-5's routed database, without the route: setup at SS from
+-108.4 to +9.8 ps, hold at FF from -9.0 to +5.0 ps, the AXI inputs in shift mode's budget from -23.2 to +8.2
+ps, 121 slew violations to 7, with 9 repeaters, 79 plus 31 delay cells, 91 resized cells and 122 threshold
+swaps, and no clock net touched.
+
+5 Trials of the clock tree
+==========================
+
+The spread after the tree, measured by cts.tcl on placement estimates before timing repair, is given below for
+each form of the balance. All started from the same tree, which spread the registers over 315.3 to 428.8 ps at
+SS and 195.5 to 278.8 ps at FF.
+
+=======  ===============================================  ===================  ===================
+Run      Balance                                          SS (ps)              FF (ps)
+=======  ===============================================  ===================  ===================
+cts-11   Route-5: early leaves delayed at SS only         341.9 to 412.0       not measured
+cts-12   One BUFx12 stage per early leaf, both corners    359.9 to 428.8       217.9 to 278.8
+         (715 stages)                                     (68.9)               (60.9)
+cts-13   Stages and sizing of every leaf driver, late     352.7 to 422.2       213.8 to 276.1
+         leaves one level up; oscillated between passes   (69.5)               (62.4)
+cts-14   Late leaves re-hung on earlier nets of their     330.2 to 459.7       198.7 to 313.7
+         gate, without chains                             (129.5)              (114.9)
+cts-15   Late far leaves through chains, small ones       356.6 to 400.7       216.7 to 260.2
+         merged, own stages sized (committed form)        (44.1)               (43.5)
+cts-16   As cts-15 with 8 and 5.5 ps tolerances and a     335.5 to 446.4       201.9 to 286.3
+         second late-leaf step after the stages           (110.9)              (84.4)
+=======  ===============================================  ===================  ===================
+
+Each move of a late leaf loads another net, so moving many leaves makes others late (cts-14, cts-16). The
+committed form moves only leaves late by more than two tolerances. On the placement of place-12 it gave, after
+timing repair and legalization (cts-17, ``make clock-report``):
+
+=================================  ===================  ===================
+Registers                          SS (ps)              FF (ps)
+=================================  ===================  ===================
+All 10,082 flip-flops              356.6 to 404.4       216.7 to 256.9
+                                   (47.8, mean 375.6)   (40.2, mean 230.3)
+Behind a clock gate (7,988)        356.6 to 404.4       216.7 to 256.9
+Ungated tree (1,957)               358.2 to 390.9       221.6 to 240.7
+AXI, through its gate (137)        361.4 to 394.6       219.7 to 252.2
+Memory clock pins to the mean      -15.4 to +8.2        not measured
+Port registers, core_clk worst     +28.8 (55.6 allowed) +24.0
+Port registers, axi_clk worst      +19.5 (111.1)        +22.5
+Worst flip-flop clock pin slew     48.8                 43.6
+=================================  ===================  ===================
+
+The spread is about half of route-5's, but above the 35 ps at SS and 25 ps at FF wanted. What limits it is
+listed in section 8.
+
+The new scan order left 153 steps from one leaf to a later one (worst 32.0 ps at FF) in 10,074 steps between
+flops, with 70.5 mm of scan wire between flops.
+
+6 Trials to global route
+========================
+
+=====================================  ========  ========  ========  ========  ========  ========
+Figure                                 grt-4     grt-5     grt-6     grt-7     grt-8     grt-9
+=====================================  ========  ========  ========  ========  ========  ========
+Clock tree                             cts-11    cts-12    cts-17    cts-17    cts-17    cts-17
+Setup WNS at SS (ps)                   -16.5     -9.4      -116.5    -3.8      +10.1     -13.6
+Hold WNS at FF, both corners (ps)      -25.4     +9.6      +10.0     +9.3      +9.3      -60.1
+Hold WNS at FF, fast session (ps)      --        +10.0     +9.8      -2.8      -2.8      -60.1
+Hold buffers                           7,670     1,882     1,924     2,179     2,179     --
+of which on scan inputs                6,692     453       454       466       466       --
+Clock buffers                          1,584     2,154     1,647     1,647     1,647     --
+Standard cells                         58,240    53,119    52,666    53,070    53,072    53,912
+Standard cell area (um2)               9,094.1   8,649.9   8,542.8   8,589.0   8,589.2   --
+=====================================  ========  ========  ========  ========  ========  ========
+
+grt-5 ran on release 1.0's placement, the others on place-12's. The hold figure "both corners" is that of
+the two-corner session with hold between the two clocks set false. The "fast session" figure comes from
+grt_hold.tcl, which loads the fast corner alone and so takes axi_clk's own latency and sign-off's reference
+register for the port budgets.
+
+- grt-6: the fast session resized 43 cells on paths it could not time at SS, among them the enable path from
+  core_req_op[0] to the request window's clock gates, and setup fell from +10.2 to -116.5 ps. The two-corner
+  hold repair also stopped at an SE pin (-6.1 ps) after 5 buffers. The fast session now leaves paths among
+  core_clk registers alone, and paths from scan_en are set false while scan_en is free.
+- grt-7: every hold miss of its sessions was repaired, but the reroute after repair left one setup path
+  (s2_checked_qw[37] to rty_err_ue) at -3.8 ps.
+- grt-8: setup is repaired once more after the reroute, and reached +10.1 ps. Its -2.8 ps is an input path
+  (l2_rx_addr[12] to u_l2_if.xi_addr[5]) that the two-corner session reads at +9.3 ps, because there the SDC's
+  port budgets count from the register nearest the mean at both corners, and in the fast session from the one
+  nearest the fast corner's mean, as sign-off takes it. grt-8's flow is the release commit's.
+- grt-9 gave the two-corner sessions the core_clk ports' minimum budgets once more from the fast corner's
+  register. Its hold repair at global route then stopped at -60.1 ps on register paths from
+  u_store_pipe.s3_skip to the s2_raw_row registers, whose capture branch is late on global-route wires, and
+  setup ended at -13.6 ps. The change was reverted (commit 7cbc3e9).
+
+The tree stage leaves every hold endpoint above its 10 ps margin on placement estimates, yet the hold repair at
+global route started from -126.6 ps at FF with 822 endpoints in violation on grt-8 (worst
+u_store_pipe.s3_row[179]/SI) and from -140.1 ps with 1,197 on grt-9 (u_store_pipe.s2_checked_qw[97]/SI). The
+worst endpoints lie in the store pipeline's gated branches, which arrive later on global-route wires than on
+placement estimates; that the clock wires cause it is inferred from where the misses lie, and the clock
+arrivals at global route were not measured. The tree is
+balanced on placement estimates only, which is the main limit of this release (section 8).
+
+7 Before and after
+==================
+
+The table compares release 1.1's flow with route-5 (release 1.0) at each stage reached. Release 1.1's
+figures are those of cts-17 and grt-8, whose flow the release commit has. The final and sign-off figures wait
+for the release run (section 8).
+
+=========================================  =====================  =====================
+Figure                                     Route-5 (release 1.0)  Release 1.1
+=========================================  =====================  =====================
+Spread after the tree, SS (ps)             85.7                   47.8
+Spread after the tree, FF (ps)             75.2                   40.2
+Spread on the final extracted database     159.9 SS, 135.4 FF     release run
+Port registers, core_clk, after the tree   +27.3 SS, +21.1 FF     +28.8 SS, +24.0 FF
+Port registers, axi_clk, after the tree    +68.1 SS, +56.1 FF     +19.5 SS, +22.5 FF
+Port registers, axi_clk, final (ps)        +109.9 SS              release run
+Hold buffers at global route               7,670                  2,179
+  scan input                               6,692                  466
+  flop data input                          14                     119
+  macro input                              0                      8
+  other logic input                        1,310                  1,611
+  shared                                   346                    25
+Clock buffers at global route              1,584                  1,647
+Standard cells at global route             58,240                 53,072
+Standard cell area at global route (um2)   9,094.1                8,589.2
+Power (mW, workload)                       88.0                   release run
+Setup WNS at SS, global route (ps)         -16.5                  +10.1
+Hold WNS at FF, global route (ps)          -25.4                  +9.3 (both corners), -2.8 (fast alone)
+Detailed routing floors                    -25 ps hold, by hand   committed defaults
+Setup and hold at sign-off                 +4.5 ps, +6.1 ps       release run
+ECO rounds after detailed routing          3, first without wires one planned
+Build from an empty folder                 about 7.3 hours        release run
+=========================================  =====================  =====================
+
+
+8 Misses and what limits them
+=============================
+
+Release 1.1 is not made at this record's commit. Its release run, ``make signoff`` with no variables in a clean
+clone of commit 7cbc3e9 at /work/rel11 with its build folder linked to an empty /var/cache/flounder_rls11, was
+started at 02:38 and was still running when this record was written. A later session resumes it with the same
+command in the same clone. Two earlier starts, on f04491c (before the port-budget change) and on 690b201 (with
+it), were stopped and their folders emptied, since the flow changed under them.
+
+These targets were missed after the attempts of sections 5 and 6, and stand in tb/pending:
+
+- Register clock spread: 47.8 ps at SS and 40.2 ps at FF after the tree (cts-17), against 35 and 25 ps. The
+  five forms of the balance in section 5 show the limits. Whole stages of about 23 ps at SS and 14 ps at FF
+  cannot place a leaf closer than half a stage, sizing a tree driver loads its parent and moves every sibling,
+  and each leaf moved to an earlier net loads that net. Wire delay is alike at both corners while cell delay is
+  not, so leaves with long wires are late at FF relative to SS and no stage of cells corrects both.
+- Hold buffers on other pins than scan inputs: 1,738 at global route against 1,324 in route-5. The tree is
+  balanced on placement estimates, and on global-route wires the store pipeline's gated branches arrive later,
+  and hold misses of up to 140 ps at FF appear at global route that the tree stage did not see (inferred, as
+  section 6 says). Route-5's count
+  is also not a like figure, because its repair at global route stopped at an SE pin and left -25.4 ps of hold,
+  which its ECO rounds then repaired (7,904 hold buffers in its final database).
+- Standard cells at global route: 53,072 against 52,749 (58,240 less the 5,491 hold buffers removed), 323 over,
+  from the same cause and 63 more clock buffers.
+- Hold at FF at global route: -2.8 ps on one input path in the fast session (section 6).
+
+The likely remedy for the last three is a second balance of the tree on global-route wires, before hold repair
+at global route. It was not tried.
+
+
+9 Not checked
+=============
+
+- Detailed routing, the ECO round, the threshold stage, the final database and sign-off of the new flow have not
+  run at this record's commit. The ECO round's repair sessions were tried on route-5's routed database only,
+  without their route.
+- The spread on the final extracted database, the clock slew at the typical corner, power, IR drop and the
+  hand-off views of release 1.1 wait for the release run.
+- Shift-mode hold was not timed in the flow, which cannot load shift mode. Its scan paths are covered by hold
+  repair with scan_en free, and its AXI inputs by the second minimum input delay of the fast session.
+- Whether the clock tree, global route, detailed route or ECO stages order their work by net address, as
+  optimize_mirroring did, was not examined. Every stage up to global route gave the same figures in the trial
+  folder and in the release clone, at another path.
+

@@ -178,10 +178,27 @@ register for the port budgets.
 
 The tree stage leaves every hold endpoint above its 10 ps margin on placement estimates, yet the hold repair at
 global route started from -126.6 ps at FF with 822 endpoints in violation on grt-8 (worst
-u_store_pipe.s3_row[179]/SI) and from -140.1 ps with 1,197 on grt-9 (u_store_pipe.s2_checked_qw[97]/SI). The
-worst endpoints lie in the store pipeline's gated branches, which arrive later on global-route wires than on
-placement estimates; that the clock wires cause it is inferred from where the misses lie, and the clock
-arrivals at global route were not measured. The tree is
+u_store_pipe.s3_row[179]/SI) and from -140.1 ps with 1,197 on grt-9 (u_store_pipe.s2_checked_qw[97]/SI).
+
+``make clock-report`` on grt-8's database, with global-route wires, shows why. The tree that spread the
+registers over 47.8 ps at SS on placement estimates spreads them over 171.4 ps there:
+
+=================================  ===================  ===================
+Registers, grt-8                   SS (ps)              FF (ps)
+=================================  ===================  ===================
+All 10,082 flip-flops              372.5 to 544.0       231.6 to 373.7
+                                   (171.4, mean 407.1)  (142.2, mean 253.9)
+Ungated tree (1,957)               372.5 to 438.4       234.9 to 279.9
+AXI, through its gate (137)        415.4 to 505.1       262.6 to 348.0
+Port registers, core_clk worst     +44.3 (55.6)         +25.3
+Port registers, axi_clk worst      +70.8 (111.1)        +70.6
+Worst flip-flop clock pin slew     112.0                99.9
+=================================  ===================  ===================
+
+The latest registers are the store pipeline's s3_row registers (544.0 ps at SS), and the worst clock pin
+slew is at u_load_pipe.chk_way_hot[0] (112.0 ps at SS). The tree's own nets are estimated on placement as M5
+wires along their pins, and their global routes are much longer for some branches. Hold repair at global
+route then pays for the skew with buffers. The tree is
 balanced on placement estimates only, which is the main limit of this release (section 8).
 
 7 Before and after
@@ -236,17 +253,18 @@ These targets were missed after the attempts of sections 5 and 6, and stand in t
   and each leaf moved to an earlier net loads that net. Wire delay is alike at both corners while cell delay is
   not, so leaves with long wires are late at FF relative to SS and no stage of cells corrects both.
 - Hold buffers on other pins than scan inputs: 1,738 at global route against 1,324 in route-5. The tree is
-  balanced on placement estimates, and on global-route wires the store pipeline's gated branches arrive later,
-  and hold misses of up to 140 ps at FF appear at global route that the tree stage did not see (inferred, as
-  section 6 says). Route-5's count
-  is also not a like figure, because its repair at global route stopped at an SE pin and left -25.4 ps of hold,
+  balanced on placement estimates, and on global-route wires it spreads the registers over 171.4 ps at SS
+  (section 6), so hold misses of up to 140 ps at FF appear at global route that the tree stage did not see.
+  Route-5's count is also not a like figure, because its repair at global route stopped at an SE pin and left -25.4 ps of hold,
   which its ECO rounds then repaired (7,904 hold buffers in its final database).
 - Standard cells at global route: 53,072 against 52,749 (58,240 less the 5,491 hold buffers removed), 323 over,
   from the same cause and 63 more clock buffers.
 - Hold at FF at global route: -2.8 ps on one input path in the fast session (section 6).
 
-The likely remedy for the last three is a second balance of the tree on global-route wires, before hold repair
-at global route. It was not tried.
+The likely remedy for all four is a second balance of the tree on global-route wires, before hold repair at
+global route, with the clock nets' slew repaired there too. It was not tried. The release run will show
+whether the spread on the final extracted database, the clock pin slew at the typical corner and the port
+registers pass sign-off as they are; release 1.0's tree spread 159.9 ps there and passed.
 
 
 9 Not checked

@@ -57,6 +57,7 @@ until its release run ends; a dash marks a figure that only the release run give
 | Setup at global route | at least +10 ps at SS | +10.1 ps | -16.5 ps | grt-8 |
 | Hold at global route | at least 0 at FF, both modes | +9.3 ps within core_clk (both corners), -2.8 ps on one input path at the fast corner alone (missed) | -25.4 ps | grt-8 |
 | Register clock spread after the tree | 35 ps at SS, 25 ps at FF | 47.8 ps, 40.2 ps (missed) | 85.7 ps, 75.2 ps | cts-17 |
+| Register clock spread on global-route wires | not a target | 171.4 ps, 142.2 ps | not measured | grt-8 |
 | Register clock spread, final extracted | 35 ps at SS, 25 ps at FF | - | 159.9 ps, 135.4 ps | release run |
 | Port registers' clock arrival | within 5% of the period of their clock's mean | core_clk 28.8 of 55.6 ps, axi_clk 22.5 of 111.1 ps after the tree | core_clk 33.6, axi_clk 109.9 ps | cts-17 |
 | Clock slew at register pins | at most 60 ps at the typical corner, no ECO clock buffer | 48.8 ps at SS after the tree | 46.3 ps | cts-17 |
@@ -78,8 +79,10 @@ release 1.1 were missed after the attempts that runs/release_1_1.rst lists, with
 
 - The register clock spread after the tree is 47.8 ps at SS and 40.2 ps at FF (cts-17), against 35 and 25 ps.
   Moving a late leaf loads another net, and wire delay, alike at both corners, moves FF against SS.
-- On global-route wires the store pipeline's gated branches come out later than on placement estimates, so
-  hold misses of up to 140 ps at FF appear at global route that the tree stage did not see. Hold repair then
+- The tree is balanced on placement estimates. On global-route wires it spreads the registers over 171.4 ps
+  at SS and 142.2 ps at FF (grt-8), the store pipeline's s3 registers latest, with clock pin slew up to 112 ps
+  at SS, so hold misses of up to 140 ps at FF appear at global route that the tree stage did not see. A second
+  balance on global-route wires is the next step and was not tried. Hold repair then
   takes 2,179 buffers at global route, of which 1,738 serve pins other than scan inputs (release 1.0: 1,324),
   and the block has 53,072 standard cells there, 323 more than 58,240 less the buffers removed.
 - At global route one input path (l2_rx_addr[12] to u_l2_if.xi_addr[5]) reads -2.8 ps of hold at FF in a

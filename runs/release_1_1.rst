@@ -241,8 +241,15 @@ Build from an empty folder                 about 7.3 hours        release run
 
 Release 1.1 is not made at this record's commit. Its release run, ``make signoff`` with no variables in a clean
 clone of commit 7cbc3e9 at /work/rel11 with its build folder linked to an empty /var/cache/flounder_rls11, was
-started at 02:38 and was still running when this record was written. A later session resumes it with the same
-command in the same clone. Two earlier starts, on f04491c (before the port-budget change) and on 690b201 (with
+started at 02:38 and was still running when this record was written. Its stages up to global route repeated
+the trial folder's figures exactly, at another checkout path and build folder: 20,109 mirrored instances,
+registers at 356.6 to 404.4 ps at SS after the tree, 153 later-leaf steps in the scan order, and at global
+route 53,072 standard cells, setup +10.1 ps and hold +9.3 ps (both corners) and -2.8 ps (fast corner alone).
+Detailed routing then started on the committed floors::
+
+    route: setup WNS 10.1 ps, hold WNS 9.3 ps at global route
+
+A later session resumes the run with the same command in the same clone. Two earlier starts, on f04491c (before the port-budget change) and on 690b201 (with
 it), were stopped and their folders emptied, since the flow changed under them.
 
 These targets were missed after the attempts of sections 5 and 6, and stand in tb/pending:
@@ -261,8 +268,14 @@ These targets were missed after the attempts of sections 5 and 6, and stand in t
   from the same cause and 63 more clock buffers.
 - Hold at FF at global route: -2.8 ps on one input path in the fast session (section 6).
 
-The likely remedy for all four is a second balance of the tree on global-route wires, before hold repair at
-global route, with the clock nets' slew repaired there too. It was not tried. The release run will show
+A second balance of the tree on global-route wires, before hold repair at global route, was tried once
+(grt-10, not committed). A session of its own routed the tree stage's database, split five long leaves,
+which brought the spread from 171.4 to 121.7 ps at SS, and then ran the same balance with the target at the
+90th percentile, each change routed at once. On these wires 226 leaves were late by more than two
+tolerances, and moving them to earlier nets loaded those nets, so the spread grew to 186.2 ps; the stages
+that followed left 381.1 to 527.3 ps at SS (146.2) and 251.7 to 373.0 ps at FF (121.3), with 360 delay
+buffers. It was stopped before repair and dropped. A balance on these wires needs moves that load no other
+net, such as sizing a leaf's own stages only, and a target that does not follow the late tail. The release run will show
 whether the spread on the final extracted database, the clock pin slew at the typical corner and the port
 registers pass sign-off as they are; release 1.0's tree spread 159.9 ps there and passed.
 

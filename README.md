@@ -27,8 +27,8 @@ on that build. Its record is runs/release_1.rst.
 **Release 1.1 is not made yet.** It keeps release 1.0's RTL, macros, outline, pins and constraints, and changes
 the clock tree, the scan order, hold repair, the ECO stage and the build (runs/release_1_1.rst). The flow changes
 have landed and were run through global route (runs grt-5 to grt-9). Its release run, `make signoff` with no
-variables from a clean clone of commit 7cbc3e9 on an empty build folder, was started and had not finished when
-this README was written. A build from an empty folder takes longer than one working session, and a later
+variables from a clean clone of commit 7cbc3e9 on an empty build folder, repeated the trial figures exactly up
+to global route and was in detailed routing when this README was written. A build from an empty folder takes longer than one working session, and a later
 session resumes it with the same command, since each stage is redone only when its inputs' content changes.
 
 The two releases compare as follows at the stages reached so far. The clock tree now brings every register,

@@ -249,7 +249,12 @@ Detailed routing then started on the committed floors::
 
     route: setup WNS 10.1 ps, hold WNS 9.3 ps at global route
 
-A later session resumes the run with the same command in the same clone. Two earlier starts, on f04491c (before the port-budget change) and on 690b201 (with
+A later session resumes the run with the same command in the same clone.
+
+The picture runs/release_1_1_grt.png shows the release run's database at global route, drawn from the instance
+boxes by flow/picture.tcl and flow/picture.py as the README's picture of release 1.0 is. The macros and the
+placement are release 1.0's, since the floorplan, synthesis and placement stages are unchanged apart from the
+one buffer that mirroring turns. Two earlier starts, on f04491c (before the port-budget change) and on 690b201 (with
 it), were stopped and their folders emptied, since the flow changed under them.
 
 These targets were missed after the attempts of sections 5 and 6, and stand in tb/pending:

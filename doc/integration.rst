@@ -194,9 +194,11 @@ no effect. Capture uses the functional clocks with scan_en at 0.
 
 Every flip-flop is an SDFH scan flip-flop in one of eight chains, from scan_in[i] to scan_out[i], balanced
 to within one flip-flop. Each flip-flop inverts from its scan input to its output, so a chain inverts once
-per flip-flop. The chains are stitched by location after global placement, chain i in the i-th eighth of
-the die from the west, and a buffer stands at each scan port. The stitching writes the order of each chain
-to build/flow/scan_chains.txt, and the hand-off netlist holds the same connections. The macros are outside
+per flip-flop. Chain i holds the flip-flops of the i-th eighth of the die from the west, and a buffer
+stands at each scan port. The chains are stitched by location after global placement and again after the
+clock tree, by leaf buffer and by clock arrival (specification, section 6.3). The clock tree stage writes the
+order of each chain to build/flow/scan_chains_cts.txt, and the hand-off netlist holds the same connections.
+Release 1.0's views were stitched by location only. The macros are outside
 the chains, and the block contains no memory built-in self-test.
 
 ====================

@@ -137,7 +137,16 @@ The spread is about half of route-5's, but above the 35 ps at SS and 25 ps at FF
 listed in section 8.
 
 The new scan order left 153 steps from one leaf to a later one (worst 32.0 ps at FF) in 10,074 steps between
-flops, with 70.5 mm of scan wire between flops.
+flops, with 70.5 mm of scan wire between flops. ``make scan-sim`` on the release run's global-route database,
+with the chain file that the tree stage wrote (scan_chains_cts.txt), shifted every chain through in 59 s::
+
+    0          1261   PASS   scan_in[0] after 1261
+    ...
+    7          1260   PASS   scan_in[7] after 1260
+    SCAN PASS
+
+scripts/check_floorplan.tcl passed on the same database (outline 1.3390, starting utilization 56.42%, SLVT
+7.1%, chains of 1,261, 1,261 and six of 1,260 flops).
 
 6 Trials to global route
 ========================

@@ -67,8 +67,8 @@ until its release run ends; a dash marks a figure that only the release run give
 | ECO rounds after detailed routing | one | one planned | three | release run |
 | Static IR drop | at most 3% per rail | - | 0.75% VDD, 2.13% VSS (estimate) | release run |
 | Outline and starting utilization | 4:3, 56% | unchanged | 242.946 x 181.440 um, 56.42% | - |
-| SLVT share | at most 32% of cells | - | 5.4% | release run |
-| Scan | 8 chains, clock gating | 8 chains of 1,260 to 1,261 flops, stitched again after the tree | 8 chains, SCAN PASS | cts-17 |
+| SLVT share | at most 32% of cells | 7.1% at global route | 5.4% | release-b1 |
+| Scan | 8 chains, clock gating | 8 chains of 1,260 to 1,261 flops, stitched again after the tree, SCAN PASS at global route | 8 chains, SCAN PASS | release-b1 |
 | No 256x256 macro | none in RTL, netlist, layout | none | none | `make check-256x256` |
 | Sign-off | SIGNOFF PASS | - | SIGNOFF PASS | release run |
 

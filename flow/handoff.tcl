@@ -33,6 +33,27 @@ if {[info exists ::env(HANDOFF_LIB)]} {
 }
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+
+  # The abstract bloats the occupied layers to the box of their shapes,
+  # which ends 1.2 um short of the die's north edge, where the top rows'
+  # rails end. Every full-width obstruction is taken to the die box, so
+  # that the chip routes nothing over the north strip.
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set die   [$block getDieArea]
+  set width  [format %.3f [expr {double([$die xMax] - [$die xMin]) / $dbu}]]
+  set height [format %.3f [expr {double([$die yMax] - [$die yMin]) / $dbu}]]
+  set handle [open $::env(HANDOFF_LEF)]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all "RECT +0 0 [string map {. \\.} $width]0* \[0-9.\]+ ;" $text "RECT  0 0 $width $height ;" text]
+  if {$count == 0} {
+    error "handoff: no full-width obstruction found in $::env(HANDOFF_LEF)"
+  }
+  set handle [open $::env(HANDOFF_LEF) w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "handoff: $count obstructions taken to the die box, $width by $height um"
 }
 if {[info exists ::env(HANDOFF_SDC)]} {
   write_sdc -no_timestamp $::env(HANDOFF_SDC)

@@ -85,6 +85,14 @@ free.
 Build. optimize_mirroring runs in a session of its own (flow/mirror.tcl), in the clock tree stage at the start
 of cts_hold.tcl.
 
+Hand-off. Release 1.0's LEF obstructed every layer only up to 180.203 um, 1.237 um short of the die's
+north edge, because the abstract bloats the occupied layers to the box of their shapes. flow/handoff.tcl now
+takes every full-width obstruction to the die box, and the read-back compares the obstructions with the
+whole outline instead of the core. On release 1.0's final database the new hand-off wrote 13 obstructions of
+242.946 by 181.440 um. The read-back of release 1.0's views now fails that row (extent 0.000 0.000 242.946
+180.203), and passes it with the obstruction lines of its views.txt set to the die box. The error that the
+hand-off raises when it finds no full-width obstruction was not exercised.
+
 ECO. One round on the router's extracted result (flow/eco.tcl with both corners, flow/eco_fast.tcl with the
 fast corner alone and the one incremental route). The round timed without wires is gone, and no clock net may
 gain a cell. Its repair sessions were tried on route-5's routed database, without the route: setup at SS from

@@ -110,13 +110,9 @@ for corner, pins in libs.items():
     row(f"Liberty {corner} supply pins", found or "none", "VDD power VSS ground", "-", "-",
         found == "VDD power VSS ground")
 
-# Every layer of M1 to M7 must be obstructed over the whole core, which
-# the die and core figures of the report place in the middle of the die.
-margin_x = (figures["die_width_um"] - figures["core_width_um"]) / 2.0
-margin_y = (figures["die_height_um"] - figures["core_height_um"]) / 2.0
-core = (margin_x, margin_y, margin_x + figures["core_width_um"], margin_y + figures["core_height_um"])
-
-
+# Every layer of M1 to M7 must be obstructed over the whole outline,
+# the strips between core and die included, so that the chip routes
+# nothing over the block's rails and pins.
 def covers(boxes, target):
     xs = sorted({target[0], target[2]} | {v for box in boxes for v in (box[0], box[2]) if target[0] < v < target[2]})
     ys = sorted({target[1], target[3]} | {v for box in boxes for v in (box[1], box[3]) if target[1] < v < target[3]})
@@ -132,11 +128,12 @@ obstructions = {}
 for fields in views:
     if fields[0] == "lef_obstruction":
         obstructions.setdefault(fields[1], []).append(tuple(map(float, fields[2:6])))
-open_layers = [layer for layer in sorted(SIGNAL_LAYERS) if not covers(obstructions.get(layer, []), core)]
+outline = (0.0, 0.0, width, height)
+open_layers = [layer for layer in sorted(SIGNAL_LAYERS) if not covers(obstructions.get(layer, []), outline)]
 extents = {(min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
            for layer, boxes in obstructions.items() if layer in SIGNAL_LAYERS}
-row("LEF obstruction over the core, M1 to M7", f"{7 - len(open_layers)} layers",
-    f"7 (core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f})",
+row("LEF obstruction over the outline, M1 to M7", f"{7 - len(open_layers)} layers",
+    f"7 (outline {width:.3f} by {height:.3f})",
     "extent " + "; ".join(" ".join(f"{v:.3f}" for v in extent) for extent in sorted(extents)), 0, not open_layers)
 
 arcs = {fields[1]: int(fields[3]) for fields in views if fields[0] == "lib_cell"}

@@ -297,7 +297,20 @@ which brought the spread from 171.4 to 121.7 ps at SS, and then ran the same bal
 tolerances, and moving them to earlier nets loaded those nets, so the spread grew to 186.2 ps; the stages
 that followed left 381.1 to 527.3 ps at SS (146.2) and 251.7 to 373.0 ps at FF (121.3), with 360 delay
 buffers. It was stopped before repair and dropped. A balance on these wires needs moves that load no other
-net, such as sizing a leaf's own stages only, and a target that does not follow the late tail. The release run will show
+net, such as sizing a leaf's own stages only, and a target that does not follow the late tail.
+
+Why the tree's wires come out slower than their estimate was looked at on the release run's global route.
+The latest register, u_store_pipe.s3_row[115], is clocked through clkbuf_2_2_0_u_store_pipe.s3_clk (6 loads,
+55.6 fF at SS), whose wire to clkbuf_leaf_24 and that buffer take 159.9 ps together::
+
+     6   55.6   35.8   40.0 1455.8 ^ clkbuf_2_2_0_u_store_pipe.s3_clk/Y (BUFx12_ASAP7_75t_L)
+    14   12.1   34.1  159.9 1615.7 ^ clkbuf_leaf_24_u_store_pipe.s3_clk/Y (BUFx12_ASAP7_75t_L)
+
+The clock nets' global-route guides lie mostly on M1 to M3 (M2 20,716, M3 14,800, M4 7,897, M5 2,529, M6
+438, M7 71 over all clock nets), although the flow sets M4 to M7 for the clock: the global router applies the
+clock's layer range only to clock nets that reach no register, and leaf nets take the signal range. The tree
+stage estimates every clock wire as M5 (19 ohm/um). The next attempt should either estimate the tree's wires
+as the router lays them or keep the leaf nets on upper layers, and then balance; neither was tried. The release run will show
 whether the spread on the final extracted database, the clock pin slew at the typical corner and the port
 registers pass sign-off as they are; release 1.0's tree spread 159.9 ps there and passed.
 

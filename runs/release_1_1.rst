@@ -307,8 +307,10 @@ The latest register, u_store_pipe.s3_row[115], is clocked through clkbuf_2_2_0_u
     14   12.1   34.1  159.9 1615.7 ^ clkbuf_leaf_24_u_store_pipe.s3_clk/Y (BUFx12_ASAP7_75t_L)
 
 The clock nets' global-route guides lie mostly on M1 to M3 (M2 20,716, M3 14,800, M4 7,897, M5 2,529, M6
-438, M7 71 over all clock nets), although the flow sets M4 to M7 for the clock: the global router applies the
-clock's layer range only to clock nets that reach no register, and leaf nets take the signal range. The tree
+438, M7 71 over all clock nets), although the flow sets M4 to M7 for the clock. The router's public source applies the clock's layer range
+only to clock nets that reach no register, so that leaf nets take the signal range; the leaf net
+clknet_leaf_24_u_store_pipe.s3_clk has guides on M1 to M3 and one on M4, which fits that reading, but the
+installed binary was not traced. The tree
 stage estimates every clock wire as M5 (19 ohm/um). The next attempt should either estimate the tree's wires
 as the router lays them or keep the leaf nets on upper layers, and then balance; neither was tried. The release run will show
 whether the spread on the final extracted database, the clock pin slew at the typical corner and the port

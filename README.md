@@ -101,8 +101,8 @@ so they are estimates. Each ECO round still routes about 1,000 unchanged boundar
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone of commit f04491c, whose flow up to placement the release commit shares,
-with an empty HOME in 11 minutes on 6 threads (THREADS=6).
+project's own checks failing on planted faults. It passed on clean clones of commits f04491c and ba30fcc, whose flow the release commit shares, with an
+empty HOME in 11 minutes on 6 threads (THREADS=6).
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml --record`
 with the project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the

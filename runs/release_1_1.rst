@@ -311,8 +311,12 @@ The clock nets' global-route guides lie mostly on M1 to M3 (M2 20,716, M3 14,800
 only to clock nets that reach no register, so that leaf nets take the signal range; the leaf net
 clknet_leaf_24_u_store_pipe.s3_clk has guides on M1 to M3 and one on M4, which fits that reading, but the
 installed binary was not traced. The tree
-stage estimates every clock wire as M5 (19 ohm/um). The next attempt should either estimate the tree's wires
-as the router lays them or keep the leaf nets on upper layers, and then balance; neither was tried. The release run will show
+stage estimates every clock wire as M5 (19 ohm/um). One attempt estimated the tree stage's clock wires at the kit's own 51 ohm/um in place of M5's 19
+(grt-11, not committed). The tree builder then built another tree, which the balance left at 119.5 ps at SS
+on those estimates. On its global routes the registers spread over 398.1 to 574.5 ps at SS (176.3) and 254.7
+to 411.7 ps at FF (157.0), no better than grt-8, with 2,663 hold buffers (647 on scan inputs), 53,654
+standard cells and setup at -42.4 ps, so it was dropped. Keeping the leaf nets on upper layers, or balancing
+on routed clock wires with moves that load no other net, was not tried. The release run will show
 whether the spread on the final extracted database, the clock pin slew at the typical corner and the port
 registers pass sign-off as they are; release 1.0's tree spread 159.9 ps there and passed.
 

@@ -26,10 +26,11 @@ on that build. Its record is runs/release_1.rst.
 
 **Release 1.1 is not made yet.** It keeps release 1.0's RTL, macros, outline, pins and constraints, and changes
 the clock tree, the scan order, hold repair, the ECO stage and the build (runs/release_1_1.rst). The flow changes
-have landed and were run through global route (runs grt-5 to grt-9). Its release run, `make signoff` with no
+have landed and were run through global route (runs grt-5 to grt-11). Its release run, `make signoff` with no
 variables from a clean clone of commit 7cbc3e9 on an empty build folder, repeated the trial figures exactly up
-to global route and was in detailed routing when this README was written. A build from an empty folder takes longer than one working session, and a later
-session resumes it with the same command, since each stage is redone only when its inputs' content changes.
+to global route and was in detailed routing when this README was written. A build from an empty folder takes
+longer than one working session, and a later session resumes it with the same command, since each stage is
+redone only when its inputs' content changes.
 
 The two releases compare as follows at the stages reached so far. The clock tree now brings every register,
 the AXI registers traced through their gate, within 47.8 ps at SS and 40.2 ps at FF after the tree (release
@@ -81,10 +82,12 @@ release 1.1 were missed after the attempts that runs/release_1_1.rst lists, with
   Moving a late leaf loads another net, and wire delay, alike at both corners, moves FF against SS.
 - The tree is balanced on placement estimates. On global-route wires it spreads the registers over 171.4 ps
   at SS and 142.2 ps at FF (grt-8), the store pipeline's s3 registers latest, with clock pin slew up to 112 ps
-  at SS, so hold misses of up to 140 ps at FF appear at global route that the tree stage did not see. A second
-  balance on global-route wires is the next step and was not tried. Hold repair then
-  takes 2,179 buffers at global route, of which 1,738 serve pins other than scan inputs (release 1.0: 1,324),
-  and the block has 53,072 standard cells there, 323 more than 58,240 less the buffers removed.
+  at SS, so hold misses of up to 140 ps at FF appear at global route that the tree stage did not see. Hold
+  repair then takes 2,179 buffers at global route, of which 1,738 serve pins other than scan inputs (release
+  1.0: 1,324), and the block has 53,072 standard cells there, 323 more than 58,240 less the buffers removed.
+  The router lays the leaf clock nets on M2 and M3, where the tree stage estimates M5. A second balance on
+  global-route wires (grt-10) and the kit's own clock wire estimate in the tree stage (grt-11) were tried and
+  did worse, so both were dropped.
 - At global route one input path (l2_rx_addr[12] to u_l2_if.xi_addr[5]) reads -2.8 ps of hold at FF in a
   session with the fast corner alone, whose reference register for port budgets is sign-off's, and +9.3 ps
   with both corners loaded. Adding the fast corner's reference to the two-corner sessions stopped their hold
@@ -101,8 +104,8 @@ so they are estimates. Each ECO round still routes about 1,000 unchanged boundar
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on clean clones of commits f04491c and ba30fcc, whose flow the release commit shares, with an
-empty HOME in 11 minutes on 6 threads (THREADS=6).
+project's own checks failing on planted faults. It passed on clean clones of commits f04491c and ba30fcc, whose
+flow the release commit shares, with an empty HOME in 11 minutes on 6 threads (THREADS=6).
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml --record`
 with the project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the

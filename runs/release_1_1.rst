@@ -110,7 +110,8 @@ SS and 195.5 to 278.8 ps at FF.
 =======  ===============================================  ===================  ===================
 Run      Balance                                          SS (ps)              FF (ps)
 =======  ===============================================  ===================  ===================
-cts-11   Route-5: early leaves delayed at SS only         341.9 to 412.0       not measured
+cts-11   Route-5: early leaves delayed at SS only; the    341.9 to 412.0       not measured
+         AXI registers were left out of its figure
 cts-12   One BUFx12 stage per early leaf, both corners    359.9 to 428.8       217.9 to 278.8
          (715 stages)                                     (68.9)               (60.9)
 cts-13   Stages and sizing of every leaf driver, late     352.7 to 422.2       213.8 to 276.1
@@ -214,9 +215,9 @@ Worst flip-flop clock pin slew     112.0                99.9
 
 The latest registers are the store pipeline's s3_row registers (544.0 ps at SS), and the worst clock pin
 slew is at u_load_pipe.chk_way_hot[0] (112.0 ps at SS). The tree's own nets are estimated on placement as M5
-wires along their pins, and their global routes are much longer for some branches. Hold repair at global
-route then pays for the skew with buffers. The tree is
-balanced on placement estimates only, which is the main limit of this release (section 8).
+wires along their pins, and their global routes are slower for some branches (section 8). Hold repair at
+global route then pays for the skew with buffers. That the tree is balanced on placement estimates only is
+the main limit of this release.
 
 7 Before and after
 ==================
@@ -252,7 +253,6 @@ ECO rounds after detailed routing          3, first without wires one planned
 Build from an empty folder                 about 7.3 hours        release run
 =========================================  =====================  =====================
 
-
 8 Misses and what limits them
 =============================
 
@@ -271,8 +271,10 @@ A later session resumes the run with the same command in the same clone.
 The picture runs/release_1_1_grt.png shows the release run's database at global route, drawn from the instance
 boxes by flow/picture.tcl and flow/picture.py as the README's picture of release 1.0 is. The macros and the
 placement are release 1.0's, since the floorplan, synthesis and placement stages are unchanged apart from the
-one buffer that mirroring turns. Two earlier starts, on f04491c (before the port-budget change) and on 690b201 (with
-it), were stopped and their folders emptied, since the flow changed under them.
+one buffer that mirroring turns.
+
+Two earlier starts of the release run, on f04491c (before the port-budget change) and on 690b201 (with it),
+were stopped and their folders emptied, since the flow changed under them.
 
 These targets were missed after the attempts of sections 5 and 6, and stand in tb/pending:
 
@@ -284,8 +286,8 @@ These targets were missed after the attempts of sections 5 and 6, and stand in t
 - Hold buffers on other pins than scan inputs: 1,738 at global route against 1,324 in route-5. The tree is
   balanced on placement estimates, and on global-route wires it spreads the registers over 171.4 ps at SS
   (section 6), so hold misses of up to 140 ps at FF appear at global route that the tree stage did not see.
-  Route-5's count is also not a like figure, because its repair at global route stopped at an SE pin and left -25.4 ps of hold,
-  which its ECO rounds then repaired (7,904 hold buffers in its final database).
+  Route-5's count is also not a like figure, because its global route ended at -25.4 ps of hold, which its
+  ECO rounds then repaired (7,904 hold buffers in its final database).
 - Standard cells at global route: 53,072 against 52,749 (58,240 less the 5,491 hold buffers removed), 323 over,
   from the same cause and 63 more clock buffers.
 - Hold at FF at global route: -2.8 ps on one input path in the fast session (section 6).
@@ -307,19 +309,22 @@ The latest register, u_store_pipe.s3_row[115], is clocked through clkbuf_2_2_0_u
     14   12.1   34.1  159.9 1615.7 ^ clkbuf_leaf_24_u_store_pipe.s3_clk/Y (BUFx12_ASAP7_75t_L)
 
 The clock nets' global-route guides lie mostly on M1 to M3 (M2 20,716, M3 14,800, M4 7,897, M5 2,529, M6
-438, M7 71 over all clock nets), although the flow sets M4 to M7 for the clock. The router's public source applies the clock's layer range
-only to clock nets that reach no register, so that leaf nets take the signal range; the leaf net
-clknet_leaf_24_u_store_pipe.s3_clk has guides on M1 to M3 and one on M4, which fits that reading, but the
-installed binary was not traced. The tree
-stage estimates every clock wire as M5 (19 ohm/um). One attempt estimated the tree stage's clock wires at the kit's own 51 ohm/um in place of M5's 19
-(grt-11, not committed). The tree builder then built another tree, which the balance left at 119.5 ps at SS
-on those estimates. On its global routes the registers spread over 398.1 to 574.5 ps at SS (176.3) and 254.7
-to 411.7 ps at FF (157.0), no better than grt-8, with 2,663 hold buffers (647 on scan inputs), 53,654
-standard cells and setup at -42.4 ps, so it was dropped. Keeping the leaf nets on upper layers, or balancing
-on routed clock wires with moves that load no other net, was not tried. The release run will show
-whether the spread on the final extracted database, the clock pin slew at the typical corner and the port
-registers pass sign-off as they are; release 1.0's tree spread 159.9 ps there and passed.
+438, M7 71 over all clock nets), although the flow sets M4 to M7 for the clock. The router's public source
+applies the clock's layer range only to clock nets that reach no register, so that leaf nets take the signal
+range. The leaf net clknet_leaf_24_u_store_pipe.s3_clk has guides on M1 to M3 and one on M4, which fits that
+reading, but the installed binary was not traced. The tree stage estimates every clock wire as M5 (19
+ohm/um).
 
+One attempt estimated the tree stage's clock wires at the kit's own 51 ohm/um in place of M5's 19 (grt-11,
+not committed). The tree builder then built another tree, which the balance left at 119.5 ps at SS on those
+estimates. On its global routes the registers spread over 398.1 to 574.5 ps at SS (176.3) and 254.7 to 411.7
+ps at FF (157.0), no better than grt-8, with 2,663 hold buffers (647 on scan inputs), 53,654 standard cells
+and setup at -42.4 ps, so it was dropped. Keeping the leaf nets on upper layers, and balancing on routed
+clock wires with moves that load no other net, were not tried.
+
+The release run will show whether the spread on the final extracted database, the clock pin slew at the
+typical corner and the port registers pass sign-off as they are. Release 1.0's tree spread 159.9 ps there and
+passed.
 
 9 Not checked
 =============

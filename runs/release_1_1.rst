@@ -322,6 +322,15 @@ ps at FF (157.0), no better than grt-8, with 2,663 hold buffers (647 on scan inp
 and setup at -42.4 ps, so it was dropped. Keeping the leaf nets on upper layers, and balancing on routed
 clock wires with moves that load no other net, were not tried.
 
+A third attempt kept the tree built on M5's estimate and timed the clock wires as M3 (36 ohm/um) from
+the balance on (grt-12, not committed, one line after clock_tree_synthesis in cts.tcl). The balance then left
+72.1 ps at SS and 69.0 ps at FF on those estimates. On its global routes the registers spread over 371.3 to
+516.7 ps at SS (145.4) and 230.6 to 355.5 ps at FF (124.8), the worst flip-flop clock pin slew fell from
+112.0 to 61.8 ps at SS, and global route ended with setup at +9.9 ps and hold at +10.0 ps (both corners) and
++7.0 ps (fast corner alone), which meets the hold target. It took 2,356 hold buffers (530 on scan inputs) and
+53,150 standard cells, more than grt-8. It came too late to be built into the release run, and is the best
+starting point for the next attempt.
+
 The release run will show whether the spread on the final extracted database, the clock pin slew at the
 typical corner and the port registers pass sign-off as they are. Release 1.0's tree spread 159.9 ps there and
 passed.

@@ -75,3 +75,4 @@ grt-9,"grt-8 with the core_clk ports' hold budgets also from the fast corner's r
 grt-10,"tree balanced again on global-route wires in a session of its own (not committed): 5 long leaves split (171.4 to 121.7 ps at SS), then 226 late leaves moved, which left 381.1 to 527.3 ps at SS and 251.7 to 373.0 ps at FF; stopped before repair",,,,,,,
 release-b1,"make signoff from a clean clone of 7cbc3e9 on an empty build folder (release 1.1 run): every stage to global route equal to grt-8's; detailed routing started on the committed floors, not finished at this commit",10.1,0.0,9.3,0,,8589.2,53072
 grt-11,"clock wires estimated at the kit's 51 ohm/um in the tree stage (not committed): 119.5 ps at SS after the tree on estimates, 176.3 ps at SS and 157.0 ps at FF on global-route wires, 2,663 hold buffers",-42.4,-226.1,5.9,0,,,53654
+grt-12,"clock wires timed as M3 from the balance on, tree built on M5's estimate (not committed): 145.4 ps at SS and 124.8 ps at FF on global-route wires, clock pin slew 61.8 ps, 2,356 hold buffers (530 on scan inputs)",9.9,0.0,7.0,0,,,53150

@@ -26,7 +26,7 @@ on that build. Its record is runs/release_1.rst.
 
 **Release 1.1 is not made yet.** It keeps release 1.0's RTL, macros, outline, pins and constraints, and changes
 the clock tree, the scan order, hold repair, the ECO stage and the build (runs/release_1_1.rst). The flow changes
-have landed and were run through global route (runs grt-5 to grt-11). Its release run, `make signoff` with no
+have landed and were run through global route (runs grt-5 to grt-12). Its release run, `make signoff` with no
 variables from a clean clone of commit 7cbc3e9 on an empty build folder, repeated the trial figures exactly up
 to global route and was in detailed routing when this README was written. A build from an empty folder takes
 longer than one working session, and a later session resumes it with the same command, since each stage is
@@ -86,8 +86,10 @@ release 1.1 were missed after the attempts that runs/release_1_1.rst lists, with
   repair then takes 2,179 buffers at global route, of which 1,738 serve pins other than scan inputs (release
   1.0: 1,324), and the block has 53,072 standard cells there, 323 more than 58,240 less the buffers removed.
   The router lays the leaf clock nets on M2 and M3, where the tree stage estimates M5. A second balance on
-  global-route wires (grt-10) and the kit's own clock wire estimate in the tree stage (grt-11) were tried and
-  did worse, so both were dropped.
+  global-route wires (grt-10) and the kit's own clock wire estimate in the tree stage (grt-11) did worse and
+  were dropped. Timing the clock wires as M3 from the balance on (grt-12, not in the release commit) brought
+  the spread on global-route wires to 145.4 ps, clock pin slew to 61.8 ps and hold at global route to +7.0 ps,
+  at 2,356 hold buffers, and is the next step.
 - At global route one input path (l2_rx_addr[12] to u_l2_if.xi_addr[5]) reads -2.8 ps of hold at FF in a
   session with the fast corner alone, whose reference register for port budgets is sign-off's, and +9.3 ps
   with both corners loaded. Adding the fast corner's reference to the two-corner sessions stopped their hold

@@ -266,7 +266,19 @@ Detailed routing then started on the committed floors::
 
     route: setup WNS 10.1 ps, hold WNS 9.3 ps at global route
 
-A later session resumes the run with the same command in the same clone.
+Detailed routing went from 30,595 violations after the first pass through 6,641, 5,646, 274, 89, 25, 20, 19 and
+19 to 0 after the tenth, in 99 minutes, against route-5's 0 after six passes. The ECO round then read its
+extracted result and repaired it on those wires::
+
+    eco: extracted setup WNS  -143.4 ps, TNS  -13298.8 ps, hold WNS slow   14.2 ps, fast   -6.4 ps, 56 slew violations
+    eco: repaired  setup WNS   -38.0 ps, TNS    -364.7 ps, hold WNS slow   17.7 ps, fast    5.1 ps, 0 slew violations
+    eco: 4 repeaters, 62 delay cells, 101 cells resized, 341 threshold swaps
+    eco_fast: axi       hold WNS    5.1 ps, axi_clk paths 9.0 ps, AXI inputs in the shift budget 9.3 ps
+    eco_fast: 1702 clock nets unchanged
+
+The round leaves -38.0 ps of setup at SS before its route, which the threshold stage must close (release 1.0's
+closed 51.8 ps); no clock net gained a cell. Its incremental route of 1,162 nets was under way when this
+record was written. A later session resumes the run with the same command in the same clone.
 
 The picture runs/release_1_1_grt.png shows the release run's database at global route, drawn from the instance
 boxes by flow/picture.tcl and flow/picture.py as the README's picture of release 1.0 is. The macros and the

@@ -76,3 +76,5 @@ grt-10,"tree balanced again on global-route wires in a session of its own (not c
 release-b1,"make signoff from a clean clone of 7cbc3e9 on an empty build folder (release 1.1 run): every stage to global route equal to grt-8's; detailed routing started on the committed floors, not finished at this commit",10.1,0.0,9.3,0,,8589.2,53072
 grt-11,"clock wires estimated at the kit's 51 ohm/um in the tree stage (not committed): 119.5 ps at SS after the tree on estimates, 176.3 ps at SS and 157.0 ps at FF on global-route wires, 2,663 hold buffers",-42.4,-226.1,5.9,0,,,53654
 grt-12,"clock wires timed as M3 from the balance on, tree built on M5's estimate (not committed): 145.4 ps at SS and 124.8 ps at FF on global-route wires, clock pin slew 61.8 ps, 2,356 hold buffers (530 on scan inputs)",9.9,0.0,7.0,0,,,53150
+route-6,"detailed route of release-b1: 30,595 to 0 violations in ten passes (99 min) on the committed floors",,,,,0,,
+eco-7,"ECO round of release-b1 on the route's extraction (-143.4 ps, hold -6.4 ps at FF, 56 slew pins): repaired to -38.0 ps, hold +5.1 ps, 0 slew, no clock net touched; its route not finished at this commit",-38.0,-364.7,5.1,,,,

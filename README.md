@@ -28,7 +28,9 @@ on that build. Its record is runs/release_1.rst.
 the clock tree, the scan order, hold repair, the ECO stage and the build (runs/release_1_1.rst). The flow changes
 have landed and were run through global route (runs grt-5 to grt-12). Its release run, `make signoff` with no
 variables from a clean clone of commit 7cbc3e9 on an empty build folder, repeated the trial figures exactly up
-to global route and was in detailed routing when this README was written. A build from an empty folder takes
+to global route, routed to 0 violations in ten passes, and was in its one ECO round when this README was
+written (setup at SS repaired from -143.4 to -38.0 ps on extracted wires before the ECO's route, the rest
+left to the threshold stage). A build from an empty folder takes
 longer than one working session, and a later session resumes it with the same command, since each stage is
 redone only when its inputs' content changes.
 

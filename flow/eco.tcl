@@ -35,10 +35,14 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 # ==================================================================
 
 # Clock nets and the cells that drive them are dont-touch for the
-# resizer. The registers and memories on them are dont-touch only
-# while it repairs setup, since a delay cell cannot be put in front of
-# a pin of a dont-touch cell (RSZ-3006). The slew step keeps their
-# sizes as well.
+# resizer. The registers and memories on them keep their masters in
+# another way, since a buffer cannot be put in front of a pin of a
+# dont-touch cell (RSZ-3006): every sequential cell of the kit is left
+# out of the resizer's choice, so that no register takes another size
+# and no clock net's load changes. The slew step keeps their sizes as
+# well. check_clock_nets stops the round if a clock net changed all
+# the same.
+set_dont_use {DFF* DHL* DLL* ASYNC_DFF* SDF* ICG*}
 set clock_nets      [clock_nets]
 set clock_cells     [clock_net_cells $clock_nets]
 set clock_registers [dict create]
@@ -203,21 +207,19 @@ add_repeaters
 report_stage repeaters
 
 # ==================================================================
-# Setup: sizing and threshold swaps only
+# Setup: sizing, threshold swaps, buffers and clones
 # ==================================================================
 
-# No buffer, clone or pin swap: each of those would make or rewire a
-# net that the timer then sees without its wire.
+# Sizing alone stopped at -37.8 ps on release-b1's extraction (eco-8),
+# on paths that the estimate before routing had closed. Buffers and
+# gate clones are allowed here as before routing. Each new or rewired
+# net is timed without its wire until the threshold stage extracts it;
+# the new nets are short, since the resizer places each new cell by
+# its loads, and the nets that lost loads keep their longer extracted
+# wires. Buffer removal is left out, since it would take out delay
+# cells of the hold repair.
 proc repair_setup {} {
-  global clock_registers
-  dict for {name inst} $clock_registers {
-    $inst setDoNotTouch true
-  }
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -verbose
-  dict for {name inst} $clock_registers {
-    $inst setDoNotTouch false
-  }
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_setup
 report_stage setup
@@ -274,11 +276,15 @@ check_clock_nets eco $clock_cells
 set swapped   0
 set resized   0
 set new_cells 0
+set delay_cells 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $database_masters $name]} {
     incr new_cells
+    if {[string match eco_hold_* $name]} {
+      incr delay_cells
+    }
   } elseif {[dict get $database_masters $name] ne $master} {
     if {[regsub {_ASAP7_75t_[A-Z]+$} [dict get $database_masters $name] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
       incr swapped
@@ -287,9 +293,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $repeaters repeaters, [expr {$new_cells - $repeaters}] delay cells, $resized cells resized, $swapped threshold swaps"
+puts "eco: $repeaters repeaters, $delay_cells delay cells, [expr {$new_cells - $repeaters - $delay_cells}] buffers and\
+  clones of the setup repair, $resized cells resized, $swapped threshold swaps"
 
-write_changes $::env(FLOW_DIR)/5_3_eco_changes.txt
+puts "eco: [write_changes $::env(FLOW_DIR)/5_3_eco_changes.txt] changes listed"
 
 # Setup slack of every pin that eco_fast.tcl may give a delay cell,
 # since it loads the fast corner alone.

@@ -72,11 +72,10 @@ set clock_cells [clock_net_cells [clock_nets]]
 # (signal 11 in addDirtyNet) unless its incremental mode is started.
 global_route -start_incremental
 
-puts "eco_fast: [replay_changes $::env(FLOW_DIR)/5_3_eco_changes.txt] changes of eco.tcl made again"
+lassign [replay_changes $::env(FLOW_DIR)/5_3_eco_changes.txt] replayed rewired_nets
+puts "eco_fast: $replayed changes of eco.tcl made again, [llength $rewired_nets] nets gained or lost a pin"
 report_fast repaired
 
-# eco_insert keeps a change list, which this session does not write.
-start_changes
 
 # ==================================================================
 # Hold of axi_clk paths and the AXI inputs
@@ -180,9 +179,18 @@ check_clock_nets eco_fast $clock_cells
 
 # A threshold swap keeps the cell's layout and pins, so its nets keep
 # their wires. The nets of new, resized and moved cells are routed
-# again, with the kept nets that run along a pin across a gcell line.
+# again, and so is every net that gained or lost a pin in eco.tcl's
+# changes (the driver's net of a clone, say, whose cells are
+# unchanged), with the kept nets that run along a pin across a gcell
+# line.
 set changed [lsort -unique $changed]
 set rerouted 0
+foreach net $rewired_nets {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 set moved 0
 foreach inst $changed {
   set name [$inst getName]

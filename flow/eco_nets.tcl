@@ -75,76 +75,301 @@ proc check_clock_nets {label cells} {
 
 # eco.tcl chooses its repairs with both corners loaded and writes them
 # as a list, one change a line. eco_fast.tcl makes them again on the
-# same database and parasitics in its own session, in the same order,
-# so that every new cell lands where it landed in eco.tcl.
+# same database in its own session. The list is the difference between
+# the netlist at start_changes and at write_changes, so that it holds
+# whatever the resizer made: buffers, clones, resized and moved cells,
+# and the pins that they took over. Its lines, in this order:
+#   net    NAME SIGTYPE             a new net
+#   inst   NAME MASTER X Y ORIENT   a new cell, placed at X Y (dbu)
+#   resize NAME MASTER              a cell of another master
+#   move   NAME X Y ORIENT          a cell at another place
+#   pin    CELL PIN NET             a pin on another net ("" for none)
+#   port   NAME NET                 a port on another net
+#   remove_inst NAME, remove_net NAME
+#   digest MD5                      of the whole netlist after them
+# The digest is the last line. eco_fast.tcl stops unless its netlist
+# after the changes has the same, so a list that misses a change of
+# eco.tcl's session, or a line that does not do what it says, fails.
+proc netlist_snapshot {} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      dict set pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [$net getSigType]
+    }
+  }
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    dict set ports [$bterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list $insts $nets $ports]
+}
+
+# MD5 of a snapshot, over its cells, nets and ports in name order.
+proc netlist_digest {snapshot} {
+  lassign $snapshot insts nets ports
+  set text {}
+  foreach name [lsort [dict keys $insts]] {
+    lassign [dict get $insts $name] master location orient pins
+    set sorted {}
+    foreach pin [lsort [dict keys $pins]] {
+      lappend sorted $pin [dict get $pins $pin]
+    }
+    append text [list inst $name $master $location $orient $sorted] "\n"
+  }
+  foreach name [lsort [dict keys $nets]] {
+    append text [list net $name [dict get $nets $name]] "\n"
+  }
+  foreach name [lsort [dict keys $ports]] {
+    append text [list port $name [dict get $ports $name]] "\n"
+  }
+  return [lindex [exec md5sum << $text] 0]
+}
+
 proc start_changes {} {
-  set ::eco_changes {}
+  set ::eco_snapshot [netlist_snapshot]
   set ::eco_masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+  dict for {name cell} [lindex $::eco_snapshot 0] {
+    dict set ::eco_masters $name [lindex $cell 0]
   }
 }
 
-proc record_resizes {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict get $::eco_masters $name] ne $master} {
-      lappend ::eco_changes [list resize $name $master]
-      dict set ::eco_masters $name $master
+# The lines that turn snapshot old into snapshot new.
+proc netlist_changes {old new} {
+  lassign $old old_insts old_nets old_ports
+  lassign $new new_insts new_nets new_ports
+  set lines {}
+  foreach name [lsort [dict keys $new_nets]] {
+    if {![dict exists $old_nets $name]} {
+      lappend lines [list net $name [dict get $new_nets $name]]
     }
   }
+  set pins {}
+  foreach name [lsort [dict keys $new_insts]] {
+    lassign [dict get $new_insts $name] master location orient new_pins
+    if {![dict exists $old_insts $name]} {
+      lappend lines [list inst $name $master {*}$location $orient]
+      set old_pins [dict create]
+    } else {
+      lassign [dict get $old_insts $name] old_master old_location old_orient old_pins
+      if {$master ne $old_master} {
+        lappend lines [list resize $name $master]
+      }
+      if {$location ne $old_location || $orient ne $old_orient} {
+        lappend lines [list move $name {*}$location $orient]
+      }
+    }
+    foreach pin [lsort [dict keys $new_pins]] {
+      set net [dict get $new_pins $pin]
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      if {$net ne $old_net} {
+        lappend pins [list pin $name $pin $net]
+      }
+    }
+    foreach pin [lsort [dict keys $old_pins]] {
+      if {![dict exists $new_pins $pin] && [dict get $old_pins $pin] ne ""} {
+        lappend pins [list pin $name $pin ""]
+      }
+    }
+  }
+  lappend lines {*}$pins
+  foreach name [lsort [dict keys $new_ports]] {
+    set old_net [expr {[dict exists $old_ports $name] ? [dict get $old_ports $name] : ""}]
+    if {[dict get $new_ports $name] ne $old_net} {
+      lappend lines [list port $name [dict get $new_ports $name]]
+    }
+  }
+  foreach name [lsort [dict keys $old_insts]] {
+    if {![dict exists $new_insts $name]} {
+      lappend lines [list remove_inst $name]
+    }
+  }
+  foreach name [lsort [dict keys $old_nets]] {
+    if {![dict exists $new_nets $name]} {
+      lappend lines [list remove_net $name]
+    }
+  }
+  return $lines
 }
 
 # A buffer or delay cell before the given load pins, at x and y in um.
-# The resizer adds a number to the name, which the list records.
 proc eco_insert {cell name loads x y} {
-  record_resizes
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
                                      -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
-  lappend ::eco_changes [list insert $name $cell $loads $x $y [$buffer getName] [$buffer getLocation]]
-  dict set ::eco_masters [$buffer getName] $cell
   return [$buffer getName]
 }
 
 proc write_changes {file} {
-  record_resizes
+  set now   [netlist_snapshot]
+  set lines [netlist_changes $::eco_snapshot $now]
   set channel [open $file w]
-  foreach change $::eco_changes {
-    puts $channel $change
+  foreach line $lines {
+    puts $channel $line
   }
+  puts $channel [list digest [netlist_digest $now]]
   close $channel
+  return [llength $lines]
 }
 
+# Makes the changes of the file, checks that the netlist then differs
+# from the one before by exactly those lines, and returns the nets that
+# gained or lost a pin, whose wires no longer fit them.
 proc replay_changes {file} {
+  set db    [ord::get_db]
   set block [ord::get_db_block]
   set channel [open $file]
-  set lines [split [string trim [read $channel]] "\n"]
+  set text [string trim [read $channel]]
   close $channel
+  set lines [split $text "\n"]
+  if {[llength [lindex $lines end]] != 2 || [lindex $lines end 0] ne "digest"} {
+    error "eco: $file: the last line is not the digest of the netlist"
+  }
+  set digest [lindex $lines end 1]
+  set lines  [lrange $lines 0 end-1]
+  set before [netlist_snapshot]
+  set touched [dict create]
+  set number 0
   foreach line $lines {
-    switch [lindex $line 0] {
+    incr number
+    if {[catch {llength $line}]} {
+      error "eco: $file:$number: not a list: $line"
+    }
+    set kind [lindex $line 0]
+    set sizes {net 3 inst 6 resize 3 move 5 pin 4 port 3 remove_inst 2 remove_net 2}
+    if {![dict exists $sizes $kind] || [llength $line] != [dict get $sizes $kind]} {
+      error "eco: $file:$number: unknown change: $line"
+    }
+    switch $kind {
+      net {
+        lassign $line kind name sigtype
+        if {[$block findNet $name] ne "NULL"} {
+          error "eco: $file:$number: net $name exists already"
+        }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $sigtype
+      }
+      inst {
+        lassign $line kind name master x y orient
+        set db_master [$db findMaster $master]
+        if {$db_master eq "NULL" || [$block findInst $name] ne "NULL"} {
+          error "eco: $file:$number: cannot make $name of $master"
+        }
+        set inst [odb::dbInst_create $block $db_master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
       resize {
         lassign $line kind name master
         set inst [$block findInst $name]
+        set db_master [$db findMaster $master]
+        if {$inst eq "NULL" || $db_master eq "NULL"} {
+          error "eco: $file:$number: cannot resize $name to $master"
+        }
+        $inst swapMaster $db_master
+      }
+      move {
+        lassign $line kind name x y orient
+        set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-          error "eco: no cell $name to resize to $master"
+          error "eco: $file:$number: no cell $name to move"
         }
-        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
       }
-      insert {
-        lassign $line kind name cell loads x y made location
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
-                                           -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
-        if {[$buffer getName] ne $made || [$buffer getLocation] ne $location} {
-          error "eco: [$buffer getName] at [$buffer getLocation], where eco.tcl made $made at $location"
+      pin {
+        lassign $line kind name pin net_name
+        set inst [$block findInst $name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL"} {
+          error "eco: $file:$number: no pin $name/$pin"
+        }
+        if {[$iterm getNet] ne "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+          $iterm disconnect
+        }
+        if {$net_name ne ""} {
+          set net [$block findNet $net_name]
+          if {$net eq "NULL"} {
+            error "eco: $file:$number: no net $net_name for $name/$pin"
+          }
+          $iterm connect $net
+          dict set touched $net_name 1
         }
       }
-      default {
-        error "eco: unknown change $line"
+      port {
+        lassign $line kind name net_name
+        set bterm [$block findBTerm $name]
+        set net [$block findNet $net_name]
+        if {$bterm eq "NULL" || $net eq "NULL"} {
+          error "eco: $file:$number: cannot put port $name on $net_name"
+        }
+        dict set touched [[$bterm getNet] getName] 1
+        $bterm connect $net
+        dict set touched $net_name 1
+      }
+      remove_inst {
+        set inst [$block findInst [lindex $line 1]]
+        if {$inst eq "NULL"} {
+          error "eco: $file:$number: no cell [lindex $line 1] to remove"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+          }
+        }
+        odb::dbInst_destroy $inst
+      }
+      remove_net {
+        set net [$block findNet [lindex $line 1]]
+        if {$net eq "NULL"} {
+          error "eco: $file:$number: no net [lindex $line 1] to remove"
+        }
+        dict unset touched [lindex $line 1]
+        odb::dbNet_destroy $net
       }
     }
   }
-  return [llength $lines]
+  set made [netlist_changes $before [netlist_snapshot]]
+  set differ [expr {[llength $made] != [llength $lines]}]
+  set shown 0
+  foreach a $lines b $made {
+    if {[lrange $a 0 end] ne [lrange $b 0 end]} {
+      set differ 1
+      if {$shown < 5} {
+        puts "eco: listed '$a', made '$b'"
+        incr shown
+      }
+    }
+  }
+  if {$differ} {
+    error "eco: the netlist after $file differs from its list ([llength $lines] lines listed, [llength $made] made)"
+  }
+  set made_digest [netlist_digest [netlist_snapshot]]
+  if {$made_digest ne $digest} {
+    error "eco: the netlist after $file has digest $made_digest, where the session that wrote it had $digest"
+  }
+  set nets {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return [list [llength $lines] $nets]
 }
 
 # ==================================================================

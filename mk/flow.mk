@@ -178,6 +178,12 @@ checks-catch-faults: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/4_place.odb
 	grep -q "differ in their leaves" $(dir $(FAULT_DB))/clock_leaves_missing.log
 	@echo "checks-catch-faults: every planted fault was reported"
 
+# The ECO round's change list, made on the placed database, replayed
+# in a second session, and three spoilt lists that must stop it.
+.PHONY: eco-changes-check
+eco-changes-check: $(FLOW_DIR)/4_place.odb
+	PLACED_DB=$(FLOW_DIR)/4_place.odb scripts/check_eco_changes.sh $(FLOW_DIR)/eco_changes $(STAGE)
+
 # ------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------

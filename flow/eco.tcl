@@ -5,8 +5,13 @@
 # The router's result before fill is timed with the parasitics that
 # extract.tcl wrote for it. A database with fillers would have them
 # removed here, and the resizer then refuses to start (EST-0104).
-set stage_input $::env(FLOW_DIR)/5_2_drt.odb
-set stage_spef  $::env(FLOW_DIR)/5_3_eco_input.spef
+# ECO_ROUND numbers the round and ECO_INPUT is its database: the
+# detailed route's for round 1, round 1's routed result before fill
+# for round 2. The round's files are named 5_3_eco<round>_*.
+set eco_round   $::env(ECO_ROUND)
+set eco_prefix  $::env(FLOW_DIR)/5_3_eco$eco_round
+set stage_input $::env(ECO_INPUT)
+set stage_spef  ${eco_prefix}_input.spef
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
@@ -28,7 +33,27 @@ proc report_stage {label} {
     [sta::max_slew_violation_count]]
 }
 report_stage extracted
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco${eco_round}_electrical_before.rpt
+
+# A second round is made only where the first one's routed result
+# still misses setup at SS, hold at FF or the slew limit. Otherwise
+# this session writes 5_3_eco2_clean.txt, and the stage keeps round 1.
+if {$eco_round > 1 && [corner_slack slow max] >= 0.0 && [corner_slack fast min] >= 0.0 &&
+    [sta::max_slew_violation_count] == 0} {
+  set channel [open ${eco_prefix}_clean.txt w]
+  puts $channel "round $eco_round not needed: [format {setup %.1f ps, hold %.1f ps} [corner_slack slow max] [corner_slack fast min]]"
+  close $channel
+  puts "eco: round $eco_round not needed"
+  exit 0
+}
+
+# The endpoints that miss setup at SS as the round starts, which the
+# record of a second round names.
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
+  puts [format "eco: round %d starts with %s to %s at %.1f ps" $eco_round \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
 
 # ==================================================================
 # Clock network
@@ -265,7 +290,7 @@ repair_setup
 strengthen_drivers
 add_repeaters
 report_stage repaired
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_repaired.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco${eco_round}_electrical_repaired.rpt
 
 # ==================================================================
 # Changes
@@ -296,12 +321,12 @@ foreach inst [$block getInsts] {
 puts "eco: $repeaters repeaters, $delay_cells delay cells, [expr {$new_cells - $repeaters - $delay_cells}] buffers and\
   clones of the setup repair, $resized cells resized, $swapped threshold swaps"
 
-puts "eco: [write_changes $::env(FLOW_DIR)/5_3_eco_changes.txt] changes listed"
+puts "eco: [write_changes ${eco_prefix}_changes.txt] changes listed"
 
 # Setup slack of every pin that eco_fast.tcl may give a delay cell,
 # since it loads the fast corner alone.
 unset_case_analysis [get_ports scan_en]
-set channel [open $::env(FLOW_DIR)/5_3_eco_setup.txt w]
+set channel [open ${eco_prefix}_setup.txt w]
 foreach name $axi_endpoints {
   set slack [get_property [get_pins $name] slack_max]
   puts $channel [list $name [expr {$slack eq "INF" ? 1e9 : $slack}]]

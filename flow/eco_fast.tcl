@@ -7,8 +7,9 @@
 # with the same parasitics, then every hold path into or out of an
 # axi_clk register gets delay cells at its endpoint, and the changes
 # are placed and routed.
-set stage_input   $::env(FLOW_DIR)/5_2_drt.odb
-set stage_spef    $::env(FLOW_DIR)/5_3_eco_input.spef
+set eco_prefix    $::env(FLOW_DIR)/5_3_eco$::env(ECO_ROUND)
+set stage_input   $::env(ECO_INPUT)
+set stage_spef    ${eco_prefix}_input.spef
 set stage_corners {fast}
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/corners.tcl
@@ -72,7 +73,7 @@ set clock_cells [clock_net_cells [clock_nets]]
 # (signal 11 in addDirtyNet) unless its incremental mode is started.
 global_route -start_incremental
 
-lassign [replay_changes $::env(FLOW_DIR)/5_3_eco_changes.txt] replayed rewired_nets
+lassign [replay_changes ${eco_prefix}_changes.txt] replayed rewired_nets
 puts "eco_fast: $replayed changes of eco.tcl made again, [llength $rewired_nets] nets gained or lost a pin"
 report_fast repaired
 
@@ -91,7 +92,7 @@ set need 8.0
 # the slow corner keeps 20 ps after the cell's own delay there (kit
 # tables at light load, with the 5% derate).
 set setup [dict create]
-set channel [open $::env(FLOW_DIR)/5_3_eco_setup.txt]
+set channel [open ${eco_prefix}_setup.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
   dict set setup {*}$line
 }
@@ -222,18 +223,18 @@ foreach net $crossing {
 puts "eco_fast: $moved cells new, resized or moved; [llength $crossing] kept nets ($clock_crossing of them clock nets)\
   cross a gcell line along a pin; $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_3_eco$::env(ECO_ROUND)_congestion.rpt
 
 detailed_route \
-  -output_drc         $reports/5_3_eco_drc.rpt \
-  -output_maze        $::env(FLOW_DIR)/5_3_eco_maze.log \
+  -output_drc         $reports/5_3_eco$::env(ECO_ROUND)_drc.rpt \
+  -output_maze        ${eco_prefix}_maze.log \
   -droute_end_iter    $::env(ROUTE_ITERATIONS) \
   -or_seed            42 \
   -verbose            1
 puts "eco_fast: [drt::detailed_route_num_drvs] violations after detailed routing"
-write_db $::env(FLOW_DIR)/5_3_eco_drt.odb
+write_db ${eco_prefix}_drt.odb
 
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
+check_antennas -report_file $reports/5_3_eco$::env(ECO_ROUND)_antennas.rpt
 puts "eco_fast: [ant::antenna_violation_count] antenna violations"
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -241,4 +242,4 @@ check_placement -verbose
 global_connect
 
 report_design_area
-write_db $::env(FLOW_DIR)/5_3_eco.odb
+write_db ${eco_prefix}.odb

@@ -252,13 +252,27 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_grt.odb $(STAMP_DIR)/route.md5
 # One ECO round on the router's result and its extracted parasitics.
 # eco.tcl chooses the repairs with both corners loaded, and
 # eco_fast.tcl makes them again with the fast corner alone, adds the
-# hold repairs of axi_clk's paths and routes the changes once.
+# hold repairs of axi_clk's paths and routes the changes once. A
+# second round runs on round 1's extracted routed result only where
+# that result still misses setup at SS, hold at FF or the slew limit;
+# otherwise eco.tcl writes 5_3_eco2_clean.txt and the stage keeps
+# round 1's database.
+# eco_round(round, input database)
+define eco_round
+	EXTRACT_DB=$(2) EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco$(1)_input.spef \
+	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco$(1)_extract.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_ROUND=$(1) ECO_INPUT=$(2) $(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco$(1).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	test -f $(FLOW_DIR)/5_3_eco$(1)_clean.txt || { ECO_ROUND=$(1) ECO_INPUT=$(2) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco_fast.tcl 2>&1 \
+	  | tee $(STAGE_LOG)/5_3_eco$(1)_fast.log; test $${PIPESTATUS[0]} -eq 0; }
+endef
+
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.md5
-	EXTRACT_DB=$(FLOW_DIR)/5_2_drt.odb EXTRACT_SPEF=$(FLOW_DIR)/5_3_eco_input.spef \
-	  $(BACKEND_STAGE) $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
-	$(BACKEND_STAGE) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(subst FLOW_THREADS=$(BACKEND_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(BACKEND_STAGE)) $(FLOW_SCRIPTS)/eco_fast.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco_fast.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(FLOW_DIR)/5_3_eco*_clean.txt $(FLOW_DIR)/5_3_eco*.odb
+	$(call eco_round,1,$(FLOW_DIR)/5_2_drt.odb)
+	$(call eco_round,2,$(FLOW_DIR)/5_3_eco1_drt.odb)
+	if test -f $(FLOW_DIR)/5_3_eco2_clean.txt; then cp $(FLOW_DIR)/5_3_eco1.odb $@; else cp $(FLOW_DIR)/5_3_eco2.odb $@; fi
 
 # Setup repair by threshold swap only, on the routed database, with
 # its parasitics extracted in a session before.

@@ -336,6 +336,19 @@ Rows R28 to R32 come from the review of release 1.1's plan, which changes the cl
 hold repair and the build, and no RTL. The findings work cases through the plan and release 1.0's run
 records. R28's premise, that the result followed the checkout's path, did not hold once it was probed.
 
+Release run release-b3 (runs/release_1_1.rst, section 9) covers the rows as follows. R28: its stages to
+global route gave grt-13's figures exactly at another checkout path and build folder, and ``make signoff``
+took no variable. R29: ``make hold-report`` on its global route counted 448 hold buffers on scan inputs and
+1,275 on other pins against route-5's 6,692 and 1,324, with 52,527 standard cells, 247 over the target. R30:
+after the tree the spread was 69.7 ps at SS and 61.6 ps at FF, and on the final extracted database 111.0 and
+99.5 ps (``make clock-report``), both over the targets of 35 and 25 ps; shift-mode hold at FF at sign-off was
++4.6 ps. R31: the fast session of global route read hold +5.5 ps with the AXI inputs timed from core_clk's
+reference register, and sign-off's shift-mode hold on the final database was +4.6 ps at FF. R32: the final
+report covers every register clock pin, the AXI registers through their gate (29.2 ps among themselves at
+SS), no ECO cell landed on a clock net (the ECO stage's clock-net check), and sign-off found one core_clk port
+register over its 5% limit (67.2 ps against 55.6), which the project's report, counting 1,634 port registers
+against sign-off's 1,641, did not list.
+
 Later changes to the architecture are reviewed in the same way, and their findings are added to this table
 as new rows. Rows R12 to R20 come from the review of the changes made since then, which are the store drain
 schedule, the RO-to-EX upgrade, the model rules M1 to M8, the victim order and the retry's treatment of a

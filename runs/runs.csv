@@ -85,3 +85,11 @@ vt-3,"threshold stage of release-b1: swaps to -60.4 ps, flop sizing to -38.4 ps 
 signoff-b1,"sign-off of release-b1 (7cbc3e9): SIGNOFF FAIL on slack (setup -38.4 ps), clocks (clock pin slew 125.5 ps at TT on two pins) and electrical (three pins at 322 ps of slew against 320); hold +4.2 ps, power 88.35 mW, IR 2.13%, 53,147 cells",-38.4,-97.3,4.2,,0,8601.3,53147
 grt-14,"grt-13 with every layer's R and C, the placement signal wire and the clock wire estimated 1.10 times the kit's values (not committed): repair stopped at -30.7 ps (RSZ-0062), the stage's report -70.2 ps at SS, 53,519 cells",-70.2,-793.5,0.8,0,,,53519
 eco-9,"release-b1's ECO setup repair with buffering, buffer removal and gate cloning allowed (not committed): stopped with RSZ-3006 on a don't-touch register's scan input",,,,,,,
+release-b2,"make signoff from a clean clone of 3e838de on an empty build folder: its folder was lost with the machine before its result was read; no figures",,,,,,,
+release-b3,"make signoff from a clean clone of c80c598 on an empty build folder, resumed at the ECO stage at 4456809 (only the ECO stage's files differ): every stage to global route equal to grt-13's at another checkout path",10.7,0.0,5.5,0,,8520.5,52527
+route-7,"detailed route of release-b3: 29,895 to 0 violations in eight passes (90 min) on the committed floors",,,,,0,,
+eco-10,"ECO round 1 of release-b3 on the route's extraction (-102.7 ps, hold -5.9 ps at FF, 70 slew pins) with buffers, clones and pin swaps: +10.3 ps on the old wires, 12 buffers and clones, 47 resized, 95 threshold swaps, 85 delay cells; its incremental route of 1,074 nets reached 0 violations and read -49.3 ps",10.3,0.0,5.0,,0,,
+eco-11,"ECO round 2 of release-b3 on round 1's extraction (-49.3 ps, 20 slew pins): +11.0 ps on the old wires with 1 clone, 3 resized, 10 swaps, 7 delay cells; routed, -69.7 ps (rewired loads timed without their wires)",11.0,0.0,5.1,,0,,
+eco-12,"round 1 of eco-10 again with pin swaps left out, in a scratch folder (not committed, not routed): +10.1 ps with 16 buffers and clones, 54 resized, 101 threshold swaps",10.1,0.0,5.0,,,,
+vt-4,"threshold stage of release-b3: 42 swaps, -69.7 to +3.7 ps at SS",3.7,0.0,,,,,
+signoff-b3,"sign-off of release-b3 (4456809): SIGNOFF FAIL on clocks only (port skew of u_store_pipe.s2_checked_qw[102], 67.2 ps against 55.6 at SS); setup +3.7 ps, hold +4.6 ps, clock slew 51.1 ps at TT, clock skew 111.0 ps, power 88.19 mW, IR 2.13%, 52,638 cells",3.7,0.0,4.6,,0,8533.6,52638

@@ -24,77 +24,66 @@ flip-flops red and clock gates green. It is drawn from the instance boxes by flo
 on an empty build folder gave SIGNOFF PASS with the project's scripts passing, and `signoff run --release` passed
 on that build. Its record is runs/release_1.rst.
 
-**Release 1.1 is not made.** It keeps release 1.0's RTL, macros, outline, pins and constraints, and changes
-the clock tree, the scan order, hold repair, the ECO stage and the build (runs/release_1_1.rst). Its first
-release run, release-b1 (`make signoff` with no variables from a clean clone of commit 7cbc3e9 on an empty
-build folder), built in 3.6 hours with one ECO round and failed sign-off: setup -38.4 ps at SS, clock pin slew
-125.5 ps at TT on two flip-flops against 60, and three data pins at 322 ps of slew against 320. Hold (+4.2 ps),
-port skew, IR drop, DRC, LVS, power and the project's scripts passed. The global route's wire estimate reads
-10% low against extraction, so paths repaired before routing opened by up to 166 ps on the routed wires, more
-than the ECO round's sizing recovers; and that run's clock tree came out slow on a few trunk nets that detour
-round the check macros.
-
-A fourth form of the tree keeps clock gates and inner tree buffers out of the check macros' channel (commit
-3e838de, trial grt-13). At global route it meets the release's targets for hold buffers and hold, with clock
-pin slew at 48.1 ps, and misses the cell target by 247. Its release run, release-b2, was started from a clean clone of 3e838de
-and was in detailed routing when this README was written; it keeps the unscaled wire estimate, so its setup
-after the ECO round is at risk in the same way.
+**Release 1.1 is not made.** It keeps release 1.0's RTL, macros, outline, pins and constraints, and changes the
+clock tree, the scan order, hold repair, the ECO stage and the build. Its best run, release-b3 (`make signoff`
+with no variables from a clean clone of c80c598 on an empty build folder, resumed at the ECO stage at commit
+4456809, whose earlier stages have the same inputs), failed sign-off on one item: the port skew of one core_clk
+register, u_store_pipe.s2_checked_qw[102], at 67.2 ps from the clock's mean against 55.6 ps. Setup (+3.7 ps),
+hold (+4.6 ps), clock pin slew, slew and capacitance, IR drop, power, DRC, LVS and the project's scripts passed.
+The run and its figures are in runs/release_1_1.rst (section 9); its final database is drawn in
+[runs/release_1_1_final.png](runs/release_1_1_final.png). The flow at this README's commit is 4456809's.
 
 ## Targets
 
-Release 1.0's figures come from run release-a3 on commit ec1d4f8. The release 1.1 column gives the best figure
-reached by a release 1.1 run or trial, and the run: release-b1 (commit 7cbc3e9, sign-off failed) for the final
-database, grt-13 (commit 3e838de's flow) at global route. Figures rest on the macros' typical-only views and
-are estimates.
+Release 1.0's figures come from run release-a3 on commit ec1d4f8, release 1.1's from run release-b3 (flow of
+commit 4456809, sign-off failed), whose stages to global route repeat trial grt-13 exactly. Figures rest on
+the macros' typical-only views and are estimates.
 
-| Target | Limit | Release 1.1 (run) | Release 1.0 |
+| Target | Limit | Release 1.1 (release-b3) | Release 1.0 |
 |---|---|---|---|
-| Load bandwidth | at least 14.4 GB/s | 14.40 GB/s (release-b1) | 14.40 GB/s |
-| Load-hit latency | at most 5 cycles | 5 cycles (release-b1) | 5 cycles in every run |
-| Store retire rate | at most 2.0 cycles a store | 2.00 (release-b1) | 2.00 |
-| Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH (release-b1) | 1.50 x SB_DEPTH |
-| Restore of a full log | at most 600 cycles | 521 cycles (release-b1) | 521 cycles |
-| Setup at SS, 900 MHz, OCV | slack at least 0 | -38.4 ps (release-b1, missed) | +4.5 ps |
-| Hold at SS and FF, both modes | slack at least 0 | +4.2 ps at FF, +17.6 ps at SS (release-b1) | +6.1 ps at FF, +11.3 ps at SS |
-| Setup at global route | at least +10 ps at SS | +10.7 ps (grt-13) | -16.5 ps |
-| Hold at global route | at least 0 at FF, both modes | +10.0 ps (both corners), +5.5 ps (fast corner alone) (grt-13) | -25.4 ps |
-| Register clock spread after the tree | 35 ps at SS, 25 ps at FF | 47.8 ps, 40.2 ps (cts-17; grt-13's tree 69.7, 61.6) (missed) | 85.7 ps, 75.2 ps |
-| Register clock spread on global-route wires | not a target | 105.6 ps, 90.9 ps (grt-13) | not measured |
-| Register clock spread, final extracted | 35 ps at SS, 25 ps at FF | 167.3 ps, 137.9 ps (release-b1, missed) | 159.9 ps, 135.4 ps |
-| Port registers' clock arrival | within 5% of the period of their clock's mean | core_clk +46.7 of 55.6 ps, axi_clk +72.2 of 111.1 ps (release-b1, final) | core_clk 33.6, axi_clk 109.9 ps |
-| Clock slew at register pins | at most 60 ps at the typical corner, no ECO clock buffer | 125.5 ps on two pins (release-b1, missed); 48.1 ps at SS on global-route wires (grt-13) | 46.3 ps |
-| Hold buffers on scan inputs at global route | at most a quarter of release 1.0's (1,673) | 448 (grt-13) | 6,692 |
-| Other hold buffers at global route | no more than release 1.0's (1,324) | 1,275 (grt-13) | 1,324 by class |
-| Standard cells at global route | below 58,240 by at least the hold buffers removed | 52,527 against 52,280 for its 5,960 removed (grt-13, missed by 247) | 58,240 |
-| ECO rounds after detailed routing | one | one, left -38.4 ps (release-b1) | three |
-| Static IR drop | at most 3% per rail | 2.13% (release-b1) | 0.75% VDD, 2.13% VSS |
+| Load bandwidth | at least 14.4 GB/s | 14.40 GB/s | 14.40 GB/s |
+| Load-hit latency | at most 5 cycles | 5 cycles | 5 cycles in every run |
+| Store retire rate | at most 2.0 cycles a store | 2.00 | 2.00 |
+| Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH | 1.50 x SB_DEPTH |
+| Restore of a full log | at most 600 cycles | 521 cycles | 521 cycles |
+| Setup at SS, 900 MHz, OCV | slack at least 0 | +3.7 ps | +4.5 ps |
+| Hold at SS and FF, both modes | slack at least 0 | +4.6 ps at FF, +10.4 ps at SS | +6.1 ps at FF, +11.3 ps at SS |
+| Setup at global route | at least +10 ps at SS | +10.7 ps | -16.5 ps |
+| Hold at global route | at least 0 at FF, both modes | +10.0 ps (both corners), +5.5 ps (fast corner alone) | -25.4 ps |
+| Register clock spread after the tree | 35 ps at SS, 25 ps at FF | 69.7 ps, 61.6 ps (missed; 47.8, 40.2 in trial cts-17) | 85.7 ps, 75.2 ps |
+| Register clock spread, final extracted | 35 ps at SS, 25 ps at FF | 111.0 ps, 99.5 ps (missed) | 159.9 ps, 135.4 ps |
+| Port registers' clock arrival | within 5% of the period of their clock's mean | core_clk 67.2 of 55.6 ps on one register (sign-off, missed); axi_clk -18.3 of 111.1 ps | core_clk 33.6, axi_clk 109.9 ps |
+| Clock slew at register pins | at most 60 ps at the typical corner, no ECO clock buffer | 51.1 ps at TT, no ECO clock buffer | 46.3 ps |
+| Hold buffers on scan inputs at global route | at most a quarter of release 1.0's (1,673) | 448 | 6,692 |
+| Other hold buffers at global route | no more than release 1.0's (1,324) | 1,275 | 1,324 by class |
+| Standard cells at global route | below 58,240 by at least the hold buffers removed | 52,527 against 52,280 for its 5,960 removed (missed by 247) | 58,240 |
+| ECO rounds after detailed routing | one | two, then threshold swaps (missed) | three |
+| Static IR drop | at most 3% per rail | 2.13% (VSS), 0.75% (VDD) | 0.75% VDD, 2.13% VSS |
+| Power on the workload | not a target | 88.19 mW | 88.0 mW |
 | Outline and starting utilization | 4:3, 56% | unchanged | 242.946 x 181.440 um, 56.42% |
-| SLVT share | at most 32% of cells | 5.8% final (release-b1) | 5.4% |
-| Scan | 8 chains, clock gating | 8 chains of 1,260 to 1,261 flops, stitched again after the tree, SCAN PASS on the final database (release-b1) | 8 chains, SCAN PASS |
-| No 256x256 macro | none in RTL, netlist, layout | none (release-b1) | none |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical (release-b1) | SIGNOFF PASS |
+| Scan | 8 chains, clock gating | 8 chains, stitched again after the tree, SCAN PASS on the final database | 8 chains, SCAN PASS |
+| No 256x256 macro | none in RTL, netlist, layout | none | none |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew) | SIGNOFF PASS |
 
 ## Open items
 
 The open items stand in tb/pending with their figures, each after the attempts that runs/release_1_1.rst lists:
 
-- Sign-off of release 1.1. release-b1 failed on setup, clock pin slew and three data pin slews. The wire
-  estimate before routing is 10% low against extraction: on release-b1's databases, scaling every layer's R and
-  C by 1.10 brought the estimate of the worst endpoints' slack to within 2.7 ps of the extraction on average.
-  With that scale in the flow (trial grt-14) the repair before routing stopped at -30.7 ps and global route at
-  -70.2 ps, and buffering in the ECO round's repair (trial eco-9) stopped on its don't-touch registers. Closing
-  setup in one ECO round needs that round to buffer and clone on extracted wires, as release 1.0's three rounds
-  did; release-b2 still has the sizing-only round.
-- The register clock spread: 47.8 and 40.2 ps after the tree at best (cts-17), against 35 and 25 ps, and 167.3
-  and 137.9 ps on release-b1's final extracted database. Moving a late leaf loads another net, and wire delay,
-  alike at both corners, moves FF against SS. On routed wires the tree of cts-17 lost most to a few trunk nets
-  that detour round the check macros (`make clock-leaf-report`); grt-13 keeps the tree's inner cells out of
-  their channel, which brought the spread on global-route wires from 171.4 to 105.6 ps at SS.
-- Clock pin slew at the typical corner: 125.5 ps on two pins of release-b1 against 60.
+- Sign-off of release 1.1: one port register 11.6 ps over its limit. Its leaf, at the die's south edge, sits
+  under a trunk net of the store pipeline's s2 branch whose wire runs long; the fix is in the tree stage, so
+  every later stage runs again.
+- The register clock spread: 69.7 and 61.6 ps after the tree and 111.0 and 99.5 ps on the final database,
+  against 35 and 25 ps, after the five forms of the balance and four forms of the tree that the record lists.
+- Standard cells at global route: 247 over the target.
+- ECO rounds: two. The ECO round times every load that a pin swap, buffer or clone moves onto an extracted net
+  without its wire, so each round read about +10 ps and routed to -49.3 and -69.7 ps; the threshold stage
+  then closed setup. Leaving pin swaps out and estimating the rewired nets before the change list is written
+  are the next steps.
 
-Weaknesses known from release 1.0 that remain: two SECDED mutants survive the main bench (the array bench
-catches both), and every timing, power and IR figure rests on the macros' typical-only views and fixed powers,
-so they are estimates. Each ECO round still routes about 1,000 unchanged boundary nets again to avoid DRT-1231.
+Weaknesses known that remain: two SECDED mutants survive the main bench (the array bench catches both); every
+timing, power and IR figure rests on the macros' typical-only views and fixed powers, so they are estimates;
+each ECO round routes about 800 unchanged boundary nets again to avoid DRT-1231; and `make clock-report` counts
+1,634 core_clk port registers where sign-off counts 1,641, so it missed the register that failed.
 
 ## Test command
 
@@ -103,15 +92,15 @@ so they are estimates. Each ECO round still routes about 1,000 unchanged boundar
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on clean clones of commits f04491c and ba30fcc, whose
-flow the release commit shares, with an empty HOME in 11 minutes on 6 threads (THREADS=6), and on a clean clone of
-510526c in 12 minutes.
+project's own checks failing on planted faults. It passed on a clean clone of commit b2e0c9c with an empty HOME in
+about 21 minutes on 3 threads (THREADS=3, beside a detailed route), with `make eco-changes-check` in it.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml --record`
 with the project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the
 outline, utilization, SLVT share, pin and chain check of the final database, and the 256x256 check. It needs no
-variable on its command line and runs outside CI. The stages after detailed routing are one ECO round on extracted
-parasitics (`make eco`), the threshold stage (`make eco-vt`), the final database and the GDS. `make handoff` writes
+variable on its command line and runs outside CI. The stages after detailed routing are the ECO round on extracted
+parasitics, with a second round only where the first one's routed result still misses setup, hold or slew
+(`make eco`), the threshold stage (`make eco-vt`), the final database and the GDS. `make handoff` writes
 the views for chip integration (GDS, LEF, Liberty of both corners, netlist, SPEF, SDC of both modes) into
 build/handoff, `make handoff-reports` the timing reports of each mode and corner, `make handoff-ir` each rail's drop
 map from the sign-off run, and `make handoff-readback` reads the views back and compares their timing with the

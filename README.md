@@ -92,8 +92,8 @@ each ECO round routes about 800 unchanged boundary nets again to avoid DRT-1231;
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone of commit b2e0c9c with an empty HOME in
-about 21 minutes on 3 threads (THREADS=3, beside a detailed route), with `make eco-changes-check` in it.
+project's own checks failing on planted faults. It passed on a clean clone of commit d3be4bd with an empty HOME in
+15 minutes on 8 threads, `make eco-changes-check` included.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml --record`
 with the project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the

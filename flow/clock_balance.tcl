@@ -476,6 +476,168 @@ proc balance_late_leaves {targets stage_slow stage_fast late_limit} {
   }
 }
 
+# Leaves still late after those moves sit at the far end of a long
+# tree net: in release-b3 ten leaves of the second store stage's
+# branch, south-east of the check macros, took their input 40 to 45 ps
+# after their siblings on the same net, and one register of them
+# missed the port-register limit on the final database. Such leaves,
+# grouped by the net that feeds them and by place, get a buffer of
+# their own at their centre, fed from that net or from one or two
+# levels above it inside the same branch (never across a clock gate),
+# directly or through a repeater half-way. Each choice is timed, and
+# the one whose worst leaf comes nearest the targets is kept, or none
+# where none does better by half a tolerance.
+proc far_source_nets {net levels} {
+  set nets [list $net]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc far_group_error {drivers targets} {
+  set worst 0.0
+  foreach driver $drivers {
+    set sinks [balance_register_sinks [[$driver findITerm Y] getNet]]
+    lassign [leaf_means $sinks] slow fast
+    set error [leaf_error $slow $fast {*}$targets]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
+}
+
+proc far_build {index parent drivers source repeaters x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set made {}
+  set net $source
+  if {$repeaters} {
+    set from [balance_driver $source]
+    if {$from ne ""} {
+      lassign [$from getLocation] from_x from_y
+    } else {
+      set from_x $x
+      set from_y $y
+    }
+    lassign [legal_spot [expr {($from_x + $x) / 2.0}] [expr {($from_y + $y) / 2.0}]] spot_x spot_y
+    set repeater [odb::dbInst_create $block $master "clock_far_${index}_r"]
+    set output [odb::dbNet_create $block "clock_far_${index}_r_net"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {round($spot_x)}] [expr {round($spot_y)}]
+    $repeater setPlacementStatus PLACED
+    lappend made [list $repeater $output]
+    set net $output
+  }
+  lassign [legal_spot $x $y] spot_x spot_y
+  set buffer [odb::dbInst_create $block $master "clock_far_$index"]
+  set output [odb::dbNet_create $block "clock_far_${index}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($spot_x)}] [expr {round($spot_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend made [list $buffer $output]
+  foreach driver $drivers {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $output
+  }
+  return $made
+}
+
+proc far_undo {parent drivers made} {
+  foreach driver $drivers {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $parent
+  }
+  foreach pair [lreverse $made] {
+    lassign $pair inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc balance_far_leaves {targets late_limit pass} {
+  global far_index
+  set dbu [[ord::get_db_block] getDefUnits]
+  # Clusters of late leaf buffers: same feeding net, within 60 um of
+  # the cluster's first leaf buffer.
+  set clusters {}
+  foreach leaf [balance_leaves] {
+    lassign $leaf net sinks
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [leaf_means $sinks] slow fast
+    if {[leaf_error $slow $fast {*}$targets] <= $late_limit} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] cluster_parent first_x first_y members
+      if {$cluster_parent eq $parent && abs($x - $first_x) + abs($y - $first_y) <= 60 * $dbu} {
+        lset clusters $index 3 [concat $members [list $driver]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $parent $x $y [list $driver]]
+    }
+  }
+  set kept 0
+  foreach cluster $clusters {
+    lassign $cluster parent first_x first_y drivers
+    set xs {}
+    set ys {}
+    foreach driver $drivers {
+      lassign [$driver getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set before [far_group_error $drivers $targets]
+    set best [list $before "" 0]
+    set index [incr far_index]
+    foreach source [far_source_nets $parent 2] {
+      foreach repeaters {0 1} {
+        set made [far_build $index $parent $drivers $source $repeaters $x $y]
+        balance_update
+        set error [far_group_error $drivers $targets]
+        far_undo $parent $drivers $made
+        puts [format "cts: far leaves at %.1f %.1f um (%d leaf buffers on %s), from %s through %d repeaters: worst %+.1f tolerances, %+.1f before" \
+          [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $drivers] [$parent getName] [$source getName] $repeaters $error $before]
+        if {abs($error) < abs([lindex $best 0]) - 0.5} {
+          set best [list $error $source $repeaters]
+        }
+      }
+    }
+    lassign $best error source repeaters
+    if {$source ne ""} {
+      far_build $index $parent $drivers $source $repeaters $x $y
+      incr kept
+    }
+  }
+  detailed_placement
+  balance_update
+  report_arrivals "far pass $pass, [llength $clusters] clusters of far leaves, $kept given a buffer of their own"
+}
+
+set far_index 0
 set late_index 0
 
 # Registers are brought to one target arrival at both corners. Wire
@@ -540,6 +702,13 @@ proc balance_two_corners {tolerance_slow tolerance_fast passes} {
 
   # ---- late leaves --------------------------------------------------
   balance_late_leaves $targets $stage_slow $stage_fast 2.0
+
+  # ---- far leaves ---------------------------------------------------
+  # A second pass takes leaves that the first pass's new buffers made
+  # late, or that came within the limit only after it had grouped them.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    balance_far_leaves $targets 2.0 $pass
+  }
 
   # ---- stages in front of early leaves ------------------------------
   # Only the stages added here are sized or removed afterwards. Each

@@ -242,9 +242,13 @@ report_stage repeaters
 # the new nets are short, since the resizer places each new cell by
 # its loads, and the nets that lost loads keep their longer extracted
 # wires. Buffer removal is left out, since it would take out delay
-# cells of the hold repair.
+# cells of the hold repair. Pin swaps are left out too: in release-b3's
+# first round a swap put a pin on a 38-load net at a point that its
+# extracted wire does not reach, so the swap was timed without the
+# 79.7 ps of wire that routing then showed, and the round came out at
+# -49.3 ps; the same round without swaps reached +10.1 ps (eco-12).
 proc repair_setup {} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 }
 repair_setup
 report_stage setup

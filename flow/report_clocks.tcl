@@ -323,10 +323,16 @@ if {$report_corner eq ""} {
 
 } else {
 
-  # A port register is a flip-flop whose D pin lies in the timing
-  # fanout of a data input port, or whose clock pin starts a path to
-  # an output port, in functional mode. The search stops at constant
-  # pins, so scan_en at 0 reaches nothing.
+  # A port register is a flip-flop whose D or SI pin lies in the
+  # timing fanout of a data input port, or whose clock pin starts a
+  # path to an output port, in functional mode. The search stops at
+  # constant pins, so scan_en at 0 reaches nothing. The SI pins count
+  # since each chain's first flop is timed from its scan input port in
+  # every mode: release-b3's sign-off failed on such a flop
+  # (u_store_pipe.s2_checked_qw[102]), which this report left out while
+  # it counted D pins alone (1,634 registers of core_clk against
+  # sign-off's 1,641). Clock gates whose enable comes from a port are
+  # not counted: they are no register clock pins.
   set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
   set clock_pin_of [dict create]
   foreach pin $flop_pins {
@@ -336,7 +342,7 @@ if {$report_corner eq ""} {
   set port_pins [dict create]
   foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
     set instance [get_full_name [$pin instance]]
-    if {[dict exists $clock_pin_of $instance] && [get_property $pin lib_pin_name] eq "D"} {
+    if {[dict exists $clock_pin_of $instance] && [get_property $pin lib_pin_name] in {D SI}} {
       dict set port_pins [dict get $clock_pin_of $instance] input 1
     }
   }
@@ -349,13 +355,21 @@ if {$report_corner eq ""} {
   if {![dict size $port_pins]} {
     error "report_clocks: no flip-flop on a port path"
   }
+  # The list itself, one pin a line with its sides, where asked for.
+  if {[info exists ::env(REPORT_PORT_LIST)]} {
+    set out [open $::env(REPORT_PORT_LIST) w]
+    dict for {pin sides} $port_pins {
+      puts $out "[get_full_name $pin] [join [lsort [dict keys $sides]] ,]"
+    }
+    close $out
+  }
 
   line "Port registers of %s at the %s corner" $::env(REPORT_DB) $report_corner
   line "Wires: %s. axi_clk as the SDC defines it, one corner in the session." $wires
   line ""
-  line "A port register is a flip-flop whose D pin is in the timing fanout of a data"
-  line "input port (all but clk), or whose clock pin starts a path to an output port,"
-  line "with scan_en held at 0. Scan inputs (SI) are not counted."
+  line "A port register is a flip-flop whose D or SI pin is in the timing fanout of a"
+  line "data input port (all but clk), or whose clock pin starts a path to an output"
+  line "port, with scan_en held at 0. Clock gates are not counted."
   line ""
   line "%-9s %8s %9s %9s %9s %9s  %s" clock registers mean worst limit over "worst pin"
 

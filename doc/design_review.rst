@@ -349,6 +349,21 @@ SS), no ECO cell landed on a clock net (the ECO stage's clock-net check), and si
 register over its 5% limit (67.2 ps against 55.6), which the project's report, counting 1,634 port registers
 against sign-off's 1,641, did not list.
 
+Release 1.1's run, release-b4 (runs/release_1_1.rst, section 11; ``make signoff`` with no variables from a
+clean clone of 540ea4a, SIGNOFF PASS), covers the rows as follows. R28: its stages up to the clock balance gave
+release-b3's figures exactly at another checkout path and build folder, and ``make signoff`` took no variable.
+R29: ``make hold-report`` on its global route counted 443 hold buffers on scan inputs (at most 1,673 allowed)
+and 1,153 on data, macro and other logic inputs (1,324 allowed), with 52,350 standard cells against 52,145, 205
+over (listed in tb/pending). R30: ``make clock-report`` gave a spread of 49.5 ps at SS and 40.5 ps at FF
+after the tree and 116.6 and 80.4 ps on the final extracted database, over the targets of 35 and 25 ps (listed
+in tb/pending); sign-off's shift-mode hold at FF was +5.1 ps. R31: the fast session of global route read hold
++2.6 ps with the AXI inputs timed as shift mode budgets them, and sign-off's shift-mode hold on the final
+database was +5.1 ps at FF. R32: the final report covers every register clock pin and the AXI registers
+through their gate (42.5 ps among themselves at SS), no ECO cell landed on a clock net (the ECO stage's
+clock-net check, 1,676 clock nets unchanged in both rounds), and its port registers now include the flops
+that a scan input port reaches on SI: 1,640 core_clk and 68 axi_clk port registers at +41.1 and -30.9 ps at
+SS, the same registers, counts and figures as sign-off's.
+
 Later changes to the architecture are reviewed in the same way, and their findings are added to this table
 as new rows. Rows R12 to R20 come from the review of the changes made since then, which are the store drain
 schedule, the RO-to-EX upgrade, the model rules M1 to M8, the victim order and the retry's treatment of a

@@ -93,3 +93,10 @@ eco-11,"ECO round 2 of release-b3 on round 1's extraction (-49.3 ps, 20 slew pin
 eco-12,"round 1 of eco-10 again with pin swaps left out, in a scratch folder (not committed, not routed): +10.1 ps with 16 buffers and clones, 54 resized, 101 threshold swaps",10.1,0.0,5.0,,,,
 vt-4,"threshold stage of release-b3: 42 swaps, -69.7 to +3.7 ps at SS",3.7,0.0,,,,,
 signoff-b3,"sign-off of release-b3 (4456809): SIGNOFF FAIL on clocks only (port skew of u_store_pipe.s2_checked_qw[102], 67.2 ps against 55.6 at SS); setup +3.7 ps, hold +4.6 ps, clock slew 51.1 ps at TT, clock skew 111.0 ps, power 88.19 mW, IR 2.13%, 52,638 cells",3.7,0.0,4.6,,0,8533.6,52638
+cts-19,"tree stage of release-b4 (540ea4a): far-leaf passes gave 7 and 6 groups of late leaves a buffer of their own; register spread 44.6 ps at SS and 45.9 ps at FF on placement estimates (cts.tcl's log), against 69.9 and 61.7 in release-b3",,,,,,,
+release-b4,"make signoff from a clean clone of 540ea4a on an empty build folder (Release 1.1): global route setup +10.4 ps, hold +9.4 ps (both corners) and +2.6 ps (fast alone), 1,575 hold buffers (443 on scan inputs), port registers +37.2 ps at SS on the global-route estimate",10.4,0.0,2.6,0,,8513.4,52350
+route-8,"detailed route of release-b4: 30,995 to 0 violations in eight passes (about 98 min) on the committed floors",,,,,0,,
+eco-13,"ECO round 1 of release-b4 without pin swaps on the route's extraction (-124.9 ps, hold -4.5 ps at FF, 121 slew pins): +10.5 ps on the old wires with 27 buffers and clones, 64 resized, 105 swaps, 81 delay cells; routed, -27.5 ps (u_request.ac_set[1] to u_directory.set_pinned[0])",10.5,0.0,5.1,,0,,
+eco-14,"ECO round 2 of release-b4 on round 1's extraction (-27.5 ps, 42 slew pins): +10.3 ps on the old wires with 4 buffers and clones, 25 resized, 40 swaps; routed, -6.0 ps",10.3,0.0,5.2,,0,,
+vt-6,"threshold stage of release-b4: 2 swaps, -6.0 to +4.2 ps at SS",4.2,0.0,,,,,
+signoff-b4,"sign-off of release-b4 (540ea4a): SIGNOFF PASS; setup +4.2 ps, hold +5.1 ps at FF, port skew 41.1 ps (core_clk) and 30.9 ps (axi_clk) at SS, clock slew 50.75 ps at TT, clock skew 116.6 ps, power 88.22 mW, IR 2.13%, 52,469 cells",4.2,0.0,5.1,,0,8530.4,52469

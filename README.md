@@ -11,79 +11,75 @@ the core return to its last checkpoint after an error. The block is implemented 
 as one flat level of about 53,000 standard cells and 15 SRAM macros. Its data arrays use eight 256x128 macros in place
 of the four withdrawn 256x256 macros of the original plan, at unchanged load latency.
 
-![Routed flounder_l1d](runs/layout.png)
+![Routed flounder_l1d](runs/release_1_1_final.png)
 
-The picture shows release 1.0's final database (run release-a3): the eight data macros as four way pairs along the
+The picture shows release 1.1's final database (run release-b4): the eight data macros as four way pairs along the
 north edge with their pin channels (yellow), the three log macros at their west end, the tag macro and the backup
 register file on the west edge, and the two check macros on the south edge. Logic cells are blue, SLVT cells purple,
-flip-flops red and clock gates green. It is drawn from the instance boxes by flow/picture.tcl and flow/picture.py.
+flip-flops red and clock gates green. It is drawn from the instance boxes by flow/picture.tcl and flow/picture.py;
+runs/layout.png is release 1.0's.
 
 ## Status
 
-**Release 1.0 (commit ec1d4f8, run release-a3) is the signed-off release.** `make signoff` from a clean checkout
-on an empty build folder gave SIGNOFF PASS with the project's scripts passing, and `signoff run --release` passed
-on that build. Its record is runs/release_1.rst.
-
-**Release 1.1 is not made.** It keeps release 1.0's RTL, macros, outline, pins and constraints, and changes the
-clock tree, the scan order, hold repair, the ECO stage and the build. Its best run, release-b3 (`make signoff`
-with no variables from a clean clone of c80c598 on an empty build folder, resumed at the ECO stage at commit
-4456809, whose earlier stages have the same inputs), failed sign-off on one item: the port skew of one core_clk
-register, u_store_pipe.s2_checked_qw[102], at 67.2 ps from the clock's mean against 55.6 ps. Setup (+3.7 ps),
-hold (+4.6 ps), clock pin slew, slew and capacitance, IR drop, power, DRC, LVS and the project's scripts passed.
-The run and its figures are in runs/release_1_1.rst (section 9); its final database is drawn in
-[runs/release_1_1_final.png](runs/release_1_1_final.png). The flow at this README's commit is 4456809's.
+**Release 1.1 (commit 540ea4a, run release-b4) is the signed-off release.** `make signoff` with no variables from a
+clean checkout on an empty build folder gave SIGNOFF PASS with the project's scripts passing (SCAN PASS, FOURSTATE
+PASS, the final floorplan check and the 256x256 check). `signoff run --release` passed on that build (29 checks), and the hand-off views were
+written and read back: 31 of 34 comparisons with sign-off pass, and the three misses, port paths at the fast corner
+within 7.4 ps, come from the one reference register that a single SDC names (runs/release_1_1.rst, section 11). It keeps release 1.0's RTL, macros, outline,
+pins and constraints, and changes the clock tree, the scan order, hold repair, the ECO stage and the build. Its
+record is runs/release_1_1.rst (section 11); release 1.0 (commit ec1d4f8, run release-a3) is recorded in
+runs/release_1.rst. The figures below come from release-b4's build at commit 540ea4a; this README's commit adds
+only records to it.
 
 ## Targets
 
-Release 1.0's figures come from run release-a3 on commit ec1d4f8, release 1.1's from run release-b3 (flow of
-commit 4456809, sign-off failed), whose stages to global route repeat trial grt-13 exactly. Figures rest on
-the macros' typical-only views and are estimates.
+Release 1.1's figures come from run release-b4 (flow of commit 540ea4a), release 1.0's from run release-a3 on
+commit ec1d4f8. Figures rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Release 1.1 (release-b3) | Release 1.0 |
+| Target | Limit | Release 1.1 (release-b4) | Release 1.0 |
 |---|---|---|---|
 | Load bandwidth | at least 14.4 GB/s | 14.40 GB/s | 14.40 GB/s |
 | Load-hit latency | at most 5 cycles | 5 cycles | 5 cycles in every run |
 | Store retire rate | at most 2.0 cycles a store | 2.00 | 2.00 |
 | Store burst from empty | at least SB_DEPTH stores at one per cycle | 1.50 x SB_DEPTH | 1.50 x SB_DEPTH |
 | Restore of a full log | at most 600 cycles | 521 cycles | 521 cycles |
-| Setup at SS, 900 MHz, OCV | slack at least 0 | +3.7 ps | +4.5 ps |
-| Hold at SS and FF, both modes | slack at least 0 | +4.6 ps at FF, +10.4 ps at SS | +6.1 ps at FF, +11.3 ps at SS |
-| Setup at global route | at least +10 ps at SS | +10.7 ps | -16.5 ps |
-| Hold at global route | at least 0 at FF, both modes | +10.0 ps (both corners), +5.5 ps (fast corner alone) | -25.4 ps |
-| Register clock spread after the tree | 35 ps at SS, 25 ps at FF | 69.7 ps, 61.6 ps (missed; 47.8, 40.2 in trial cts-17) | 85.7 ps, 75.2 ps |
-| Register clock spread, final extracted | 35 ps at SS, 25 ps at FF | 111.0 ps, 99.5 ps (missed) | 159.9 ps, 135.4 ps |
-| Port registers' clock arrival | within 5% of the period of their clock's mean | core_clk 67.2 of 55.6 ps on one register (sign-off, missed); axi_clk -18.3 of 111.1 ps | core_clk 33.6, axi_clk 109.9 ps |
-| Clock slew at register pins | at most 60 ps at the typical corner, no ECO clock buffer | 51.1 ps at TT, no ECO clock buffer | 46.3 ps |
-| Hold buffers on scan inputs at global route | at most a quarter of release 1.0's (1,673) | 448 | 6,692 |
-| Other hold buffers at global route | no more than release 1.0's (1,324) | 1,275 | 1,324 by class |
-| Standard cells at global route | below 58,240 by at least the hold buffers removed | 52,527 against 52,280 for its 5,960 removed (missed by 247) | 58,240 |
-| ECO rounds after detailed routing | one | two, then threshold swaps (missed) | three |
+| Setup at SS, 900 MHz, OCV | slack at least 0 | +4.2 ps | +4.5 ps |
+| Hold at SS and FF, both modes | slack at least 0 | +5.1 ps at FF, +12.8 ps at SS | +6.1 ps at FF, +11.3 ps at SS |
+| Setup at global route | at least +10 ps at SS | +10.4 ps | -16.5 ps |
+| Hold at global route | at least 0 at FF, both modes | +9.4 ps (both corners), +2.6 ps (fast corner alone) | -25.4 ps |
+| Register clock spread after the tree | 35 ps at SS, 25 ps at FF | 49.5 ps, 40.5 ps (missed) | 85.7 ps, 75.2 ps |
+| Register clock spread, final extracted | 35 ps at SS, 25 ps at FF | 116.6 ps, 80.4 ps (missed) | 159.9 ps, 135.4 ps |
+| Port registers' clock arrival | within 5% of the period of their clock's mean | core_clk 41.1 of 55.6 ps, axi_clk 30.9 of 111.1 ps | core_clk 33.6, axi_clk 109.9 ps |
+| Clock slew at register pins | at most 60 ps at the typical corner, no ECO clock buffer | 50.75 ps at TT, no ECO clock buffer | 46.3 ps |
+| Hold buffers on scan inputs at global route | at most a quarter of release 1.0's (1,673) | 443 | 6,692 |
+| Other hold buffers at global route | no more than release 1.0's (1,324) | 1,153 | 1,324 by class |
+| Standard cells at global route | below 58,240 by at least the hold buffers removed | 52,350 against 52,145 for its 6,095 removed (missed by 205) | 58,240 |
+| ECO rounds after detailed routing | one | two, then two threshold swaps (missed) | three |
 | Static IR drop | at most 3% per rail | 2.13% (VSS), 0.75% (VDD) | 0.75% VDD, 2.13% VSS |
-| Power on the workload | not a target | 88.19 mW | 88.0 mW |
-| Outline and starting utilization | 4:3, 56% | unchanged | 242.946 x 181.440 um, 56.42% |
-| Scan | 8 chains, clock gating | 8 chains, stitched again after the tree, SCAN PASS on the final database | 8 chains, SCAN PASS |
+| Power on the workload | not a target | 88.22 mW | 88.0 mW |
+| Outline and starting utilization | 4:3, 56% | 242.946 x 181.440 um, 56.42% | 242.946 x 181.440 um, 56.42% |
+| Scan | 8 chains, clock gating | 8 chains of 1,260 and 1,261 flops, stitched again after the tree, SCAN PASS on the final database | 8 chains, SCAN PASS |
 | No 256x256 macro | none in RTL, netlist, layout | none | none |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Open items
 
-The open items stand in tb/pending with their figures, each after the attempts that runs/release_1_1.rst lists:
+The open items stand in tb/pending with their figures, each after the attempts that runs/release_1_1.rst lists;
+release 1.1 was made with them, as its best figures:
 
-- Sign-off of release 1.1: one port register 11.6 ps over its limit. Its leaf, at the die's south edge, sits
-  under a trunk net of the store pipeline's s2 branch whose wire runs long; the fix is in the tree stage, so
-  every later stage runs again.
-- The register clock spread: 69.7 and 61.6 ps after the tree and 111.0 and 99.5 ps on the final database,
-  against 35 and 25 ps, after the five forms of the balance and four forms of the tree that the record lists.
-- Standard cells at global route: 247 over the target.
-- ECO rounds: two. The ECO round times every load that a pin swap, buffer or clone moves onto an extracted net
-  without its wire, so each round read about +10 ps and routed to -49.3 and -69.7 ps; the threshold stage
-  then closed setup. Leaving pin swaps out and estimating the rewired nets before the change list is written
-  are the next steps.
+- The register clock spread: 49.5 and 40.5 ps after the tree and 116.6 and 80.4 ps on the final database,
+  against 35 and 25 ps. The balance works on placement estimates with whole stages, and the third store
+  stage's rows arrive latest once routed.
+- Standard cells at global route: 205 over the target.
+- ECO rounds: two. Round 1 times the loads that a buffer or clone moves onto an extracted net without their
+  wires, so it read +10.5 ps and routed to -27.5 ps; round 2 routed to -6.0 ps and two threshold swaps closed
+  setup. Estimating the rewired nets before the change list is written is the next step.
 
 Weaknesses known that remain: two SECDED mutants survive the main bench (the array bench catches both); every
 timing, power and IR figure rests on the macros' typical-only views and fixed powers, so they are estimates;
-each ECO round routes about 800 unchanged boundary nets again to avoid DRT-1231; and `make clock-report` counts
-1,634 core_clk port registers where sign-off counts 1,641, so it missed the register that failed.
+each ECO round routes about 800 unchanged boundary nets again to avoid DRT-1231; and `make clock-report` does not
+count the 22 clock gates whose enable comes from a data input port among its port registers (its flip-flop counts,
+1,640 and 68, equal sign-off's).
 
 ## Test command
 
@@ -92,8 +88,8 @@ each ECO round routes about 800 unchanged boundary nets again to avoid DRT-1231;
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone of commit d3be4bd with an empty HOME in
-15 minutes on 8 threads, `make eco-changes-check` included.
+project's own checks failing on planted faults. It passed on a clean clone of commit 540ea4a with an empty HOME in
+16 minutes on 4 threads, `make eco-changes-check` included.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml --record`
 with the project's own scripts: the scan shift simulation of the final database, the four-state reset simulation, the

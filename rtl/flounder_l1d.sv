@@ -347,6 +347,7 @@ module flounder_l1d #(
   logic           inject_tag;
   logic           inject_double;
   logic           inject_load_taken;
+  logic           inject_load_pending;
   logic           inject_line_taken;
   logic           inject_store_taken;
   logic           inject_replay_taken;
@@ -510,6 +511,7 @@ module flounder_l1d #(
     .inject_line         (inject_line),
     .inject_double       (inject_double),
     .inject_load_taken   (inject_load_taken),
+    .inject_load_pending (inject_load_pending),
     .inject_line_taken   (inject_line_taken),
     .rsp_push            (rsp_push),
     .rsp_data            (rsp_data),
@@ -1032,6 +1034,7 @@ module flounder_l1d #(
     .inject_tag         (inject_tag),
     .inject_double      (inject_double),
     .taken_load         (inject_load_taken),
+    .load_pending       (inject_load_pending),
     .taken_line         (inject_line_taken),
     .taken_store        (inject_store_taken),
     .taken_replay       (inject_replay_taken),

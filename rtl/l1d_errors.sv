@@ -21,6 +21,7 @@ module l1d_errors
   output logic           inject_tag,
   output logic           inject_double,
   input  logic           taken_load,
+  input  logic           load_pending,
   input  logic           taken_line,
   input  logic           taken_store,
   input  logic           taken_replay,
@@ -75,7 +76,7 @@ module l1d_errors
   assign armed = ((inject_mode == 2'd1) | (inject_mode == 2'd2)) & ~inject_used;
   assign taken = taken_load | taken_line | taken_store | taken_replay | taken_tag;
 
-  assign inject_load   = armed & (inject_target == INJECT_LOAD);
+  assign inject_load   = armed & (inject_target == INJECT_LOAD) & ~load_pending;
   assign inject_store  = armed & (inject_target == INJECT_STORE);
   assign inject_line   = armed & (inject_target == INJECT_CASTOUT);
   assign inject_replay = armed & (inject_target == INJECT_REPLAY);

@@ -66,6 +66,7 @@ module l1d_load_pipe
   input  logic           inject_line,
   input  logic           inject_double,
   output logic           inject_load_taken,
+  output logic           inject_load_pending,
   output logic           inject_line_taken,
 
   // results
@@ -213,11 +214,19 @@ module l1d_load_pipe
   logic chk_valid;
   logic chk_is_line;
   logic inject_now;
+  logic cmp_inject_load;
+  logic chk_inject_load;
+  logic cor_inject_load;
 
-  assign chk_next          = (is_load & ~cmp_kill & hit & ~flush) | is_line;
-  assign inject_load_taken = is_load & ~cmp_kill & hit & ~flush & inject_load;
-  assign inject_line_taken = is_line & inject_line;
-  assign inject_now        = inject_load_taken | inject_line_taken;
+  // A load makes its injected error in CMP, but the injection counts as
+  // taken only when the load's response, which reports the error, leaves
+  // COR. While such a load is in CHK or COR no other load makes one, and
+  // a load that a flush drops there leaves the injection armed.
+  assign chk_next            = (is_load & ~cmp_kill & hit & ~flush) | is_line;
+  assign cmp_inject_load     = is_load & ~cmp_kill & hit & ~flush & inject_load;
+  assign inject_line_taken   = is_line & inject_line;
+  assign inject_now          = cmp_inject_load | inject_line_taken;
+  assign inject_load_pending = chk_inject_load | cor_inject_load;
 
   logic [127:0] chk_data;
   logic [15:0]  chk_way_check [4];
@@ -227,12 +236,14 @@ module l1d_load_pipe
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chk_valid   <= 1'b0;
-      chk_is_line <= 1'b0;
+      chk_valid       <= 1'b0;
+      chk_is_line     <= 1'b0;
+      chk_inject_load <= 1'b0;
     end
     else begin
-      chk_valid   <= chk_next;
-      chk_is_line <= is_line;
+      chk_valid       <= chk_next;
+      chk_is_line     <= is_line;
+      chk_inject_load <= cmp_inject_load;
     end
   end
 
@@ -300,12 +311,14 @@ module l1d_load_pipe
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cor_valid   <= 1'b0;
-      cor_is_line <= 1'b0;
+      cor_valid       <= 1'b0;
+      cor_is_line     <= 1'b0;
+      cor_inject_load <= 1'b0;
     end
     else begin
-      cor_valid   <= chk_keep;
-      cor_is_line <= chk_is_line;
+      cor_valid       <= chk_keep;
+      cor_is_line     <= chk_is_line;
+      cor_inject_load <= chk_inject_load & chk_keep;
     end
   end
 
@@ -355,6 +368,7 @@ module l1d_load_pipe
   assign rsp_push        = cor_keep & ~cor_is_line;
   assign rsp_err         = |cor_double;
   assign line_push       = cor_valid & cor_is_line;
+  assign inject_load_taken = rsp_push & cor_inject_load;
   assign line_data       = fixed;
   assign err_single      = cor_keep & (|cor_single);
   assign err_double_load = rsp_push & (|cor_double);

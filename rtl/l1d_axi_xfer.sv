@@ -46,20 +46,21 @@ module l1d_axi_xfer (
   // retry request
   // The AXI pulse covers two clk cycles, and only the second ends on an
   // axi_clk edge, so taking that cycle alone gives one start per write.
-  // The pulse of a write taken up to three clk edges before the reset,
-  // or during it, is still high at the first or second axi_clk edge
-  // after the reset, so those two edges take no request.
-  logic [1:0] reset_edges;
+  // That cycle ends at the fourth edge after the write's handshake. The
+  // core domain is in reset up to the second edge that samples rst_n
+  // high, and a write taken by then must not act, so no request is taken
+  // until five cycles after the registered reset.
+  logic [2:0] reset_cycles;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_edges <= 2'd0;
+      reset_cycles <= 3'd0;
     end
-    else if (axi_edge_next && !reset_edges[1]) begin
-      reset_edges <= reset_edges + 2'd1;
+    else if (reset_cycles != 3'd5) begin
+      reset_cycles <= reset_cycles + 3'd1;
     end
   end
 
-  assign retry_start = retry_pulse & axi_edge_next & rst_n & reset_edges[1];
+  assign retry_start = retry_pulse & axi_edge_next & rst_n & (reset_cycles == 3'd5);
 
 endmodule

@@ -171,7 +171,8 @@ The block relies on the L2 for the following:
   has crossed the fetch. FETCH_RO may be answered with FILL_RO or FILL_EX.
 * At most one XI to the block is open at a time, and an XI is never sent inside the beats of a fill. Fills
   keep coming while an XI is open, because the block may need a fill to finish before it can answer.
-* The beats of one message are contiguous, and a beat is held while l2_rx_ready is low.
+* No other message comes between the beats of one message on a channel, but either side may leave cycles
+  without a beat between them. A beat is held while l2_rx_ready is low.
 * An XI may wait for its answer for as long as the hold limit (HOLD_LIMIT, 256 cycles by default) plus one
   retry. The L2 must not time out before that.
 * An XI to a line whose castout has started is answered with XI_MISS. The castout carries the latest data

@@ -61,7 +61,8 @@ core_ra_kill    in     1     Drop the request accepted in the previous cycle
 
 Operation 3 is reserved. It is accepted and has no effect and no response. A load or store whose ``core_ra_kill`` is
 high in the cycle after its acceptance is dropped with no effect and no response. A checkpoint ignores ``core_ra_addr``
-and ``core_ra_kill``. A store with no byte enable set has no effect.
+and ``core_ra_kill``. A store with no byte enable set changes no data and sends nothing to the L2, but when it hits it
+makes its line most recently used.
 
 Core response, register update and restore
 ------------------------------------------
@@ -107,7 +108,8 @@ L2 channel
 ----------
 
 The L2 channel is one transmit and one receive channel of 128 bits. A message of eight beats carries one line, quadword 0
-first, and repeats its command and line address on every beat. The beats of one message are contiguous on a channel.
+first, and repeats its command and line address on every beat. No other message comes between the beats of one message
+on a channel, but either side may leave cycles without a beat between them.
 
 =============== ====== ===== =====================================================================
 Port            Dir    Width Function
@@ -224,8 +226,9 @@ request that was in flight, in order. Its response then comes later than five cy
 
 A single-bit error in either doubleword is corrected, and ``rty_err_ce`` pulses. A double-bit error sets
 ``core_rsp_err`` with that response, whose data are then undefined, and pulses ``rty_err_ue``. The core decides
-whether to retry. When the line is unchanged, the next retry invalidates it, unless it has been refilled or
-invalidated in the meantime, so that the load repeated after ``rty_done`` misses and returns a good copy from the L2.
+whether to retry. When the line is unchanged, the block records it, and the next retry invalidates the last line
+so recorded, unless it has been refilled or invalidated in the meantime, so that the load repeated after ``rty_done``
+misses and returns a good copy from the L2.
 A double-bit error in a changed line is returned with ``core_rsp_err`` on every load of that doubleword.
 
 Stores
@@ -260,7 +263,7 @@ younger store lands.
 
 The block raises ``rty_ckpt_req`` when the log holds CKPT_THRESH store entries (96 after reset) or when a
 cross-interrogate is held on a line that a store since the last checkpoint has changed. It lowers it after the next
-checkpoint.
+checkpoint or retry.
 
 Retry
 -----
@@ -403,7 +406,14 @@ Retry and an XI                            An XI whose lookup began before the s
                                            retry, before the replay. An XI that arrives or is held during the retry
                                            is answered after it.
 rty_req during a retry                     Ignored.
+CTRL.RETRY during a retry                  Ignored, as rty_req, when it reaches the core domain while rty_busy is
+                                           high. A write reaches it at the fourth core_clk edge after the later of its
+                                           AW and W handshakes.
 CTRL.RETRY and rty_req together            One retry.
+CTRL.RETRY and a core reset                A CTRL.RETRY whose retry has not started by the first edge that samples
+                                           rst_n low, or whose write is taken while the core domain is in reset, is
+                                           dropped.
+Retry request and rollback in one cycle    One retry, a rollback (rty_fwd with rty_done, ERR_STATUS.ROLLBACK).
 AXI access and any core activity           Independent; STATUS shows the core state one or two core cycles late.
 ========================================== ==============================================================================
 
@@ -424,6 +434,8 @@ An AXI reset (``axi_rst_n`` low for at least two AXI clock cycles) returns every
 the AXI readies and valids low and clears ``axi_irq``. A transfer that was in progress is lost. The core domain runs on,
 using the default control values.
 
+ERR_STATUS and the counters may miss an error or rollback event that meets a reset of either domain.
+
 Control registers
 =================
 
@@ -435,15 +447,18 @@ Offset Name         Access Reset        Fields
 ====== ============ ====== ============ ======================================================================
 0x000  ID           RO     0x4C314431   Block identification
 0x004  CTRL         WO     0            bit 0 RETRY: writing 1 starts a retry; reads 0
-0x008  STATUS       RO     see fields   bit 0 BUSY, bit 1 FATAL, bit 2 CKPT_REQ, bit 3 CKPT_VALID, bit 4 XI_HELD,
+0x008  STATUS       RO     see fields   bit 0 BUSY (rty_busy), bit 1 FATAL (rty_fatal), bit 2 CKPT_REQ (rty_ckpt_req),
+                                        bit 3 CKPT_VALID, bit 4 XI_HELD,
                                         bits 15:8 LOG_STORE, bits 22:16 LOG_REG
 0x00C  CKPT_THRESH  RW     96           bits 7:0, store entries at which rty_ckpt_req rises
 0x010  HOLD_LIMIT   RW     256          bits 15:0, cycles an XI may be held before the block rolls back
 0x014  ERR_INJECT   RW     0            bits 1:0 MODE, bits 4:2 TARGET
 0x018  ERR_STATUS   RW1C   0            bit 0 CE, bit 1 UE, bit 2 FATAL, bit 3 ROLLBACK
 0x01C  IRQ_EN       RW     0            same bits as ERR_STATUS
-0x020  CE_COUNT     RW     0            bits 15:0, corrected errors, saturating; any write clears it
-0x024  UE_COUNT     RW     0            bits 15:0, uncorrectable errors, saturating; any write clears it
+0x020  CE_COUNT     RW     0            bits 15:0, corrected errors, saturating; any write clears it, whatever its
+                                        strobes
+0x024  UE_COUNT     RW     0            bits 15:0, uncorrectable errors, saturating; any write clears it, whatever its
+                                        strobes
 ====== ============ ====== ============ ======================================================================
 
 STATUS fields are read from the core domain. CKPT_VALID is set when a checkpoint has been established after all 64
@@ -457,15 +472,17 @@ MODE 0 and 3 inject nothing. MODE returns to 0 once the error has been made. The
 ====== ====================================================================
 TARGET Read that receives the error
 ====== ====================================================================
-0      The next load read of the data array
+0      The next load read of the data array by a load that core_ra_kill does not drop. A load whose
+       response a retry drops leaves the injection armed.
 1      The next store read of the old data
 2      The next castout or XI_DATA read
 3      The next replay read during a retry
-4      The next tag lookup: the parity bit of way 0 is flipped
+4      The next tag lookup: the parity bit of way 0 is flipped, in MODE 1 and 2 alike, an uncorrectable error
 5..7   None
 ====== ====================================================================
 
 Error events set ERR_STATUS bits and count in CE_COUNT and UE_COUNT. An uncorrectable error that is fatal (in a
 store's read, a castout or XI_DATA read, a replay read, a log entry or a tag) pulses ``rty_err_ue`` and
 ``rty_fatal`` rises, so it sets both UE and FATAL and counts once in UE_COUNT. A retry before the first full checkpoint
-sets FATAL only. Each kind counts at most once per AXI clock cycle. ``axi_irq`` is high while any bit set in ERR_STATUS is also set in IRQ_EN.
+sets FATAL only. Each kind counts at most once per AXI clock cycle. An event in the axi_clk cycle of a write that clears
+it is kept: its bit stays set, and a cleared counter reads 1. ``axi_irq`` is high while any bit set in ERR_STATUS is also set in IRQ_EN.

@@ -354,7 +354,8 @@ directly. A load owns its bank in AC, and a store access to that bank waits one 
 off a store or a fill for long. When a store access (read or write) or a fill access (beat or check row)
 has been refused for load priority in LOAD_YIELD consecutive cycles (8), core_req_ready is low for one
 cycle, so that the next AC cycle holds no load and the access is granted. A core that loads at the full
-rate then loses at most one cycle in nine while a store or a fill waits behind its loads.
+rate then loses at most one cycle in nine to these yields while a store or a fill waits behind its loads,
+besides the three cycles in which a fill's tag write holds core_req_ready low.
 
 An XI is looked up only once no store is between its read and its write, and no store read is granted
 from then until the XI has been answered. A store that has been granted its read therefore lands, with
@@ -390,7 +391,9 @@ One miss is outstanding at a time. The steps of a miss are listed below.
 +-------+--------------------------------------------------------------------------------+
 | 2     | The victim is an empty way, else the least recently used way, among the ways   |
 |       | of the set that are neither pinned nor named by a buffered store. When no way  |
-|       | qualifies, the block rolls back (section 5.3).                                 |
+|       | qualifies, the block rolls back (section 5.3). A load or store that hits and   |
+|       | is not killed, and a fill, make the line most recently used. XIs, castouts and |
+|       | store drains leave the order.                                                  |
 +-------+--------------------------------------------------------------------------------+
 | 3     | A changed victim is read through the load pipeline, corrected and sent as      |
 |       | CASTOUT in eight beats. A clean victim is dropped without a message.           |
@@ -470,7 +473,7 @@ Parity        1  parity over type and location
 
 The log is divided into a store share of 192 memory entries and a register share of 64 register entries.
 rty_ckpt_req rises when the memory entries reach CKPT_THRESH (96 by default, in the control space) or when
-an XI is held, and it falls after the next checkpoint. A line with a memory entry is pinned. A pinned line
+an XI is held, and it falls after the next checkpoint or retry. A line with a memory entry is pinned. A pinned line
 is never chosen as victim or castout, and an XI to it is held.
 
 A register update on core_upd reads the old value from the backup register file, writes a log entry and
@@ -578,7 +581,7 @@ parity. Errors are handled as shown in the table below.
 +----------------------+----------------------------+------------------------------------------+
 
 An uncorrectable error found by a load in a line that is valid and unchanged can be repaired by fetching
-the line again. The block records such a line (way and set), and the next retry invalidates it before
+the line again. The block records the last such line (way and set), and the next retry invalidates it before
 rty_done if it is still valid and unchanged and has not been refilled or invalidated since. The load that
 the core repeats after the retry then misses and gets a good copy from the L2. An uncorrectable error in a
 changed line cannot be repaired in the block, and every load of that doubleword keeps returning

@@ -467,13 +467,13 @@ and LOG_REG register entries (0 to 64) in the undo log.
 
 ERR_INJECT makes one error on the read path, so the arrays keep their contents and a second read is clean. MODE 1 flips
 bit 0 of doubleword 0 (a correctable error), MODE 2 flips bits 0 and 1 of doubleword 0 (an uncorrectable error), and
-MODE 0 and 3 inject nothing. MODE returns to 0 once the error has been made. The targets are listed below.
+MODE 0 and 3 inject nothing. MODE returns to 0 once the injection has been taken. The targets are listed below.
 
 ====== ====================================================================
 TARGET Read that receives the error
 ====== ====================================================================
-0      The next load read of the data array by a load that core_ra_kill does not drop. A load whose
-       response a retry drops leaves the injection armed.
+0      The next load read of the data array by a load that core_ra_kill does not drop. The injection is
+       taken when that load reports its error, and a load that a retry drops before then leaves it armed.
 1      The next store read of the old data
 2      The next castout or XI_DATA read
 3      The next replay read during a retry

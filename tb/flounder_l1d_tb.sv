@@ -313,10 +313,12 @@ module flounder_l1d_tb;
 
   // Each channel is counted at the edges of axi_clk, as clk_axi_en places them, and at the edges of the
   // chip's AXI clock, where the master sees it. A write taken twice by the block shows as a difference.
-  int    block_fires[5] = '{default: 0};
-  int    chip_fires[5] = '{default: 0};
-  bit    fires_reported[5] = '{default: 1'b0};
-  string channel_names[5] = '{"write address", "write data", "write response", "read address", "read data"};
+  int     block_fires[5] = '{default: 0};
+  int     chip_fires[5] = '{default: 0};
+  longint aw_fire_cycle = -1;
+  longint w_fire_cycle = -1;
+  bit     fires_reported[5] = '{default: 1'b0};
+  string  channel_names[5] = '{"write address", "write data", "write response", "read address", "read data"};
 
   always @(posedge clk) begin
     bit fires[5];
@@ -332,6 +334,12 @@ module flounder_l1d_tb;
       if (chip_axi_edge_next && fires[i]) begin
         chip_fires[i]++;
       end
+    end
+    if (block_axi_edge_next && fires[0]) begin
+      aw_fire_cycle = cycle;
+    end
+    if (block_axi_edge_next && fires[1]) begin
+      w_fire_cycle = cycle;
     end
     for (int i = 0; i < 5; i++) begin
       if (block_fires[i] != chip_fires[i] && !fires_reported[i]) begin
@@ -515,6 +523,14 @@ module flounder_l1d_tb;
     @(posedge clk);
     #(period_ns / 4.0);
   endtask
+
+  // First edge of the chip's AXI clock at or after an edge. After a step, cycle holds the number of the
+  // next edge, and chip_axi_edge_next tells whether it is an AXI edge.
+  function automatic longint axi_edge_from(longint earliest);
+    longint reference;
+    reference = chip_axi_edge_next ? cycle : cycle + 1;
+    return ((earliest - reference) % 2 == 0) ? earliest : earliest + 1;
+  endfunction
 
   task automatic wait_responses(int target, int limit, string what);
     longint start;
@@ -741,11 +757,70 @@ module flounder_l1d_tb;
   bit     last_rsp_err = 1'b0;
   int     rsp_taken = 0;
 
+  int     rsp_err_taken = 0;
+
   always @(posedge clk) begin
     if (rst_n && core_rsp_valid && core_rsp_ready) begin
       last_rsp_data <= core_rsp_data;
       last_rsp_err <= core_rsp_err;
       rsp_taken <= rsp_taken + 1;
+      rsp_err_taken <= rsp_err_taken + int'(core_rsp_err);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Error reports and retry cycles
+  // ----------------------------------------------------------------
+
+  int ce_pulses = 0;
+  int ue_pulses = 0;
+
+  always @(posedge clk) begin
+    if (rty_err_ce) begin
+      ce_pulses++;
+    end
+    if (rty_err_ue) begin
+      ue_pulses++;
+    end
+  end
+
+  // While an injection is watched, no read of ERR_INJECT may return MODE 0 before its error has been reported.
+  // The first such read of each injection is reported.
+  bit          injection_watch = 1'b0;
+  int          watch_reports = 0;
+  bit          watch_failed = 1'b0;
+  logic [11:0] watch_read_address = '0;
+
+  always @(posedge clk) begin
+    if (block_axi_edge_next && axi_arvalid && axi_arready) begin
+      watch_read_address = axi_araddr;
+    end
+    if (block_axi_edge_next && axi_rvalid && axi_rready && injection_watch && watch_read_address == REG_ERR_INJECT
+        && axi_rdata[1:0] == 2'b00 && ce_pulses + ue_pulses == watch_reports && !watch_failed) begin
+      fail("error", "ERR_INJECT.MODE read 0 before the injected error was reported");
+      watch_failed = 1'b1;
+    end
+  end
+
+  bit injection_poll = 1'b0;
+
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (injection_poll);
+      step(2);
+      if (injection_poll) begin
+        axi_read(REG_ERR_INJECT, data);
+      end
+    end
+  end
+
+  bit     busy_record = 1'b0;
+  longint busy_cycles[$];
+
+  always @(posedge clk) begin
+    if (busy_record && rty_busy) begin
+      busy_cycles.push_back(cycle);
     end
   end
 
@@ -3341,6 +3416,152 @@ module flounder_l1d_tb;
     expect_value({"UE_COUNT after ", what}, value, ue_before + 1);
   endtask
 
+  localparam int REPLAY_FIRST_OFFSET = 14;
+  localparam int REPLAY_LAST_OFFSET  = 40;
+
+  // A fresh count for each case: ERR_STATUS and both counters are cleared.
+  task automatic clear_error_records();
+    axi_write(REG_ERR_STATUS, 32'hF);
+    axi_write(REG_CE_COUNT, 32'h0);
+    axi_write(REG_UE_COUNT, 32'h0);
+  endtask
+
+  task automatic quiet_axi_port();
+    injection_poll = 1'b0;
+    wait (u_axi.served == u_axi.posted && !u_axi.busy);
+  endtask
+
+  // One injection, one report in all: one pulse and one count of its kind, its ERR_STATUS bit, and MODE 0.
+  task automatic expect_reported_once(string what, int mode, int ce_before, int ue_before);
+    logic [31:0] value;
+    expect_value({"rty_err_ce pulses for ", what}, ce_pulses - ce_before, mode == 1);
+    expect_value({"rty_err_ue pulses for ", what}, ue_pulses - ue_before, mode == 2);
+    axi_read(REG_CE_COUNT, value);
+    expect_value({"CE_COUNT after ", what}, value, mode == 1);
+    axi_read(REG_UE_COUNT, value);
+    expect_value({"UE_COUNT after ", what}, value, mode == 2);
+    axi_read(REG_ERR_STATUS, value);
+    expect_value({"ERR_STATUS after ", what}, value, mode == 1 ? 32'h1 : 32'h2);
+    axi_read(REG_ERR_INJECT, value);
+    expect_value({"ERR_INJECT after ", what}, value, 0);
+  endtask
+
+  // The retry starts offset edges after the load's acceptance. Up to offset 3 it drops the load before the
+  // load's data leave the pipeline, so the injection stays armed for the next load. The response of a load
+  // accepted in cycle n enters the response queue at edge n + 4, and the error it carries is reported then,
+  // even though a retry that starts at that edge drops the response.
+  task automatic load_injection_across_retry(line_t target, int mode, int offset);
+    int          ce_before;
+    int          ue_before;
+    int          errors_before;
+    int          retries;
+    bit          reported;
+    logic [31:0] value;
+    string       what;
+
+    what = $sformatf("a MODE %0d load injection with a retry %0d edges after the load", mode, offset);
+    note(what);
+    warm('{target}, 1'b1);
+    clear_error_records();
+    ce_before = ce_pulses;
+    ue_before = ue_pulses;
+    errors_before = rsp_err_taken;
+    inject(INJECT_LOAD, mode);
+    watch_reports = ce_pulses + ue_pulses;
+    watch_failed = 1'b0;
+    injection_watch = 1'b1;
+    injection_poll = 1'b1;
+
+    retries = u_model.retries_seen;
+    after_edge();
+    load_line(target, 2);
+    if (offset == 0) begin
+      u_core.request_retry();
+    end
+    else begin
+      u_core.retry_after_acceptance(offset);
+    end
+    wait_for(WAIT_RETRY, retries, 1500);
+    core_flush();
+    step(3);
+    expect_value({"retry start edge less the load's acceptance, ", what},
+                 u_model.retry_start_cycle - u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1], offset);
+
+    reported = offset >= 4;
+    axi_read(REG_ERR_INJECT, value);
+    expect_value({"ERR_INJECT.MODE after the retry, ", what}, value[1:0], reported ? 0 : mode);
+    expect_value({"error pulses before the next load, ", what}, ce_pulses + ue_pulses - watch_reports, reported);
+    for (int i = 0; i < 3; i++) begin
+      load_line(target, 2);
+    end
+    wait_idle();
+    step(8);
+    quiet_axi_port();
+    expect_reported_once(what, mode, ce_before, ue_before);
+    expect_value({"responses with core_rsp_err, ", what}, rsp_err_taken - errors_before, mode == 2 && offset != 4);
+    injection_watch = 1'b0;
+  endtask
+
+  // The load misses and carries the injection when it is replayed after the fill. A CTRL.RETRY write is
+  // placed so that the retry starts start_offset edges after the load's acceptance.
+  task automatic replay_injection_across_ctrl_retry(line_t target, int mode, int start_offset, output bit armed_after);
+    int          ce_before;
+    int          ue_before;
+    int          errors_before;
+    int          retries;
+    int          ticket;
+    longint      accept;
+    longint      handshake;
+    logic [31:0] value;
+    string       what;
+
+    what = $sformatf("a MODE %0d load injection on a load that misses, with CTRL.RETRY starting %0d edges after it", mode, start_offset);
+    note(what);
+    clear_error_records();
+    ce_before = ce_pulses;
+    ue_before = ue_pulses;
+    errors_before = rsp_err_taken;
+    inject(INJECT_LOAD, mode);
+    watch_reports = ce_pulses + ue_pulses;
+    watch_failed = 1'b0;
+    injection_watch = 1'b1;
+    quiet_axi_port();
+
+    retries = u_model.retries_seen;
+    after_edge();
+    if (axi_edge_from(cycle + start_offset) != cycle + start_offset) begin
+      after_edge();
+    end
+    accept = cycle;
+    load_line(target, 5);
+    handshake = accept + start_offset - 4;
+    while (cycle < handshake - 2) begin
+      step();
+    end
+    ticket = u_axi.post_write(REG_CTRL, 32'h1, 4'hF, 0, 0);
+    wait_for(WAIT_RETRY, retries, 1500);
+    core_flush();
+    step(3);
+    wait (u_axi.served >= ticket);
+    expect_value({"load acceptance, ", what}, u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1], accept);
+    expect_value({"later handshake less its planned edge, ", what}, (aw_fire_cycle > w_fire_cycle ? aw_fire_cycle : w_fire_cycle) - handshake, 0);
+    expect_value({"retry start edge less the load's acceptance, ", what}, u_model.retry_start_cycle - accept, start_offset);
+
+    axi_read(REG_ERR_INJECT, value);
+    armed_after = value[1:0] != 2'b00;
+    note(armed_after ? string'("injection armed after the retry") : string'("error reported before the retry"));
+    expect_value({"error pulses before the next load, ", what}, ce_pulses + ue_pulses - watch_reports, !armed_after);
+    load_line(target, 5);
+    load_line(target, 5);
+    wait_idle();
+    step(8);
+    expect_reported_once(what, mode, ce_before, ue_before);
+    if (mode == 2 && (armed_after ? rsp_err_taken - errors_before != 1 : rsp_err_taken - errors_before > 1)) begin
+      fail("error", $sformatf("%0d responses with core_rsp_err after %s", rsp_err_taken - errors_before, what));
+    end
+    injection_watch = 1'b0;
+  endtask
+
   task automatic run_errors();
     line_t lines_e[$];
     logic [31:0] value;
@@ -3649,6 +3870,45 @@ module flounder_l1d_tb;
                    u_l2.count_tx(TX_FETCH_RO, target, start_cycle), round == 2 ? 0 : 1);
     end
 
+    // Both modes, each with the retry at every edge from the load's acceptance to its response.
+    begin_case("load_injection_across_retry");
+    for (int mode = 1; mode <= 2; mode++) begin
+      for (int offset = 0; offset <= 5; offset++) begin
+        load_injection_across_retry(line(offset, 40 + 6 * (mode - 1) + offset), mode, offset);
+      end
+    end
+
+    // With the fill delay fixed, the retry start moves one edge at a time from the last beats of the fill
+    // past the response of the replayed load. Early starts drop the load before its replay and late ones
+    // follow its response, so both outcomes must occur.
+    begin_case("load_injection_replay_across_ctrl_retry");
+    begin
+      int delay_min;
+      int delay_max;
+      int armed_rounds;
+      int rounds;
+      bit armed_after;
+      delay_min = u_l2.fill_delay_min;
+      delay_max = u_l2.fill_delay_max;
+      u_l2.fill_delay_min = 2;
+      u_l2.fill_delay_max = 2;
+      rounds = 0;
+      for (int mode = 1; mode <= 2; mode++) begin
+        armed_rounds = 0;
+        for (int offset = REPLAY_FIRST_OFFSET; offset <= REPLAY_LAST_OFFSET; offset++) begin
+          replay_injection_across_ctrl_retry(line(rounds % 16, 52 + rounds % 12), mode, offset, armed_after);
+          armed_rounds += armed_after;
+          rounds++;
+        end
+        if (armed_rounds == 0 || armed_rounds == REPLAY_LAST_OFFSET - REPLAY_FIRST_OFFSET + 1) begin
+          fail("bench", $sformatf("MODE %0d injection left armed by %0d of %0d retries, so the sweep missed the replay", mode, armed_rounds,
+                                  REPLAY_LAST_OFFSET - REPLAY_FIRST_OFFSET + 1));
+        end
+      end
+      u_l2.fill_delay_min = delay_min;
+      u_l2.fill_delay_max = delay_max;
+    end
+
     begin_case("errors_flush");
     load_all_quadwords(lines_e);
     flush_and_check();
@@ -3657,6 +3917,109 @@ module flounder_l1d_tb;
   // ----------------------------------------------------------------
   // Run: resets
   // ----------------------------------------------------------------
+
+  // A CTRL.RETRY write whose later handshake falls at edge first_low + offset, where first_low is the first
+  // edge that samples rst_n low. The driver presents a channel in the AXI cycle before its handshake, and a
+  // channel delay holds it back by one AXI cycle. A load waits at the port through the reset.
+  task automatic ctrl_retry_across_reset(int low_cycles, int offset, int address_delay, int data_delay, line_t probe);
+    longint      first_low;
+    longint      second_high;
+    longint      handshake;
+    longint      post_cycle;
+    longint      last_cycle;
+    int          ticket;
+    int          ue_before;
+    bit          cut;
+    bit          dropped;
+    logic [31:0] value;
+    string       what;
+
+    wait_idle();
+    axi_read(REG_STATUS, value);
+    expect_value("STATUS.CKPT_VALID before a CTRL.RETRY across a core reset", value[3], 1);
+    axi_write(REG_ERR_STATUS, 32'hF);
+    axi_read(REG_UE_COUNT, value);
+    ue_before = int'(value[15:0]);
+    step(4);
+
+    handshake = axi_edge_from(cycle + 24);
+    first_low = handshake - offset;
+    second_high = first_low + low_cycles + 1;
+    post_cycle = handshake - 2 - 2 * (address_delay > data_delay ? address_delay : data_delay);
+    last_cycle = second_high + 40;
+    what = $sformatf("CTRL.RETRY taken %0d edges after the first of %0d edges with rst_n low", offset, low_cycles);
+    note(what);
+
+    busy_cycles.delete();
+    busy_record = 1'b1;
+    while (cycle <= last_cycle) begin
+      if (cycle == post_cycle) begin
+        ticket = u_axi.post_write(REG_CTRL, 32'h1, 4'hF, address_delay, data_delay);
+      end
+      if (cycle == first_low) begin
+        rst_n = 1'b0;
+      end
+      if (cycle == first_low + 1) begin
+        load_line(probe, 3);
+      end
+      if (cycle == first_low + low_cycles) begin
+        rst_n = 1'b1;
+      end
+      step();
+    end
+    busy_record = 1'b0;
+    wait (u_axi.served >= ticket);
+
+    // The write reaches the core domain at the fourth edge after its later handshake. A retry that starts
+    // there before first_low runs until the reset ends it, and rty_busy may still show in the cycle after
+    // first_low. A write taken up to the second edge that samples rst_n high is dropped.
+    expect_value({"later handshake less its planned edge, ", what}, (aw_fire_cycle > w_fire_cycle ? aw_fire_cycle : w_fire_cycle) - handshake, 0);
+    cut = handshake + 4 <= first_low;
+    dropped = !cut && handshake <= second_high;
+    if (cut) begin
+      for (longint busy_edge = handshake + 5; busy_edge <= first_low; busy_edge++) begin
+        if (!(busy_edge inside {busy_cycles})) begin
+          fail("reset", $sformatf("rty_busy low in cycle %0d, within the retry that started in cycle %0d, %s", busy_edge, handshake + 4, what));
+          break;
+        end
+      end
+      foreach (busy_cycles[i]) begin
+        if (busy_cycles[i] < handshake + 5 || busy_cycles[i] > first_low + 1) begin
+          fail("reset", $sformatf("rty_busy high in cycle %0d, outside the retry that started in cycle %0d and the reset, %s",
+                                  busy_cycles[i], handshake + 4, what));
+          break;
+        end
+      end
+    end
+    else if (dropped) begin
+      if (busy_cycles.size() > 0) begin
+        fail("reset", $sformatf("rty_busy high in cycle %0d after a %s, which is dropped", busy_cycles[0], what));
+      end
+    end
+    else if (busy_cycles.size() == 0 || busy_cycles[0] != handshake + 5) begin
+      fail("reset", $sformatf("rty_busy first high in cycle %0d, expected %0d after a %s",
+                              busy_cycles.size() > 0 ? busy_cycles[0] : -1, handshake + 5, what));
+    end
+    expect_value({"first load accepted less the second edge that samples rst_n high, ", what},
+                 u_core.load_accept_cycles[u_core.load_accept_cycles.size() - 1] - second_high, 1);
+
+    // A retry after the reset has no checkpoint to return to, so it raises rty_fatal and sets FATAL alone.
+    wait_idle();
+    step(8);
+    expect_value({"rty_fatal after a ", what}, rty_fatal, !cut && !dropped);
+    axi_read(REG_ERR_STATUS, value);
+    expect_value({"ERR_STATUS after a ", what}, value, (!cut && !dropped) ? 32'h4 : 32'h0);
+    axi_read(REG_UE_COUNT, value);
+    expect_value({"UE_COUNT after a ", what}, value, ue_before);
+    axi_read(REG_STATUS, value);
+    expect_value({"STATUS.BUSY, FATAL and CKPT_VALID after a ", what}, {value[3], value[1:0]}, {1'b0, !cut && !dropped, 1'b0});
+
+    if (!cut && !dropped) begin
+      core_reset();
+    end
+    core_flush();
+    init_core();
+  endtask
 
   task automatic run_resets();
     longint load_cycle;
@@ -3875,6 +4238,36 @@ module flounder_l1d_tb;
         fail("pins", "rty_fatal after accesses to a set that was pinned before rst_n");
       end
       init_core();
+    end
+
+    // A CTRL.RETRY write swept across a core reset of two and of five cycles, from a retry that starts and is
+    // cut by the reset to writes taken after it. AW and W fall together or one AXI cycle apart.
+    begin_case("ctrl_retry_across_core_reset");
+    for (int low = 2; low <= 5; low += 3) begin
+      for (int offset = -9; offset <= low + 3; offset++) begin
+        int channels;
+        channels = (offset + 9) % 3;
+        ctrl_retry_across_reset(low, offset, channels == 1, channels == 2, lines_r[4]);
+      end
+    end
+
+    begin_case("ctrl_retry_after_core_reset");
+    begin
+      int retries;
+      store_line(lines_r[4], 3);
+      u_core.push_update(12, rng.next64());
+      drain();
+      axi_write(REG_ERR_STATUS, 32'hF);
+      retries = u_model.retries_seen;
+      axi_write(REG_CTRL, 32'h1);
+      wait_retry_end(retries);
+      core_flush();
+      expect_value("retries after CTRL.RETRY with a checkpoint since the reset", u_model.retries_seen, retries + 1);
+      expect_value("rty_fatal after CTRL.RETRY with a checkpoint since the reset", rty_fatal, 0);
+      axi_read(REG_ERR_STATUS, value);
+      expect_value("ERR_STATUS after CTRL.RETRY with a checkpoint since the reset", value, 0);
+      load_line(lines_r[4], 3);
+      wait_idle();
     end
 
     begin_case("resets_flush");

@@ -251,8 +251,11 @@ module l1d_ref_model
   longint       last_retry_end_cycle = '0;
   int           retries_seen = '0;
   int           rollbacks_seen = '0;
-  bit           ctrl_retry_expected = '0;
-  longint       ctrl_retry_cycle = '0;
+  bit           ctrl_arriving = '0;
+  longint       ctrl_arrival_cycle = '0;
+  line_t        retry_dropped_lines[$];
+  bit           retry_ue_line_valid = '0;
+  line_t        retry_ue_line = '0;
 
   // ----------------------------------------------------------------
   // L2 channel state
@@ -330,6 +333,7 @@ module l1d_ref_model
   bit           aw_seen = '0;
   logic [11:0]  aw_address = '0;
   bit           w_seen = '0;
+  bit           write_noted = '0;
   logic [31:0]  w_data = '0;
   logic [3:0]   w_strobes = '0;
   bit           ar_seen = '0;
@@ -516,7 +520,7 @@ module l1d_ref_model
     tx_in_message = 1'b0;
     rx_in_fill = 1'b0;
     xi_open = 1'b0;
-    ctrl_retry_expected = 1'b0;
+    ctrl_arriving = 1'b0;
     load_ue_expected = 0;
     plant_valid = 1'b0;
     plant_credit = 0;
@@ -670,14 +674,19 @@ module l1d_ref_model
     end
 
     // the request accepted in the start cycle never executes
+    retry_dropped_lines.delete();
+    foreach (responses[i]) begin
+      retry_dropped_lines.push_back(responses[i].line);
+    end
     waiting_valid = 1'b0;
     deferred_valid = 1'b0;
     responses.delete();
     head_visible = 1'b0;
     pending_checkpoints.delete();
-    ctrl_retry_expected = 1'b0;
 
     // the line of a load's uncorrectable error leaves, if it is still the same unchanged copy
+    retry_ue_line_valid = ue_line_valid;
+    retry_ue_line = ue_line;
     if (ue_line_valid) begin
       line_record record;
       record = get_line(ue_line);
@@ -1017,6 +1026,7 @@ module l1d_ref_model
     inject_armed = 1'b0;
     aw_seen = 1'b0;
     w_seen = 1'b0;
+    write_noted = 1'b0;
     ar_seen = 1'b0;
     irq_change_cycle = cycle;
     control_write_cycle = cycle;
@@ -1031,12 +1041,6 @@ module l1d_ref_model
     logic [31:0] merged;
     control_write_cycle = cycle;
     case (address)
-      REG_CTRL: begin
-        if (strobes[0] && data[0] && !ctrl_retry_expected) begin
-          ctrl_retry_expected = !in_retry;
-          ctrl_retry_cycle = cycle;
-        end
-      end
       REG_CKPT_THRESH: begin
         merged = apply_strobes({24'h0, ckpt_thresh}, data, strobes);
         ckpt_thresh = merged[7:0];
@@ -1437,7 +1441,7 @@ module l1d_ref_model
         if (previous_rty_req) begin
           start_retry(CAUSE_REQ);
         end
-        else if (ctrl_retry_expected) begin
+        else if (ctrl_arriving && ctrl_arrival_cycle == cycle - 1) begin
           start_retry(CAUSE_CTRL);
         end
         else begin
@@ -1463,9 +1467,12 @@ module l1d_ref_model
         fail("retry", $sformatf("rty_busy still high 1000 cycles after the retry started in cycle %0d, %0d core_rest transfers so far",
                                 retry_start_cycle, restore_index));
       end
-      if (ctrl_retry_expected && !in_retry && cycle - ctrl_retry_cycle > 24) begin
-        fail("retry", "a write of CTRL.RETRY started no retry");
-        ctrl_retry_expected = 1'b0;
+      // CTRL.RETRY at the core domain, ignored while rty_busy is high
+      if (ctrl_arriving && cycle == ctrl_arrival_cycle + 1) begin
+        if (!previous_busy && !rty_busy) begin
+          fail("retry", $sformatf("a write of CTRL.RETRY reached the core domain in cycle %0d and started no retry", ctrl_arrival_cycle));
+        end
+        ctrl_arriving = 1'b0;
       end
 
       // -------------------------------------------------------------
@@ -1674,6 +1681,21 @@ module l1d_ref_model
           set_error_bit(ERR_UE);
           count_event(1'b1);
           ue_events++;
+          // The pulse can follow the start edge of a retry that drops the load's response. Whether that retry
+          // invalidates this line or the one recorded before is left open.
+          if (in_retry) begin
+            load_ue_expected = 0;
+            if (retry_ue_line_valid && get_line(retry_ue_line).presence == ABSENT) begin
+              get_line(retry_ue_line).presence = MAYBE;
+            end
+            foreach (retry_dropped_lines[i]) begin
+              line_record record;
+              record = get_line(retry_dropped_lines[i]);
+              if (record.presence == PRESENT && record.changed != YES) begin
+                record.presence = MAYBE;
+              end
+            end
+          end
         end
         else if (fatal_injection_armed()) begin
           consume_injection();
@@ -1858,9 +1880,13 @@ module l1d_ref_model
           w_data = axi_wdata;
           w_strobes = axi_wstrb;
         end
-        if (aw_seen && w_seen && aw_address == REG_CTRL && w_strobes[0] && w_data[0] && !ctrl_retry_expected && !in_retry) begin
-          ctrl_retry_expected = 1'b1;
-          ctrl_retry_cycle = cycle;
+        // A write taken while the core domain is in reset starts nothing, and a reset drops one still on its way.
+        if (aw_seen && w_seen && !write_noted) begin
+          write_noted = 1'b1;
+          if (aw_address == REG_CTRL && w_strobes[0] && w_data[0] && !core_quiet) begin
+            ctrl_arriving = 1'b1;
+            ctrl_arrival_cycle = cycle + 4;
+          end
         end
         if (axi_bvalid && axi_bready) begin
           if (!aw_seen || !w_seen) begin
@@ -1878,6 +1904,7 @@ module l1d_ref_model
           end
           aw_seen = 1'b0;
           w_seen = 1'b0;
+          write_noted = 1'b0;
         end
         if (axi_arvalid && axi_arready) begin
           if (ar_seen) begin

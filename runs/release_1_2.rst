@@ -235,11 +235,63 @@ split buffers and no clone. Three slew pins were left on its own wires, on _0212
 extracted, round 1 read setup **+6.5 ps** (TNS 0), hold +12.6 ps at SS and +4.6 ps at FF, and 33 slew pins
 over the limit, so the flow started a second round for slew. Setup therefore held through one round on the
 release run's own database, and the one-round target now rests on slew alone. The run had not ended when
-this record was written; round 2 and sign-off follow in the same clone and build folder.
+this record was written. It ended in its second round when its machine stopped, and no database or report
+of it remains, so it gives no sign-off.
 
-6 Not checked
+release-c3 is ``make signoff`` with no variables in a clean clone of commit 7a51a01, which carries the RTL
+repairs of section 6, at /work/rel18, with its build folder linked to an empty /var/cache/flounder_rls18,
+started at 23:42. Synthesis and placement ran anew on the repaired RTL. Its tree stage spread the registers
+over 51.7 ps at SS and 43.9 ps at FF after the balance on placement estimates (release-b4: 49.5 and 40.5),
+with a worst clock pin slew of 55.5 ps at SS. Its global route read::
+
+    setup WNS slow (ps)                        18.0
+    hold WNS slow, core_clk (ps)               10.1
+    hold WNS fast, core_clk (ps)               10.0
+    standard cells                            50871
+    hold WNS fast, with axi_clk (ps)            7.4
+
+and detailed routing started at 00:24 on the committed floors.
+
+6 RTL repairs
+=============
+
+Two faults of the RTL, found at the ports, were repaired before release-c3:
+
+- A CTRL.RETRY written just before or during a core reset started a retry after it. The AXI register's
+  retry pulse is cleared only by axi_rst_n, and l1d_axi_xfer took it gated by the registered core reset
+  alone, so a pulse raised before or during the reset started a retry once the reset was released, and with
+  no checkpoint since rst_n that retry raised rty_fatal. l1d_axi_xfer now takes no request until five core
+  cycles after the registered reset (commit 7a51a01; a first guard of two axi_clk edges, commit a868914,
+  still took a write at the second edge that samples rst_n high when that edge is an axi_clk edge).
+- An injected load error was made and never reported when a retry dropped the load in CHK or COR, while
+  MODE returned to 0. The load pipeline now reports the injection as taken with the load's response in
+  COR, holds the load injection back while such a load is in flight, and leaves ERR_INJECT armed when a
+  flush drops it (commit a868914).
+
+The bench gained four cases (commit 7b4e1e0): ctrl_retry_across_core_reset and ctrl_retry_after_core_reset
+in the resets run, load_injection_across_retry and load_injection_replay_across_ctrl_retry in the errors run.
+On the RTL before a868914 the bench failed both runs::
+
+    test=errors   FAIL  BENCH FAIL cycle 6359 error: ERR_INJECT.MODE read 0 before the injected error was reported
+    test=resets   FAIL  BENCH FAIL cycle 11492 retry: the block rolled back with no cause that the ports show
+
+On a868914 the resets run still failed for a write at the second edge that samples rst_n high (offset 3
+of a two-cycle reset, offset 6 of a five-cycle one). On 7b4e1e0 the bench passes 12 of 12, and
+``signoff run --only bench,mutants,coverage`` passed: 14 bench items, 30 of 30 mutants and 20 of 20
+control mutants, lines 99.4% and branches 98.6%. One drawn mutant fell on the new logic and was caught.
+Eight further mutations of the changed lines, applied in a scratch copy, were all caught but one: removing
+``& chk_keep`` from the COR injection flag. By reasoning, not by proof, it only lengthens the in-flight hold
+by a cycle in which no load can be in CMP, since a request accepted at a retry's start edge is dropped, so
+no bench case can tell it apart.
+
+7 Not checked
 =============
 
 - No trial reached sign-off; every figure of this record is a stage's own or a report's on a scratch database.
 - grt-17 was not run from the tree stage of a new build; it reuses release-b4's 5_1_cts.odb, which the option
   does not touch.
+- The reference model leaves open which line a retry invalidates when a load's uncorrectable error is
+  reported after the retry's start edge (the new line or the one recorded before), and it counts a CTRL.RETRY
+  that meets a rollback in one cycle as a requested retry, not as a rollback.
+- The resets case accepts either value of rty_busy in the cycle after a retry that starts exactly at the
+  first edge that samples rst_n low, which the interface does not fix.

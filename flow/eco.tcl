@@ -257,9 +257,15 @@ report_stage repeaters
 # to over the 320 ps limit once routed, and the flow then needs a
 # second round. Without cloning the same round reached +40.0 ps with
 # 45 split buffers and no clone (its route was not run).
+#
+# Buffering is left out as well. In release-c3's first round the
+# rebuffer move stopped the session with RSZ-0074: it builds its tree
+# from the incremental global route, which reached one of the two loads
+# of net _29983_, the other load lying in the driver's own gcell. Sizing
+# and threshold swaps keep every net and its extracted wire.
 proc repair_setup {} {
   repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-    -verbose
+    -skip_buffering -verbose
 }
 repair_setup
 report_stage setup

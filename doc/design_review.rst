@@ -364,6 +364,20 @@ clock-net check, 1,676 clock nets unchanged in both rounds), and its port regist
 that a scan input port reaches on SI: 1,640 core_clk and 68 axi_clk port registers at +41.1 and -30.9 ps at
 SS, the same registers, counts and figures as sign-off's.
 
+Release 1.2's run, release-c3 (runs/release_1_2.rst, section 5; ``make signoff`` with no variables from a
+clean clone on an empty build folder, resumed at the ECO stage after commit ec79055, SIGNOFF PASS), covers the
+rows as follows. R28: ``make signoff`` took no variable, and its resumption reran only the stage whose inputs
+had changed. R29: ``make hold-report`` on its global route counted 430 hold buffers on scan inputs (at most
+1,673 allowed) and 1,244 on data, macro and other logic inputs (1,324 allowed), with 50,871 standard cells
+against 52,224 (58,240 less its 6,016 fewer hold buffers). R30: ``make clock-report`` gave a spread of 51.7 ps
+at SS and 43.9 ps at FF after the tree and 91.1 and 60.4 ps on the final extracted database, over the targets
+of 35 and 25 ps (listed in tb/pending); sign-off's shift-mode hold at FF was +4.9 ps. R31: the fast session of
+global route read hold +7.4 ps with the AXI inputs timed as shift mode budgets them, and sign-off's
+shift-mode hold on the final database was +4.9 ps at FF. R32: the final report covers every register clock
+pin and the AXI registers through their gate (16.3 ps among themselves at SS), no ECO cell landed on a clock
+net (1,589 clock nets unchanged), and its 1,638 core_clk and 69 axi_clk port registers at -33.5 and -11.6 ps
+at SS are the registers and counts of sign-off's port check.
+
 Later changes to the architecture are reviewed in the same way, and their findings are added to this table
 as new rows. Rows R12 to R20 come from the review of the changes made since then, which are the store drain
 schedule, the RO-to-EX upgrade, the model rules M1 to M8, the victim order and the retry's treatment of a

@@ -1,5 +1,5 @@
 =====================================================================
-Toward release 1.2: trials on release 1.1's open items
+Release 1.2: trials on release 1.1's open items and the release run
 =====================================================================
 
 1 Purpose
@@ -250,7 +250,84 @@ with a worst clock pin slew of 55.5 ps at SS. Its global route read::
     standard cells                            50871
     hold WNS fast, with axi_clk (ps)            7.4
 
-and detailed routing started at 00:24 on the committed floors.
+and detailed routing started at 00:24 on the committed floors. Its hold buffers at global route, counted by
+``make hold-report``, were 1,654: 430 on scan inputs, 110 on flip-flop data inputs, 5 on macro inputs and
+1,129 on other logic inputs, 20 of them shared.
+
+Detailed routing went from 23,528 violations after the first pass through 3,899, 3,111, 90, 9 and 9 to 0
+after the seventh, in about 58 minutes on 12 threads (route-10). The ECO round read its extraction::
+
+    eco: extracted setup WNS   -22.8 ps, TNS    -282.0 ps, hold WNS slow    2.9 ps, fast    0.2 ps, 7 slew violations
+
+against -97.9 ps and 79 slew pins in release-c2, on a new placement of the repaired RTL; the cause of the
+smaller miss was not analysed. Three slew nets took stronger drivers, and the setup repair then stopped the
+session (eco-19)::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_store_pipe.s2_checked_qw\[100\]$_DFF_P_/QN
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_63750_/Y' and net '_29983_' at grid
+    (82365, 49305): found route to 1 pins, expected 2
+
+The rebuffer move builds its buffer tree from the incremental global route. The guides of _29983_ join the
+driver's gcell to that of its far load (place7551), and its second load (rebuffer10057) lies in the driver's
+own gcell, so the tree reached one load. Commit ec79055 leaves buffering out of the round's setup repair, so
+that it sizes cells and swaps thresholds only, which keeps every net and its extracted wire. The clone was
+brought to ec79055 and ``make signoff`` resumed at the ECO stage, the only stage whose inputs changed
+(eco-20)::
+
+    eco: setup     setup WNS    36.3 ps, TNS       0.0 ps, hold WNS slow    2.9 ps, fast    0.2 ps, 0 slew violations
+    eco: repaired  setup WNS    36.3 ps, TNS       0.0 ps, hold WNS slow    6.4 ps, fast    5.1 ps, 0 slew violations
+    eco: 0 repeaters, 11 delay cells, 0 buffers and clones of the setup repair, 16 cells resized, 26 threshold swaps
+
+Routed again (923 nets, 0 violations after seven passes) and extracted, round 1 kept its setup within 3.5 ps::
+
+    eco: extracted setup WNS    32.8 ps, TNS       0.0 ps, hold WNS slow    6.5 ps, fast    4.9 ps, 0 slew violations
+    eco: round 2 not needed
+
+The stage kept round 1, and the threshold stage swapped nothing. Release-c2's round 1, with 19 split buffers
+timed without their wires, had lost 33.6 ps to routing. The final database, GDS and reports followed, and
+sign-off passed at 02:31 (28 checks, with SCAN PASS, FOURSTATE PASS, the final floorplan check and the
+256x256 check)::
+
+    SIGNOFF PASS flounder_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS | 0.032781 ns (at least 0), u_tag.u_macro/rd_out[10] to u_load_pipe.chk_data[3]$_DFF_P_/D
+    slack hold/func/FF  | 0.004933 ns (at least 0), u_store_buffer.g_entry[4].tag_q[0]$_DFF_P_/QN to
+                          u_store_pipe.s1_log_index0[5]$_DFF_P_/SI
+
+The build from the empty folder to SIGNOFF PASS took 2 hours 50 minutes, including the stop at the ECO stage.
+Every stage before the ECO stage has the same inputs at ec79055 as at 7a51a01, so a build of ec79055 from an
+empty folder at the same thread counts runs the same stages; that build was not made.
+
+``signoff run --release`` on the same build passed (29 checks), and ``make handoff``, ``make handoff-reports``,
+``make handoff-ir`` and ``make handoff-readback`` wrote the views and read them back: all 34 comparisons with
+sign-off passed, the largest difference 2.9 ps (shift mode's output hold at the fast corner). Release 1.2 is
+this build, at commit ec79055. Its figures against release 1.1's are given below; timing, power and IR rest
+on the macros' typical-only views and are estimates.
+
+=========================================  ===================  ===================
+Figure                                     release-b4 (1.1)     release-c3 (1.2)
+=========================================  ===================  ===================
+Setup WNS at SS, global route (ps)         +10.4                +18.0
+Hold WNS at FF, global route, fast alone   +2.6                 +7.4
+Hold buffers at global route               1,575 (443 SI)       1,654 (430 SI)
+Standard cells at global route             52,350 of 52,145     50,871 of 52,224
+Detailed routing passes                    8                    7
+ECO rounds                                 two, then two swaps  one, no swap
+Setup WNS at SS, sign-off (ps)             +4.2                 +32.8
+Hold WNS at FF, sign-off (ps)              +5.1                 +4.9
+Hold WNS at SS, sign-off (ps)              +12.8                +6.6
+Spread after the tree, SS and FF (ps)      49.5, 40.5           51.7, 43.9
+Spread, final extracted, SS and FF (ps)    116.6, 80.4          91.1, 60.4
+Port registers, core_clk, SS (ps)          41.1 of 55.6         33.5 of 55.6
+Port registers, axi_clk, SS (ps)           30.9 of 111.1        11.6 of 111.1
+Clock slew at register pins, TT (ps)       50.75                32.8
+Static IR drop, VSS and VDD                2.13%, 0.75%         2.13%, 0.75%
+Power on the workload (mW)                 88.22                87.93
+Wire length (um)                           1,029,750            741,431
+Synthesized cells                          47,081               47,029
+=========================================  ===================  ===================
+
+The picture runs/release_1_2_final.png is drawn from release-c3's final database by flow/picture.tcl and
+flow/picture.py.
 
 6 RTL repairs
 =============
@@ -287,7 +364,10 @@ no bench case can tell it apart.
 7 Not checked
 =============
 
-- No trial reached sign-off; every figure of this record is a stage's own or a report's on a scratch database.
+- No trial of sections 2 to 4 reached sign-off; their figures are a stage's own or a report's on a scratch
+  database.
+- No build of commit ec79055 from an empty folder was made; release-c3 started at 7a51a01 and resumed at
+  ec79055 from the ECO stage.
 - grt-17 was not run from the tree stage of a new build; it reuses release-b4's 5_1_cts.odb, which the option
   does not touch.
 - The reference model leaves open which line a retry invalidates when a load's uncorrectable error is

@@ -111,3 +111,7 @@ release-c1,"make signoff from a clean clone of 2e08469 on an empty build folder:
 release-c2,"make signoff from a clean clone of f9e14e6 on an empty build folder (running): tree stage as release-b4, global route as grt-18 at another checkout path (setup +10.2 ps, hold +10.0 ps both corners and +3.8 ps fast alone, 51,825 standard cells)",10.2,0.0,3.8,0,,,51825
 route-9,"detailed route of release-c2 (resistance-aware global route): 29,258 to 0 violations in eight passes",,,,,0,,
 eco-18,"ECO round 1 of release-c2 (40 ps margin, no clones) on its extraction (-97.9 ps, hold +1.6 ps at FF, 79 slew pins): +40.1 ps on the old wires with 19 split buffers, 82 resized, 115 swaps, 24 delay cells, 3 slew pins left; routed, +6.5 ps setup, +4.6 ps hold at FF, 33 slew pins, so round 2 ran",6.5,0.0,4.6,,0,,
+route-10,"detailed route of release-c3 (repaired RTL, resistance-aware global route): 23,528 to 0 violations in seven passes, about 58 minutes on 12 threads",,,,,0,,
+eco-19,"ECO round 1 of release-c3 at 7a51a01 on its extraction (-22.8 ps, TNS -282.0 ps, hold +0.2 ps at FF, 7 slew pins): the setup repair's rebuffer move stopped the session with RSZ-0074 on net _29983_",-22.8,-282.0,0.2,,,,
+eco-20,"ECO round 1 of release-c3 at ec79055 (setup repair without buffering): +36.3 ps with 16 cells resized, 26 threshold swaps and 11 delay cells (97 changes); routed (923 nets, 0 violations after seven passes) and extracted, +32.8 ps setup, +6.5 ps hold at SS and +4.9 ps at FF, 0 slew pins, so no second round",32.8,0.0,4.9,,0,,
+release-c3,"release 1.2: make signoff from a clean clone of 7a51a01 (RTL repairs) on an empty build folder, resumed at ec79055 from the ECO stage: one ECO round, SIGNOFF PASS (28 checks), signoff --release PASS (29), hand-off read-back 34 of 34",32.8,0.0,4.9,0,0,8190.9,50885

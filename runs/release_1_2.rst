@@ -155,11 +155,10 @@ Register spread on its wires, FF (ps)      70.8                 31.3
 Worst flip-flop clock pin slew, SS (ps)    not taken            38.6
 Port registers, core_clk worst, SS (ps)    +37.2                -26.2
 Port registers, axi_clk worst, SS (ps)     -30.2                -34.0
-Hold buffers (SI, D, macro, other, shared) 1,575 (443, 56, 6,   1,335 (385, 56, 0,
+Hold buffers: SI, D, macro, other, shared  1,575 (443, 56, 6,   1,335 (385, 56, 0,
                                            1,091, 21)           909, 15)
 Standard cells                             52,350               51,947
-Standard cells allowed (58,240 less the    52,145               51,905
-hold buffers removed)
+Standard cells allowed                     52,145               51,905
 Standard cell area (um2)                   8,513.4              8,462.7
 =========================================  ===================  ===================
 
@@ -196,7 +195,7 @@ Buffers inserted (nets), cells resized     349 (202), 18        229 (137), 11
 Hold buffers of the stage                  77 + 2               76 + 2
 Setup WNS at SS (ps)                       +10.3                +10.2
 Hold WNS at FF, both corners / fast alone  +10.0 / +10.0        +10.0 / +3.8
-Hold buffers (SI, D, macro, other, shared) 1,335 (385, 56, 0,   1,334 (384, 56, 0,
+Hold buffers: SI, D, macro, other, shared  1,335 (385, 56, 0,   1,334 (384, 56, 0,
                                            909, 15)             909, 15)
 Standard cells                             51,947               51,825
 Standard cells allowed                     51,905               51,904

@@ -95,7 +95,7 @@ port among its port registers (its flip-flop counts, 1,638 and 69, equal sign-of
 It runs, on a clean checkout: the memory set and the 256x256 check, `signoff run signoff/flounder_l1d.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, synthesis and the flow through detailed placement
 with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the runs that show the
-project's own checks failing on planted faults. It passed on a clean clone of commit 7b4e1e0 with an empty HOME in
+project's own checks failing on planted faults. It passed on a clean clone of commit 6536994 with an empty HOME in
 19 minutes on 3 threads, `make eco-changes-check` included.
 
 `make signoff` rebuilds every stage from synthesis to GDS and runs `signoff run signoff/flounder_l1d.toml --record`

@@ -328,6 +328,14 @@ Synthesized cells                          47,081               47,029
 The picture runs/release_1_2_final.png is drawn from release-c3's final database by flow/picture.tcl and
 flow/picture.py.
 
+release-c4 repeats the release from an empty build folder: ``make signoff`` with no variables in a clean clone
+of commit 6536994 (release 1.2's records on ec79055) at /work/rel19, with its build folder linked to an empty
+/var/cache/flounder_rls19, started at 02:53 beside a CI run on three threads. Its tree stage and global-route
+report equalled release-c3's line for line (setup +18.0 ps, hold +10.0 ps, 50,871 standard cells), its
+detailed route went through the same counts (23,528, 3,899, 3,111, 90, 9, 9 and 0), and its ECO round read and
+repaired the same figures (-22.8 ps extracted, +36.3 ps repaired, hold +6.4 and +5.1 ps, no slew pin), this
+time without the stop, since the round no longer buffers.
+
 6 RTL repairs
 =============
 
@@ -365,8 +373,8 @@ no bench case can tell it apart.
 
 - No trial of sections 2 to 4 reached sign-off; their figures are a stage's own or a report's on a scratch
   database.
-- No build of commit ec79055 from an empty folder was made; release-c3 started at 7a51a01 and resumed at
-  ec79055 from the ECO stage.
+- Release-c3 started at 7a51a01 and resumed at ec79055 from the ECO stage. The build of the release commit
+  from an empty folder (release-c4) is recorded in section 5 as far as it got.
 - grt-17 was not run from the tree stage of a new build; it reuses release-b4's 5_1_cts.odb, which the option
   does not touch.
 - The reference model leaves open which line a retry invalidates when a load's uncorrectable error is

@@ -334,7 +334,9 @@ of commit 6536994 (release 1.2's records on ec79055) at /work/rel19, with its bu
 report equalled release-c3's line for line (setup +18.0 ps, hold +10.0 ps, 50,871 standard cells), its
 detailed route went through the same counts (23,528, 3,899, 3,111, 90, 9, 9 and 0), and its ECO round read and
 repaired the same figures (-22.8 ps extracted, +36.3 ps repaired, hold +6.4 and +5.1 ps, no slew pin), this
-time without the stop, since the round no longer buffers.
+time without the stop, since the round no longer buffers. Its routing of the round's changes left the same
+6,519 and 1,062 violations after the first two passes as release-c3's, and the run was stopped there at 05:18,
+at the end of the working time, so it has no sign-off of its own.
 
 6 RTL repairs
 =============

@@ -115,4 +115,4 @@ route-10,"detailed route of release-c3 (repaired RTL, resistance-aware global ro
 eco-19,"ECO round 1 of release-c3 at 7a51a01 on its extraction (-22.8 ps, TNS -282.0 ps, hold +0.2 ps at FF, 7 slew pins): the setup repair's rebuffer move stopped the session with RSZ-0074 on net _29983_",-22.8,-282.0,0.2,,,,
 eco-20,"ECO round 1 of release-c3 at ec79055 (setup repair without buffering): +36.3 ps with 16 cells resized, 26 threshold swaps and 11 delay cells (97 changes); routed (923 nets, 0 violations after seven passes) and extracted, +32.8 ps setup, +6.5 ps hold at SS and +4.9 ps at FF, 0 slew pins, so no second round",32.8,0.0,4.9,,0,,
 release-c3,"release 1.2: make signoff from a clean clone of 7a51a01 (RTL repairs) on an empty build folder, resumed at ec79055 from the ECO stage: one ECO round, SIGNOFF PASS (28 checks), signoff --release PASS (29), hand-off read-back 34 of 34",32.8,0.0,4.9,0,0,8190.9,50885
-release-c4,"make signoff from a clean clone of 6536994 on an empty build folder (repeat of release 1.2): tree, global route, detailed route and ECO round 1's repairs equal release-c3's",36.3,0.0,5.1,0,0,,50871
+release-c4,"make signoff from a clean clone of 6536994 on an empty build folder (repeat of release 1.2): tree, global route, detailed route and ECO round 1's repairs equal release-c3's; stopped in the round's routing at the end of the working time, no sign-off",36.3,0.0,5.1,0,0,,50871

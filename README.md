@@ -24,8 +24,10 @@ runs/release_1_1_final.png is release 1.1's and runs/layout.png release 1.0's.
 **Release 1.2 (commit ec79055, run release-c3) is the signed-off release.** `make signoff` with no variables from a
 clean checkout on an empty build folder gave SIGNOFF PASS (28 checks) with the project's scripts passing (SCAN PASS,
 FOURSTATE PASS, the final floorplan check and the 256x256 check). The run started at commit 7a51a01 and, after its
-ECO stage stopped with RSZ-0074, resumed at ec79055, which changes only the ECO script, from that stage; no build of
-ec79055 from an empty folder was made. `signoff run --release` passed on that build (29 checks), and the hand-off
+ECO stage stopped with RSZ-0074, resumed at ec79055, which changes only the ECO script, from that stage. A build of
+the release commit from an empty folder (release-c4) repeated release-c3's figures exactly through the tree, global
+route, detailed route and the ECO round's repairs; it was stopped in the ECO round's routing at the end of the
+working time, so it has no sign-off of its own. `signoff run --release` passed on that build (29 checks), and the hand-off
 views were written and read back with all 34 comparisons with sign-off passing. Its record is runs/release_1_2.rst
 (sections 5 and 6).
 
